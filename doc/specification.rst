@@ -1,0 +1,465 @@
+Receive PMA lane demux and breakout gearbox
+============================================
+
+The block receives the eight SerDes lanes of one 800GbE switch port and hands
+the RS-FEC neighbor 32 PCS lanes of 25 bits in logical order. Each SerDes lane
+delivers 128-bit words with a valid, already in the core clock and without
+backpressure. A gearbox per SerDes lane turns them into 100-bit words, a bit
+demux deals each 100-bit word onto four PCS lanes, a lock unit per PCS lane
+finds the alignment marker and realigns its lane, deskew FIFOs remove up to
+100 ns of lane-to-lane skew, and a 32 x 32 crossbar puts the lanes in logical
+order for the breakout mode. Configuration and status go through a
+request/acknowledge register port in its own clock.
+
+The block is built as a top level, ``rx_pma``, with five hardened partitions:
+four lane-pair slices (``lane_pair``, instances ``u_pair_0`` to ``u_pair_3``)
+and one reorder crossbar (``reorder_crossbar``, instance ``u_crossbar``).
+Everything seen at the ports and registers is defined in *Receive PMA
+interface*. This document defines the function, the timing of every stage, and
+the physical plan.
+
+Data flow
+---------
+
+Numbering of lanes and bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SerDes lane ``s`` (0 to 7) owns PCS lanes ``4s`` to ``4s+3``, which are the
+*physical* PCS lanes. Bit 0 of every word is the earliest bit in time on its
+lane. Slice ``u_pair_i`` holds SerDes lanes ``2i`` and ``2i+1``. Inside a
+slice, deskew FIFO ``f`` (0 to 3) holds the PCS lanes ``2f`` and ``2f+1`` of
+the slice, so FIFOs 0 and 1 belong to the first SerDes lane of the slice and
+FIFOs 2 and 3 to the second. The lower PCS lane of a FIFO is its lane A and
+the upper one its lane B.
+
+The transmitter inserts the alignment markers of all four PCS lanes of one
+SerDes lane into the same 100-bit word, so that after the bit demux and
+realignment the markers of the four lanes are at most one 25-bit word apart.
+Skew between SerDes lanes is arbitrary up to the budget.
+
+Gearbox
+~~~~~~~
+
+The gearbox of a SerDes lane holds up to five 128-bit words (640 bits) in
+slots written in turn, and keeps a bit pointer into the oldest word. In each
+cycle, when it holds at least 100 unread bits, it passes the next 100 bits of
+the lane to its bit demux. When it holds fewer, it passes nothing in that
+cycle. Such a cycle is an *underrun*. It is not an error: the missing word
+simply stalls the read side, and the bits that it leaves behind give the
+gearbox one word of extra margin, so that it rarely repeats. A word that
+arrives while all five slots are full and none is freed in that cycle is an
+*overflow*. The word is dropped, and the overflow sets the lane's sticky
+``gearbox_overflow`` flag and restarts the lane's group.
+
+The SerDes wrapper must keep its valid cadence at 25 words in every 32 cycles,
+with the cumulative word count within one word either side of the ideal count.
+Under that cadence, from every start phase, the gearbox never overflows and
+its wait is at most five cycles beyond the fixed pipeline (see *Latency*).
+These bounds were computed over every start phase and every combination of
+four phase steps of one word, with the reference model.
+
+Bit demux
+~~~~~~~~~
+
+Bit ``4k+j`` of a 100-bit gearbox word becomes bit ``k`` of the 25-bit word of
+PCS lane ``j`` of that SerDes lane (``j`` = 0 to 3, ``k`` = 0 to 24). The bit
+demux registers the four words and their common valid.
+
+Alignment marker
+~~~~~~~~~~~~~~~~
+
+A marker is 50 bits, two words on its PCS lane. With ``M`` its bits, bit 0
+earliest:
+
+========  ==========================================================
+bits      content
+========  ==========================================================
+0 to 39   the fixed pattern ``40'hC53A96F02D``, least significant bit first
+40 to 44  the lane number, least significant bit first
+45 to 49  the lane number inverted
+========  ==========================================================
+
+A marker starts every ``S`` words on each PCS lane, where ``S`` is the marker
+spacing register. The spacing is at least 256 words, so that a deskew start
+is never ambiguous (see *Deskew*).
+
+Lock unit
+~~~~~~~~~
+
+Each PCS lane has a lock unit with a realigner, ``P`` comparators and a lock
+state machine. ``P`` is the parameter ``MARKER_POSITIONS`` (1 to 25). It is
+set to 5 from the first trial synthesis (see *Sizes*).
+
+The unit counts the valid words at its input; word ``k`` is ``x[k]``. The
+realigner has an offset ``o`` in 0 to 24. When ``x[k]`` arrives, the realigner
+loads ``r[k]``, bits ``o`` to ``o+24`` of the 50 bits ``{x[k], x[k-1]}``, in
+which ``x[k-1]`` is bits 0 to 24. The realigned word ``r`` is the unit's data
+output, one cycle after its input word.
+
+The comparators look at the window ``W = {r[k], r[k-1], r[k-2]}`` of 75 bits
+(``r[k-2]`` in bits 0 to 24), in the cycle after ``r[k]`` was loaded.
+Comparator ``p`` finds a marker at bit ``p`` of the window when the window's
+bits ``p`` to ``p+39`` equal the pattern and bits ``p+40`` to ``p+44`` are the
+inverse of bits ``p+45`` to ``p+49``. The state machine acts at the end of
+that cycle, once for each realigned word. A new offset applies to words that
+arrive after that edge, so the word realigned in the same edge still has the
+old offset.
+
+The state machine has three states:
+
+HUNT
+   The unit has no alignment. It counts the words realigned at the current
+   offset, and compares once that count reaches 3, so that the window holds
+   only words of one offset. When comparators match, the lowest matching ``p``
+   is taken: the unit records the lane number from bits ``p+40`` to ``p+44``,
+   sets ``o`` to ``o+p`` (less 25 when that reaches 25), and goes to CONFIRM.
+   The marker then starts at bit 0 of realigned word ``k-2`` in the new frame
+   (``k-1`` when 25 was taken off). When the count reaches ``S+2`` with no
+   match, which means that ``S`` windows have been searched, the realigner
+   slips: ``o`` becomes ``o+P`` (less 25 when that reaches 25) and the count
+   restarts at 0. Every bit position is searched within ``ceil(25/P)``
+   marker periods.
+CONFIRM
+   The unit expects the next marker exactly ``S`` words after the one that
+   it found, at bit 0. It checks it with comparator 0 when the window holds
+   that marker in ``r[k-2]``. A marker is *good* when comparator 0 matches and
+   its lane number equals the recorded one. A good marker takes the unit to
+   LOCKED. A bad one takes it back to HUNT at the same offset, with the count
+   at 0.
+LOCKED
+   The unit checks every expected marker in the same way. It counts
+   consecutive bad markers, and a good one clears the count. At the third
+   consecutive bad marker the unit leaves LOCKED for HUNT (loss of lock), at
+   the same offset, with the count at 0.
+
+The ``lock`` output is high in LOCKED. The marker flag output is high with the
+realigned word that holds the first word of an expected marker, while the unit
+is in LOCKED. The lane number output holds the recorded lane number; it is 0
+after reset. A reset, or the ``relock`` pulse that a change of marker spacing
+causes, takes the unit to HUNT with ``o`` at 0 and the count at 0. Only
+comparator 0 is needed after lock, so the other comparators' result registers
+are clock-gated in CONFIRM and LOCKED, while comparator 0 stays clocked on
+every expected marker word.
+
+Deskew
+~~~~~~
+
+Each deskew FIFO is one two-port SRAM of 128 rows of 64 bits. Lane A is held in
+bits 24 to 0 and lane B in bits 56 to 32 of a row, and the other bits are
+written as 0. The pair shares one write pointer and one read pointer.
+
+A FIFO is *held* while its ``deskew_restart`` input is high: it writes
+nothing, its level and pointers are 0, and it is not ready. When the input
+falls, the FIFO is *armed* and waits for the marker flags of its two lanes:
+
+* Both flags on the same word: the FIFO starts writing with that word in row
+  0.
+* One flag first: that lane is delayed by one word from then on, and the other
+  lane's flag must come with the next word. The FIFO then starts writing with
+  the delayed word of the first lane and the current word of the second lane
+  in row 0. If the second flag does not come with the next word, the FIFO
+  stays armed and raises ``pair_error``.
+
+From the start on, the FIFO writes one row for every valid word. The write
+happens in the same cycle as the lock units' output, with no register between
+them and the SRAM.
+
+The FIFO is *ready* when it holds at least one row written in an earlier
+cycle. The group's ``read_enable`` then reads one row from every FIFO of the
+group in the same cycle, and the row appears at the SRAM output in the next
+cycle. A write into a full FIFO (128 rows) is an overflow: the FIFO raises
+``fifo_overflow`` and the group restarts. A read of an empty FIFO cannot
+happen, because a read needs every FIFO of the group to be ready.
+
+Group start
+~~~~~~~~~~~
+
+A *group* is the set of SerDes lanes whose FIFOs are read together. In the
+base revision every group is all eight SerDes lanes, in every breakout mode,
+so every read stalls all 32 lanes when any FIFO runs dry. The revision after
+the functional change of *Revisions* makes the groups follow the breakout
+mode.
+
+``read_control`` keeps one start sequencer for each SerDes lane, each with a
+mask of the lanes in its group. The sequencers of one group see the same
+inputs and stay in step. A sequencer has four states:
+
+WAIT_LOCK
+   ``deskew_restart`` is high. When every PCS lane of the group is locked, the
+   sequencer goes to WAIT_MARKER.
+WAIT_MARKER
+   ``deskew_restart`` is high. At the first ``marker_seen`` of any SerDes lane
+   of the group the sequencer goes to COUNT.
+COUNT
+   ``deskew_restart`` is high for 128 cycles more. Then, if the lane map of the
+   group has an error, the sequencer sets the map error flag and goes back to
+   WAIT_LOCK. Otherwise it goes to RUNNING, and ``deskew_restart`` falls.
+RUNNING
+   ``deskew_restart`` is low, and ``read_enable`` of the lane is high in every
+   cycle in which every FIFO of the group is ready.
+
+A *restart* of the group takes every sequencer of the group to WAIT_LOCK from
+any other state. Its causes are a gearbox overflow, a FIFO overflow or
+``pair_error`` on any lane of the group, the loss of lock of any PCS lane of
+the group, a lane map error in RUNNING, and a change of the group's
+configuration (see *Configuration*). The loss of lock also restarts a group
+that is still in WAIT_MARKER or COUNT, without a sticky flag.
+
+Because the group waits 128 cycles after the first marker that it sees, every
+lane has passed its marker of that epoch when ``deskew_restart`` falls, and
+every FIFO starts on the next one, the same epoch for all. This holds while
+the skew between the earliest and the latest lane is at most 118 words
+(125 ns), with the spacing at its minimum of 256 words; more skew is not
+supported and shows as FIFO overflows.
+
+Reorder crossbar
+~~~~~~~~~~~~~~~~
+
+The crossbar registers the 32 physical lanes read from the FIFOs, selects one
+physical lane for each logical lane, and registers the result. For logical lane
+``n`` in a port group whose first logical lane is ``b``, it selects the
+physical lane of the same port group whose lane number is ``n-b``. A logical
+lane that no physical lane selects is driven with 0 and is a *lane map error*
+of its block of four logical lanes. Because a port group has as many lane
+numbers as lanes, a duplicate or out-of-range lane number always leaves some
+logical lane unselected, so this one rule covers both.
+
+=========  ===========================  ================================
+mode       port groups                  lane numbers in a group
+=========  ===========================  ================================
+1x800G     SerDes lanes 0 to 7          0 to 31
+2x400G     SerDes lanes 0-3 and 4-7     0 to 15
+4x200G     SerDes lanes 2h and 2h+1     0 to 7
+8x100G     SerDes lane g alone          0 to 3
+=========  ===========================  ================================
+
+A port group is made of whole slices from 4x200G up, so the logical lanes of a
+port group are its own physical lane positions in a new order. The select
+registers follow the lane numbers and the mode within two cycles.
+
+Output
+~~~~~~
+
+The top registers the crossbar output at the pins (``pcs_data``). Each
+``pcs_valid[b]`` covers logical lanes ``4b`` to ``4b+3``, and is the group's
+``read_enable`` of SerDes lane ``b`` delayed to match the data. When
+``pcs_valid[b]`` is high, the four lanes carry the next 25 bits of each
+logical lane, in order, with markers at bit 0 of the same word on every lane
+of the port group. When it is low, ``pcs_data`` of those lanes carries no
+data and must be ignored.
+
+Timing of the data path
+-----------------------
+
+Every stage below is one register in the core clock. A word at ``serdes_data``
+before clock edge 0 reaches ``pcs_data`` after edge 8 plus the gearbox wait
+plus the FIFO residency.
+
+====  ========================  ==========================================
+edge  unit                      register
+====  ========================  ==========================================
+0     ``edge_in``               SerDes word and valid at the pins
+1     ``gearbox``               word written into a slot
+2     ``bit_demux``             four 25-bit words, after the gearbox's
+                                selection (plus the gearbox wait)
+3     ``lane_lock``             realigned word, marker flag
+4     SRAM write                row, through the pair delay multiplexer
+5     SRAM read                 earliest read of that row (plus residency)
+6     ``reorder_crossbar``      input registers
+7     ``reorder_crossbar``      output registers
+8     ``edge_out``              ``pcs_data`` and ``pcs_valid``
+====  ========================  ==========================================
+
+The *residency* of a row is the number of cycles between its write and its
+read, less one. The read-side valid follows the same path: ``read_enable`` in
+the cycle before edge 5 becomes ``pcs_valid`` after edge 8, through a delay
+line of four registers for each ``pcs_valid`` bit.
+
+Latency
+~~~~~~~
+
+The required latency is at most 14 cycles beyond FIFO residency. The fixed
+path is 8 cycles. The gearbox wait is the number of cycles between the slot
+write of a SerDes word and the selection that takes its last bit, less one.
+It is at most 3 cycles at the ideal cadence and at most 5 cycles with the
+cadence one word early or late, at any start phase, so the latency is at
+most 13 cycles. The testbench measures it on every run.
+
+Deskew read loop
+~~~~~~~~~~~~~~~~
+
+The read loop is one cycle. Its path starts at the ``lane_ready`` register of
+each slice, leaves the slice, is ANDed over the group in ``read_control``,
+returns as ``read_enable``, and ends at the SRAM read enable, the read pointer
+and the ``lane_ready`` register itself. The slice computes both next values of
+the ready flag, the level and the read pointer ahead of time, so that only a
+final multiplexer waits for ``read_enable``.
+
+The loop's budget at the slow corner, in ps:
+
+======================================  ======
+item                                    budget
+======================================  ======
+source slice, clock to output pin         180
+top, across the floorplan and the AND     260
+sink slice, input pin to register         230
+setup uncertainty                          30
+SRAM setup (typical-only view, +10%)       55
+data OCV, 5% of 670                        34
+clock OCV                                  25
+skew between loop endpoints                50
+gate level of the functional change        45
+margin                                     32
+**total**                               **941**
+======================================  ======
+
+The endpoints of the loop in different slices are therefore held to 50 ps of
+skew, tighter than the 100 ps allowed across the hierarchy, and the loop's
+nets may use LVT cells.
+
+Configuration and status
+------------------------
+
+The register file lives in the register clock. The core keeps its own copy of
+the mode and the marker spacing, which only the crossing handshake loads. The
+handshake runs continuously: the register side raises a request, the core
+takes the configuration and a snapshot of its status, clears the sticky bits
+that the request names, and acknowledges, and the register side copies the
+snapshot and drops the request. Each register access waits for a whole
+handshake that starts after the access, so that a write has reached the core
+and a read returns status taken after the request.
+
+A change of the core's mode or spacing restarts every group whose
+configuration changes, and holds its valids low until it has started again. A
+change of spacing also sends ``relock`` to every lock unit. Because the
+handshake runs after the release of either reset, a reset of one domain alone
+counts as such a write when it changes the core's copy.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
+asserted asynchronously at its pin and released through a two-stage
+synchronizer in its own domain. All other registers reset synchronously, so
+the clock must run during reset. The clock-gate wrapper ORs its domain's
+synchronized reset into the gate enable, so that gated registers see the
+reset. In scan mode the synchronizers' outputs are held inactive.
+
+=============  ==========================================  ================
+reset          effect                                      minimum length
+=============  ==========================================  ================
+``rst_n``      lock units to HUNT, FIFOs held, sequencers  40 ns (43 core
+               to WAIT_LOCK, core copy of the               cycles)
+               configuration to its defaults, sticky flags
+               and ``pcs_valid`` cleared. The register
+               port holds every access until the core has
+               left reset and a handshake has reloaded the
+               core's copy.
+``reg_rst_n``  registers to their defaults, ``reg_ack``    40 ns (4
+               low, request dropped. The next handshake    register cycles)
+               pushes the defaults to the core.
+=============  ==========================================  ================
+
+The core reset must be seen by the register domain's two-stage synchronizer,
+and every pipeline of the core is cleared within 16 cycles, so its minimum is
+four register-clock periods. The register reset must cover its synchronizer
+and the core's view of the dropped request, which takes about 4 ns.
+
+Clocks and modes
+----------------
+
+=============  =========  =============================  ===========
+clock          port       ``func``                       ``shift``
+=============  =========  =============================  ===========
+``clk``        ``clk``    0.941 ns (1.0625 GHz)          10 ns
+``reg_clk``    ``reg_clk`` 10 ns, asynchronous to clk    10 ns
+=============  =========  =============================  ===========
+
+The core period is the lane rate over 100 bits: 106.25 Gb/s / 100 bits. In
+``shift`` both ``scan_en`` and ``scan_mode`` are 1 and both clocks come from
+the tester at 10 ns. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
+both modes, with 5% OCV derates on cells and nets, and 10% on the SRAMs, which
+have only a typical view.
+
+Crossings between the clocks are the register port's request and acknowledge,
+each through a two-stage synchronizer, the configuration and snapshot words
+that they qualify, and the core's synchronized reset, which reaches the
+register domain through a two-stage synchronizer. Nothing else crosses.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop but the synchronizers is a scan flip-flop (``SDFH``, whose
+output is inverted). Chains stay within one partition and one clock domain,
+are stitched by placement, and hold at most 256 flip-flops. The chain counts
+are fixed at the ports: 16 for each slice, 12 for the crossbar, 10 for the
+top's core domain and 1 for the register domain, 87 in all. Clock gates are
+``ICG`` cells behind the ``clock_gate`` wrapper, with their test enable on
+``scan_en``. The gearbox slots, the lock units' hunting comparators and the
+register file are gated.
+
+Revisions
+---------
+
+The base revision is described above. The functional change for the next
+stepping splits the read enable per port group by mode, and adds eight sticky
+stall flags, one per group, set in the core domain when the group is in
+RUNNING and a read is withheld because a FIFO of the group is not ready. It
+changes only ``read_control`` and ``register_port``: the masks of the start
+sequencers follow the mode, and the stall register is added. No pin or macro
+moves.
+
+Partitions
+----------
+
+The slices and the crossbar are hardened once each, and the top places the
+slice four times. Their ports, by interface:
+
+``lane_pair``
+
+=====================  ====  =====  ==============================================
+port                   dir   width  function
+=====================  ====  =====  ==============================================
+``clk``                in    1      core clock
+``core_rst_n``         in    1      synchronized core reset, low active, synchronous
+``serdes_data``        in    256    from ``edge_in``, SerDes lane ``2i+s`` at ``128s``
+``serdes_valid``       in    2
+``spacing``            in    16     marker spacing ``S``
+``relock``             in    1      one-cycle pulse: every lock unit to HUNT
+``deskew_restart``     in    2      per SerDes lane, holds its two FIFOs
+``read_enable``        in    2      per SerDes lane, reads its two FIFOs
+``lane_ready``         out   2      per SerDes lane, both FIFOs ready (register)
+``ram_rdata``          out   200    FIFO ``f`` at ``50f``: lane A in 24:0, lane B in 49:25 (SRAM outputs)
+``marker_seen``        out   2      per SerDes lane, a marker flag on any of its locked lanes (register)
+``lock``               out   8      per PCS lane of the slice
+``lane_number``        out   40     per PCS lane, 5 bits at ``5j``
+``gearbox_overflow``   out   2      one-cycle pulse per SerDes lane (register)
+``fifo_overflow``      out   2      one-cycle pulse per SerDes lane, either FIFO (register)
+``pair_error``         out   2      one-cycle pulse per SerDes lane, either FIFO (register)
+``scan_en``            in    1
+``scan_in``            in    16
+``scan_out``           out   16
+=====================  ====  =====  ==============================================
+
+``reorder_crossbar``
+
+=====================  ====  =====  ==============================================
+port                   dir   width  function
+=====================  ====  =====  ==============================================
+``clk``                in    1      core clock
+``core_rst_n``         in    1      synchronized core reset, low active, synchronous
+``ram_rdata``          in    800    physical PCS lane ``p`` at ``25p``
+``lane_number``        in    160    physical PCS lane ``p`` at ``5p``
+``mode``               in    2      breakout mode
+``xbar_data``          out   800    logical PCS lane ``n`` at ``25n`` (register)
+``map_error``          out   8      per block of four logical lanes (register)
+``scan_en``            in    1
+``scan_in``            in    12
+``scan_out``           out   12
+=====================  ====  =====  ==============================================
+
+The top's ``ram_rdata`` bus to the crossbar packs physical lane ``p`` at bits
+``25p``: slice ``i``'s FIFO ``f`` gives physical lanes ``8i+2f`` (its lane A)
+and ``8i+2f+1`` (its lane B). Every partition output that crosses the top is a
+register output, except ``ram_rdata``, which comes straight from the SRAMs and
+is captured by the crossbar's input registers.
