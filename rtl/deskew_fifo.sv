@@ -36,12 +36,18 @@ module deskew_fifo
   logic       second_flag;
   logic       start;
   logic       first_flag;
+  logic       pair_miss;
   logic       full;
-  logic       write_enable;
-  logic [7:0] level_if_idle;
-  logic [7:0] level_if_read;
-  logic [6:0] read_pointer_if_idle;
-  logic [6:0] read_pointer_if_read;
+  logic       write;
+  logic [7:0] level_up;
+  logic [7:0] level_down;
+
+  // Keep the precomputed outcomes so that synthesis cannot pull read_enable
+  // back into their logic.
+  (* keep *) logic [7:0] level_if_idle;
+  (* keep *) logic [7:0] level_if_read;
+  (* keep *) logic [6:0] read_pointer_if_idle;
+  (* keep *) logic [6:0] read_pointer_if_read;
   logic [PCS_WIDTH-1:0] write_a;
   logic [PCS_WIDTH-1:0] write_b;
   logic [63:0] write_row;
@@ -56,14 +62,15 @@ module deskew_fifo
 
   // pair start
   assign second_flag = delay_a ? flag_b : flag_a;
-  assign start = !clear && in_valid && ((state == ARMED && flag_a && flag_b) || (state == PAIRING && second_flag));
-  assign first_flag = !clear && in_valid && state == ARMED && (flag_a != flag_b);
-  assign pair_error = !clear && in_valid && state == PAIRING && !second_flag;
+  assign start = in_valid && ((state == ARMED && flag_a && flag_b) || (state == PAIRING && second_flag));
+  assign first_flag = in_valid && state == ARMED && (flag_a != flag_b);
+  assign pair_miss = in_valid && state == PAIRING && !second_flag;
+  assign pair_error = pair_miss && !clear;
 
   // Drop a word that finds the FIFO full, even with a read in the same cycle.
   assign full = level[7];
-  assign overflow = !clear && in_valid && state == WRITING && full;
-  assign write_enable = start || (!clear && in_valid && state == WRITING && !full);
+  assign write = start || (in_valid && state == WRITING && !full);
+  assign overflow = in_valid && state == WRITING && full && !clear;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -76,7 +83,7 @@ module deskew_fifo
       state <= PAIRING;
       delay_a <= flag_a;
       delay_b <= flag_b;
-    end else if (pair_error) begin
+    end else if (pair_miss) begin
       state <= ARMED;
       delay_a <= 1'b0;
       delay_b <= 1'b0;
@@ -91,18 +98,22 @@ module deskew_fifo
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
-    end else if (write_enable) begin
+    end else if (write) begin
       write_pointer <= write_pointer + 7'd1;
     end
   end
 
   // Precompute both outcomes so that read_enable only drives the last mux.
-  assign level_if_idle = clear ? 8'd0 : level + 8'(write_enable);
-  assign level_if_read = clear ? 8'd0 : level + 8'(write_enable) - 8'd1;
+  assign level_up = level + 8'd1;
+  assign level_down = level - 8'd1;
+  assign level_if_idle = clear ? 8'd0 : (write ? level_up : level);
+  assign level_if_read = clear ? 8'd0 : (write ? level : level_down);
   assign read_pointer_if_idle = clear ? 7'd0 : read_pointer;
   assign read_pointer_if_read = clear ? 7'd0 : read_pointer + 7'd1;
-  assign ready_if_idle = level_if_idle != 8'd0;
-  assign ready_if_read = level_if_read != 8'd0;
+
+  // A read finds at least one row, so one more row or a write keeps it ready.
+  assign ready_if_idle = !clear && (level != 8'd0 || write);
+  assign ready_if_read = !clear && (level > 8'd1 || write);
 
   always_ff @(posedge clk) begin
     level <= read_enable ? level_if_read : level_if_idle;
@@ -112,7 +123,7 @@ module deskew_fifo
   // memory
   fifo_ram u_ram (
     .clk(clk),
-    .write_enable(write_enable),
+    .write_enable(write && !clear),
     .write_address(write_pointer),
     .write_data(write_row),
     .read_enable(read_enable),

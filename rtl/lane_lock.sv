@@ -25,9 +25,12 @@ module lane_lock
   localparam logic [1:0] CONFIRM = 2'b01;
   localparam logic [1:0] LOCKED = 2'b10;
 
+  // A slip of 25 positions leaves the offset where it is.
+  localparam int SLIP_STEP = POSITIONS % 25;
+
   logic [1:0]             state;
   logic [4:0]             offset;
-  logic [16:0]            word_count;
+  logic [16:0]            word_count;    // words at this offset, or since the last marker
   logic [1:0]             bad_markers;
   logic [PCS_WIDTH-1:0]   held_word;
   logic [PCS_WIDTH-1:0]   realigned;
@@ -52,8 +55,10 @@ module lane_lock
   logic                   lost;
   logic [4:0]             found_position;
   logic [4:0]             found_lane;
-  logic [5:0]             offset_sum;
+  logic                   found_wrap;
+  logic [POSITIONS-1:0]   position_wrap;
   logic                   offset_wrap;
+  logic [4:0]             offset_step;
   logic [4:0]             offset_next;
   logic [16:0]            count_plus_one;
 
@@ -147,12 +152,20 @@ module lane_lock
   assign current_pair = {realigned, previous};
 
   always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      position_wrap[p] = offset >= 5'(25 - p);
+    end
+  end
+
+  always_comb begin
     found_position = '0;
     found_lane = '0;
+    found_wrap = 1'b0;
     for (int p = POSITIONS - 1; p >= 0; p--) begin
       if (match[p]) begin
         found_position = 5'(p);
         found_lane = current_pair[p + 15 +: 5];
+        found_wrap = position_wrap[p];
       end
     end
   end
@@ -162,10 +175,10 @@ module lane_lock
   assign good_marker = match[0] && current_pair[15 +: 5] == lane_number;
   assign lost = checking && !good_marker && (state == CONFIRM || bad_markers == 2'd2);
 
-  // next offset
-  assign offset_sum = {1'b0, offset} + (found ? {1'b0, found_position} : 6'(POSITIONS));
-  assign offset_wrap = offset_sum >= 6'd25;
-  assign offset_next = offset_wrap ? 5'(offset_sum - 6'd25) : offset_sum[4:0];
+  // Step the offset modulo 25, where adding 7 in five bits takes 25 off.
+  assign offset_step = found ? found_position : 5'(SLIP_STEP);
+  assign offset_wrap = found ? found_wrap : offset >= 5'(25 - SLIP_STEP);
+  assign offset_next = offset + offset_step + (offset_wrap ? 5'd7 : 5'd0);
 
   assign count_plus_one = word_count + 17'd1;
 
@@ -177,10 +190,15 @@ module lane_lock
       word_count <= '0;
       bad_markers <= '0;
     end else if (found) begin
-      // The marker starts in word k-2 of the new frame, or k-1 after a wrap.
+      // Count from the marker found, which starts in word k-2 of the new
+      // frame, or in word k-1 after a wrap.
       state <= CONFIRM;
       offset <= offset_next;
-      word_count <= (offset_wrap ? 17'd1 : 17'd2) + 17'(in_valid);
+      if (found_wrap) begin
+        word_count <= in_valid ? 17'd2 : 17'd1;
+      end else begin
+        word_count <= in_valid ? 17'd3 : 17'd2;
+      end
     end else if (slip) begin
       offset <= offset_next;
       word_count <= '0;
@@ -190,7 +208,7 @@ module lane_lock
       bad_markers <= '0;
     end else if (checking) begin
       state <= LOCKED;
-      word_count <= 17'd2 + 17'(in_valid);
+      word_count <= in_valid ? 17'd3 : 17'd2;
       bad_markers <= good_marker ? 2'd0 : bad_markers + 2'd1;
     end else if (in_valid) begin
       word_count <= count_plus_one;

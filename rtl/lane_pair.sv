@@ -56,7 +56,8 @@ module lane_pair
     reset_n <= core_rst_n;
   end
 
-  // marker spacing for the lock units
+  // Register the spacing and its sum for the lock units. A spacing change
+  // always comes with relock, so the cycle of delay is never seen.
   always_ff @(posedge clk) begin
     marker_spacing <= spacing;
     spacing_end <= {1'b0, spacing} + 17'd2;
@@ -132,8 +133,8 @@ module lane_pair
 
   // Leave read_enable a single mux in front of the ready flags.
   for (genvar s = 0; s < 2; s++) begin : g_ready
-    logic both_ready_if_read;
-    logic both_ready_if_idle;
+    (* keep *) logic both_ready_if_read;
+    (* keep *) logic both_ready_if_idle;
 
     assign both_ready_if_read = fifo_ready_if_read[2 * s] && fifo_ready_if_read[2 * s + 1];
     assign both_ready_if_idle = fifo_ready_if_idle[2 * s] && fifo_ready_if_idle[2 * s + 1];
