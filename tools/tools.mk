@@ -1,0 +1,21 @@
+# Tool commands and options
+
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_CMD := $(SYNTH_TOOL) --run-record
+SYNTH_TCL := tools/synth.tcl
+
+# place and route, through the stock flow
+PNR_EXE := /usr/local/bin/laypnr
+PNR_NAME := laypnr
+
+# Abstracts, checks and reports that read a layout outside the stock flow.
+PNR_CMD := $(PNR_EXE) -exit -no_splash
+
+# simulation
+SIM_CMD := poppy
+
+# equivalence
+EQUIV_CMD := eqcheck
+EQUIV_JOB := tools/equivalence.tcl
+EQUIV_WALL_S := 1200
