@@ -1,0 +1,91 @@
+# Lane-pair slice constraints
+
+# Times are in ps and loads in fF. The mode is func unless the sign-off names shift.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# core clock
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 941
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its delays and checks get 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Hold scan shift off in func and on in shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Port budgets, from the floorplan of the top and the read loop's split:
+#
+#   path                              source  top  sink
+#   register of the top to a slice       100  470   341
+#   slice register to the top or crossbar 200  470   241
+#   lane_ready to read_enable            180  260   230
+#   SRAM to crossbar input               300  470   141
+#
+# An input's delay is the source and top share. An output's delay is the top
+# and sink share less the 30 ps of setup uncertainty that the timer adds
+# again. The SRAM's source share holds its 240 ps of clock to output, derated,
+# and the wire to the pin. The sink's 230 ps of the read loop hold the setup
+# uncertainty too.
+
+# SerDes words from the top's edge registers
+set_input_delay {*}$outside -max 570 [get_ports {serdes_data[*] serdes_valid[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {serdes_data[*] serdes_valid[*]}]
+
+# configuration, restarts and reset from the top's core registers
+set_input_delay {*}$outside -max 570 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
+
+# read loop
+set_output_delay {*}$outside -max 731 [get_ports {lane_ready[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {lane_ready[*]}]
+set_input_delay {*}$outside -max 711 [get_ports {read_enable[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {read_enable[*]}]
+
+# SRAM read data to the crossbar's input registers
+set_output_delay {*}$outside -max 611 [get_ports {ram_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {ram_rdata[*]}]
+
+# status registers to the top and the crossbar
+set status [get_ports {marker_seen[*] lock[*] lane_number[*] gearbox_overflow[*] fifo_overflow[*] pair_error[*]}]
+set_output_delay {*}$outside -max 711 $status
+set_output_delay {*}$outside -min 0 $status
+
+# scan, with the top's 2 ns and as much again for the wires of the top in shift
+if {$mode eq "shift"} {
+  set scan_budget 4000
+} else {
+  set scan_budget [expr {$period / 2}]
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

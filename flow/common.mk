@@ -1,0 +1,37 @@
+# Settings shared by every level
+
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+
+# netlist of synthesis and the constraints of the level
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/$(DESIGN_NAME)/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+
+# thresholds, the first giving flip-flops, taps, ties and fill
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# corners: slow for setup, fast for hold; the SRAM has a typical view only
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
+# tracks and layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+
+# floorplan hooks
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PIN_ORDER_FILE = $(PROJECT_DIR)/flow/pins/$(DESIGN_NAME).csv
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement hooks
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+export REMOVE_ABC_BUFFERS = 0

@@ -1,0 +1,52 @@
+# SRAM placement
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set channel $::env(SRAM_CHANNEL)
+set halo $::env(SRAM_HALO)
+
+# SRAMs in the order of their FIFOs
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+if {[llength $srams] != 4} {
+  error "macros: expected 4 SRAMs, found [llength $srams]"
+}
+set master [[lindex $srams 0] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+
+# Two columns at the north-east corner of the core, flush with its edges. The
+# east column keeps its pins on the west, and the west column is mirrored, so
+# both face the channel between them. FIFOs 0 and 1 take the west column.
+set east_x [expr {$core_x1 - $width}]
+set west_x [expr {$east_x - $channel - $width}]
+set places [list \
+  [list $west_x [expr {$core_y1 - $height}] MY] \
+  [list $west_x [expr {$core_y1 - 2 * $height}] MY] \
+  [list $east_x [expr {$core_y1 - $height}] R0] \
+  [list $east_x [expr {$core_y1 - 2 * $height}] R0]]
+
+foreach inst $srams place $places {
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts "macros: [$inst getName] at $x $y $orient"
+}
+
+# Keep cells out of a halo round each column.
+foreach x [list $west_x $east_x] {
+  set x0 [expr {round(($x - $halo) * $dbu)}]
+  set y0 [expr {round(($core_y1 - 2 * $height - $halo) * $dbu)}]
+  set x1 [expr {round(($x + $width + $halo) * $dbu)}]
+  set y1 [expr {round(($core_y1 + $halo) * $dbu)}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}

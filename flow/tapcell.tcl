@@ -1,0 +1,10 @@
+# Taps and end caps
+
+# Taps every 25 um keep each cell within the kit's 30 um. Rows are cut a halo
+# away from each macro, and the SRAM channel is wide enough to keep its taps.
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)
