@@ -221,7 +221,7 @@ module lane_lock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_number <= '0;
-    end else if (found && !relock) begin
+    end else if (found) begin
       lane_number <= found_lane;
     end
   end
