@@ -87,8 +87,11 @@ Lock unit
 ~~~~~~~~~
 
 Each PCS lane has a lock unit with a realigner, ``P`` comparators and a lock
-state machine. ``P`` is the parameter ``MARKER_POSITIONS`` (1 to 25). It is
-set to 5 from the first trial synthesis (see *Sizes*).
+state machine. ``P`` is the parameter ``MARKER_POSITIONS`` (1 to 25). The
+plan was 5. The trial synthesis found each step of ``P`` to cost about 200
+cells of a slice rather than the planned 1,400, so ``P`` is set to 25, the
+value that brings the slice nearest its planned size. At 25 every bit position
+is compared in every cycle, and a lane locks within two marker periods.
 
 The unit counts the valid words at its input; word ``k`` is ``x[k]``. The
 realigner has an offset ``o`` in 0 to 24. When ``x[k]`` arrives, the realigner

@@ -10,7 +10,7 @@ package rx_pma_pkg;
 
   // alignment marker
   localparam logic [39:0] MARKER_PATTERN = 40'hC53A96F02D;
-  localparam int MARKER_POSITIONS = 5;
+  localparam int MARKER_POSITIONS = 25;
   localparam int LOCK_BAD_MARKERS = 3;
   localparam logic [15:0] MIN_SPACING = 16'd256;
   localparam logic [15:0] DEFAULT_SPACING = 16'd16384;

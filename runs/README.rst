@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at
+the slow corner in ps, hold is the worst hold slack at the fast corner in ps,
+and area is the standard-cell area in um2 (macros excluded). A dash means that
+the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - :doc:`trial_synthesis`
+     - lane_pair
+     - 8bf1e79
+     - synthesis, P = 5
+     - 0
+     - 0
+     - -
+     - -
+     - -
+     - 10,160
+     - 2,656
