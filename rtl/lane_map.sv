@@ -46,7 +46,7 @@ module lane_map
         MODE_4X200G: begin
           group_bits = 5'b11000;
         end
-        default: begin
+        MODE_8X100G: begin
           group_bits = 5'b11100;
         end
       endcase
