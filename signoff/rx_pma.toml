@@ -1,0 +1,45 @@
+# Receive PMA top level
+include = "signoff/rx_pma.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rx_pma/synth.v"
+def = "build/rx_pma/final/rx_pma.def"
+gds = "build/rx_pma/final/rx_pma.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "lane_pair"
+lef = "build/lane_pair/views/lane_pair.lef"
+gds = "build/lane_pair/final/lane_pair.gds"
+lib = { slow = "build/lane_pair/views/lane_pair_slow.lib", fast = "build/lane_pair/views/lane_pair_fast.lib", typical = "build/lane_pair/views/lane_pair_typical.lib" }
+
+[[macro]]
+name = "reorder_crossbar"
+lef = "build/reorder_crossbar/views/reorder_crossbar.lef"
+gds = "build/reorder_crossbar/final/reorder_crossbar.gds"
+lib = { slow = "build/reorder_crossbar/views/reorder_crossbar_slow.lib", fast = "build/reorder_crossbar/views/reorder_crossbar_fast.lib", typical = "build/reorder_crossbar/views/reorder_crossbar_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rx_pma.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rx_pma.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own two-stage synchronizer"
