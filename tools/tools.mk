@@ -17,5 +17,5 @@ SIM_CMD := poppy
 
 # equivalence
 EQUIV_CMD := eqcheck
-EQUIV_JOB := tools/equivalence.tcl
+EQUIV_SCRIPT := tools/equivalence.sh
 EQUIV_WALL_S := 1200
