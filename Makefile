@@ -62,10 +62,19 @@ SYNTH_MACRO_LEFS_lane_pair := $(SRAM_LEF)
 EXTRA_LEFS_lane_pair := $(SRAM_LEF)
 EXTRA_LIBS_lane_pair := $(SRAM_LIB)
 
+# The top sees its partitions through the views of their placed layouts.
+ABSTRACTS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
+BOX_LIBS_rx_pma := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_slow.lib)
+BOX_LEFS_rx_pma := $(ABSTRACTS)
+EXTRA_LEFS_rx_pma := $(ABSTRACTS)
+EXTRA_LIBS_rx_pma := $(BOX_LIBS_rx_pma)
+SYNTH_DEPS_rx_pma := $(ABSTRACTS)
+FLOORPLAN_DEPS_rx_pma := $(ABSTRACTS)
+
 define synth_rules
 SETTINGS_synth-$(1) := $(VT) | $(DONT_USE) | $(SYNTH_BLACKBOXES_$(1)) | $(SYNTH_KEEP_MODULES_$(1)) | $(SYNTH_MACRO_LIBS_$(1))
 
-$(BUILD)/$(1)/synth.v: $(call hashes,$(RTL) constraints/$(1).sdc $(SYNTH_TCL) tools/tools.mk) $(call setting,synth-$(1))
+$(BUILD)/$(1)/synth.v: $(call hashes,$(RTL) constraints/$(1).sdc $(SYNTH_TCL) tools/tools.mk) $(call setting,synth-$(1)) $(SYNTH_DEPS_$(1))
 	@echo "== synthesis of $(1)"
 	@mkdir -p $(BUILD)/$(1)/synth
 	LEVEL=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
@@ -93,22 +102,39 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(PROJECT)/$(call flow_dir,$(1)) OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-FLOORPLAN_FILES = flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl
+FLOORPLAN_FILES = flow/write_def.tcl flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
+
+# Outlines follow the synthesized area; the top's follows its partitions'.
+SIZES_ARGS_lane_pair = --netlist $(BUILD)/lane_pair/synth.v --platform $(PLATFORM_DIR)
+SIZES_ARGS_reorder_crossbar = --netlist $(BUILD)/reorder_crossbar/synth.v --platform $(PLATFORM_DIR)
+SIZES_ARGS_rx_pma = --partitions $(BUILD)/lane_pair/sizes.mk $(BUILD)/reorder_crossbar/sizes.mk
+SIZES_DEPS_lane_pair = $(BUILD)/lane_pair/synth.v
+SIZES_DEPS_reorder_crossbar = $(BUILD)/reorder_crossbar/synth.v
+SIZES_DEPS_rx_pma = $(BUILD)/lane_pair/sizes.mk $(BUILD)/reorder_crossbar/sizes.mk
 
 define layout_rules
 SETTINGS_layout-$(1) := $(DONT_USE) | $(THREADS) | $(PNR_EXE)
 
-$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.v $(call hashes,flow/$(1)/config.mk flow/pins/$(1).csv constraints/$(1).sdc $(FLOORPLAN_FILES) tools/tools.mk) $(call setting,layout-$(1)) $(FLOORPLAN_DEPS_$(1))
+$(BUILD)/$(1)/sizes.mk: $(SIZES_DEPS_$(1)) $(call hashes,scripts/floorplan_sizes.py scripts/count_cells.py flow/$(1)/config.mk)
+	@mkdir -p $(BUILD)/$(1)
+	python3 scripts/floorplan_sizes.py $(1) --config flow/$(1)/config.mk --output $$@.new $(SIZES_ARGS_$(1))
+	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/sizes.mk $(call hashes,flow/$(1)/config.mk flow/pins/$(1).csv constraints/$(1).sdc $(FLOORPLAN_FILES) tools/tools.mk) $(call setting,layout-$(1)) $(FLOORPLAN_DEPS_$(1))
 	@echo "== floorplan of $(1)"
 	rm -rf $(call flow_dir,$(1))
 	$(call orfs,$(1)) do-yosys do-1_synth
 	$(call orfs,$(1)) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	DB=$(call results,$(1))/2_floorplan.odb DEF=$(BUILD)/$(1)/floorplan.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" $(PNR_CMD) flow/write_def.tcl > $(BUILD)/$(1)/floorplan_def.log 2>&1
 	touch $$@
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/floorplan.done $(call hashes,$(PLACE_FILES))
 	@echo "== placement of $(1)"
 	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call orfs,$(1)) do-3_6_place_repair_timing
+	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
 	touch $$@
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.done
@@ -117,9 +143,61 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.done
 	SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
 	$(PNR_CMD) flow/place_checks.tcl 2>&1 | tee $(BUILD)/$(1)/place_checks.log
 	cp $(BUILD)/$(1)/place/$(1).def $$@
+	python3 scripts/check_floorplan.py $(1) --placed $$@ --floorplan $(BUILD)/$(1)/floorplan.def \
+	  --config flow/$(1)/config.mk --pins flow/pins/$(1).csv --platform $(PLATFORM_DIR) \
+	  $(addprefix --extra-lef ,$(EXTRA_LEFS_$(1))) | tee $(BUILD)/$(1)/check_floorplan.log
 
 .PHONY: floorplan-$(1) place-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.done
 place-$(1): $(BUILD)/$(1)/placed.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
+
+# abstracts of the placed partitions, one session a corner
+define abstract_rules
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place.done $(call hashes,flow/abstract.tcl)
+	@echo "== abstract of $(1)"
+	for corner in slow fast; do \
+	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  VIEW_CORNER=$$$$corner $(PNR_CMD) flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# ---------------------------------------------------------------- checks
+
+# The placed netlist against the RTL, with scan shift held off
+define equivalence_rules
+$(BUILD)/$(1)/equivalence.done: $(BUILD)/$(1)/placed.def $(call hashes,$(EQUIV_SCRIPT))
+	@echo "== equivalence of $(1)"
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(EQUIV_SCRIPT) $(1) $(BUILD)/$(1)/place/$(1).v $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence
+	touch $$@
+
+.PHONY: equivalence-$(1)
+equivalence-$(1): $(BUILD)/$(1)/equivalence.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
+
+# The floorplan check must fail on a layout that breaks its rules.
+.PHONY: test-floorplan-check
+test-floorplan-check:
+	@echo "== floorplan check on a bad layout, which it must fail"
+	@if python3 scripts/check_floorplan.py bad --placed tests/cases/floorplan_bad/layout.def \
+	  --floorplan tests/cases/floorplan_bad/layout.def --config tests/cases/floorplan_bad/config.mk \
+	  --pins tests/cases/floorplan_bad/pins.csv --platform $(PLATFORM_DIR); then \
+	  echo "floorplan check: passed a bad layout"; exit 1; \
+	else \
+	  echo "floorplan check: failed the bad layout, as it must"; \
+	fi
+
+# CI: the slice through placement with its checks and proof, and the
+# floorplan check's own test
+.PHONY: ci-place
+ci-place: test-floorplan-check place-lane_pair equivalence-lane_pair
+	@echo "== ci-place passes"

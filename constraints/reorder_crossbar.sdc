@@ -1,9 +1,9 @@
 # Reorder crossbar constraints
 
-# Times are in ps and loads in fF. The mode is func unless the sign-off names shift.
+# Times are in ps and loads in fF. The mode is func unless MODE names shift.
 set mode func
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
 }
 
 # core clock
@@ -29,8 +29,11 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# Drive the inputs and load the outputs. Timing views of the partition are
+# written without the drivers, which the top's own cells replace.
+if {![info exists ::env(PARTITION_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers.

@@ -38,6 +38,19 @@ proc track_of {block layer edge coordinate dbu} {
   return [expr {($origin + $index * $step) / double($dbu)}]
 }
 
+# Places in the pin-order file may name the die's width and height, and the
+# left and right edges of the partitions that the top places.
+set width [expr {$die_x1 - $die_x0}]
+set height [expr {$die_y1 - $die_y0}]
+if {[info exists ::env(PARTITION_PLACES)]} {
+  foreach place $::env(PARTITION_PLACES) {
+    lassign [split $place :] name x y orient
+    set master [[$block findInst $name] getMaster]
+    set left($name) $x
+    set right($name) [expr {$x + [$master getWidth] / double($dbu)}]
+  }
+}
+
 # groups of the pin-order file
 set order [open $::env(PIN_ORDER_FILE)]
 gets $order
@@ -48,6 +61,8 @@ while {[gets $order line] >= 0} {
     continue
   }
   lassign [split $line ,] edge from to layers words
+  set from [expr $from]
+  set to [expr $to]
   set names [pin_names $words]
   set count [llength $names]
   puts "pins: $count on the $edge edge from $from to $to um on $layers"
@@ -67,13 +82,13 @@ while {[gets $order line] >= 0} {
       set along [track_of $block $layer $edge [expr {$along + [$layer getPitch] / double($dbu)}] $dbu]
     }
     dict set used $layer_name,$edge,$along 1
-    set width [expr {[$layer getWidth] / double($dbu)}]
+    set pin_width [expr {[$layer getWidth] / double($dbu)}]
     set length 0.4
     switch $edge {
-      south {set location [list $along $die_y0]; set size [list $width $length]}
-      north {set location [list $along $die_y1]; set size [list $width $length]}
-      west {set location [list $die_x0 $along]; set size [list $length $width]}
-      east {set location [list $die_x1 $along]; set size [list $length $width]}
+      south {set location [list $along $die_y0]; set size [list $pin_width $length]}
+      north {set location [list $along $die_y1]; set size [list $pin_width $length]}
+      west {set location [list $die_x0 $along]; set size [list $length $pin_width]}
+      east {set location [list $die_x1 $along]; set size [list $length $pin_width]}
     }
     place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size \
       -force_to_die_boundary

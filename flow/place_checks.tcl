@@ -76,6 +76,7 @@ puts $summary "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_
 close $summary
 
 write_def $out/$level.def
+write_verilog -remove_cells [get_lib_cells TAPCELL*] $out/$level.v
 
 # Every endpoint is constrained and every port has its delay.
 sta::redirect_string_begin

@@ -4,18 +4,19 @@ export DESIGN_NAME = lane_pair
 export DESIGN_NICKNAME = lane_pair
 include $(PROJECT_DIR)/flow/common.mk
 
+# The outline is 135 um tall, and as wide as 53% of the core at the start
+# needs: synthesized cells with their scan twins, taps and macros. The
+# specification, section Floorplan, derives it.
+export DIE_HEIGHT = 135
+export START_UTILIZATION = 53
+include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
+
 # SRAMs
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_FAST_LIBS = $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
-
-# Outline of 42.66 x 135 um, and a core 0.54 um inside it of 770 sites by
-# 496 rows, for 53% at the start. The specification, section Floorplan,
-# derives it from the synthesized area.
-export DIE_AREA = 0 0 42.66 135
-export CORE_AREA = 0.54 0.54 42.12 134.46
 
 # Partitions route to M6, where their supply straps are the pins.
 export MAX_ROUTING_LAYER = M6

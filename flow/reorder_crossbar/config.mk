@@ -1,0 +1,24 @@
+# Reorder crossbar
+
+export DESIGN_NAME = reorder_crossbar
+export DESIGN_NICKNAME = reorder_crossbar
+include $(PROJECT_DIR)/flow/common.mk
+
+# The outline is 135 um tall, and as wide as 50% of the core at the start
+# needs: synthesized cells with their scan twins, taps and macros. The
+# specification, section Floorplan, derives it.
+export DIE_HEIGHT = 135
+export START_UTILIZATION = 50
+include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
+
+
+# Partitions route to M6, where their supply straps are the pins.
+export MAX_ROUTING_LAYER = M6
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# scan: 12 chains on the core clock
+export SCAN_CHAINS = clk 0 11
+
+# placement
+export PLACE_DENSITY = 0.58

@@ -1,0 +1,39 @@
+# Receive PMA top level
+
+export DESIGN_NAME = rx_pma
+export DESIGN_NICKNAME = rx_pma
+include $(PROJECT_DIR)/flow/common.mk
+
+# Partitions are hardened blocks, placed from their abstracts.
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/lane_pair/abstract/lane_pair.lef \
+  $(PROJECT_DIR)/build/reorder_crossbar/abstract/reorder_crossbar.lef
+export ADDITIONAL_SLOW_LIBS = $(PROJECT_DIR)/build/lane_pair/abstract/lane_pair_slow.lib \
+  $(PROJECT_DIR)/build/reorder_crossbar/abstract/reorder_crossbar_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PROJECT_DIR)/build/lane_pair/abstract/lane_pair_fast.lib \
+  $(PROJECT_DIR)/build/reorder_crossbar/abstract/reorder_crossbar_fast.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Five partitions in one row, west to east, over a south strip for the edge
+# registers and under a north channel for the read control, the register port,
+# the reset synchronizers and the scan wiring. The slices east of the crossbar
+# are mirrored copies.
+export EDGE_MARGIN = 2.0
+export PARTITION_CHANNEL = 10.0
+export SOUTH_STRIP = 12.0
+export NORTH_CHANNEL = 10.0
+export PARTITION_ORDER = u_pair_0:lane_pair:R0 u_pair_1:lane_pair:R0 \
+  u_crossbar:reorder_crossbar:R0 u_pair_2:lane_pair:MY u_pair_3:lane_pair:MY
+include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
+
+# The top routes to M7; M8 and M9 carry power only.
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/partitions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# scan: 10 chains on the core clock and one on the register clock
+export SCAN_CHAINS = clk 76 85 reg_clk 86 86
+
+# placement
+export PLACE_DENSITY = 0.55
