@@ -37,7 +37,7 @@ if {$mode eq "shift"} {
 # Drive the inputs and load the outputs. Timing views of the partition are
 # written without the drivers, which the top's own cells replace.
 if {![info exists ::env(PARTITION_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 

@@ -35,7 +35,7 @@ if {$mode eq "shift"} {
 }
 
 # Drive the inputs and load the outputs.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers.
@@ -73,15 +73,13 @@ for {set chain 0} {$chain < 86} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_scan_in [get_ports $core_scan_in]
-set core_scan_out [get_ports $core_scan_out]
-set_input_delay {*}$core -max $scan_budget $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max $scan_budget $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$register -max 2000 [get_ports {scan_in[86]}]
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$register -max $scan_budget [get_ports {scan_in[86]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[86]}]
-set_output_delay {*}$register -max 2000 [get_ports {scan_out[86]}]
+set_output_delay {*}$register -max $scan_budget [get_ports {scan_out[86]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[86]}]
 
 # The core reset is asserted asynchronously at its pin and released through
