@@ -105,21 +105,21 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_FILES = flow/write_def.tcl flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
 
-# Outlines follow the synthesized area; the top's follows its partitions'.
-SIZES_ARGS_lane_pair = --netlist $(BUILD)/lane_pair/synth.v --platform $(PLATFORM_DIR)
-SIZES_ARGS_reorder_crossbar = --netlist $(BUILD)/reorder_crossbar/synth.v --platform $(PLATFORM_DIR)
-SIZES_ARGS_rx_pma = --partitions $(BUILD)/lane_pair/sizes.mk $(BUILD)/reorder_crossbar/sizes.mk
-SIZES_DEPS_lane_pair = $(BUILD)/lane_pair/synth.v
-SIZES_DEPS_reorder_crossbar = $(BUILD)/reorder_crossbar/synth.v
-SIZES_DEPS_rx_pma = $(BUILD)/lane_pair/sizes.mk $(BUILD)/reorder_crossbar/sizes.mk
+# Outlines follow the synthesized area of both partitions, and one partition
+# height holds the top to its aspect ratio. Each sizes.mk changes only when
+# its outline does.
+SIZES := $(foreach level,$(LEVELS),$(BUILD)/$(level)/sizes.mk)
+$(BUILD)/sizes.done: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/synth.v) \
+  $(call hashes,scripts/floorplan_sizes.py scripts/count_cells.py $(foreach level,$(LEVELS),flow/$(level)/config.mk))
+	@mkdir -p $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	python3 scripts/floorplan_sizes.py --platform $(PLATFORM_DIR) --build $(BUILD) --top flow/rx_pma/config.mk \
+	  $(foreach level,$(PARTITIONS),$(level)=flow/$(level)/config.mk:$(BUILD)/$(level)/synth.v) | tee $(BUILD)/sizes.txt
+	touch $@
+$(SIZES): $(BUILD)/sizes.done ;
 
 define layout_rules
 SETTINGS_layout-$(1) := $(DONT_USE) | $(THREADS) | $(PNR_EXE)
 
-$(BUILD)/$(1)/sizes.mk: $(SIZES_DEPS_$(1)) $(call hashes,scripts/floorplan_sizes.py scripts/count_cells.py flow/$(1)/config.mk)
-	@mkdir -p $(BUILD)/$(1)
-	python3 scripts/floorplan_sizes.py $(1) --config flow/$(1)/config.mk --output $$@.new $(SIZES_ARGS_$(1))
-	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/sizes.mk $(call hashes,flow/$(1)/config.mk flow/pins/$(1).csv constraints/$(1).sdc $(FLOORPLAN_FILES) tools/tools.mk) $(call setting,layout-$(1)) $(FLOORPLAN_DEPS_$(1))
 	@echo "== floorplan of $(1)"

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Outline of a level from its synthesized area"""
+"""Outlines of the partitions and the top from the synthesized area"""
 
 import argparse
 import math
+import os
 import re
 
 from count_cells import cell_sizes, instances
@@ -11,6 +12,7 @@ SITE = 0.054
 ROW = 0.27
 MARGIN = 0.54
 TAP_DISTANCE = 25.0
+TAP_AREA = 0.108 * 0.27
 
 
 def settings(path):
@@ -24,104 +26,110 @@ def settings(path):
     return values
 
 
-def partition(args):
-    config = settings(args.config)
-    sizes = cell_sizes(args.platform)
-    cells, _ = instances(args.netlist)
-    height = float(config["DIE_HEIGHT"])
-    target = float(config["START_UTILIZATION"]) / 100.0
+def on_grid(value, step):
+    """The first point of a grid from the core's corner at or past value"""
+    return round(MARGIN + math.ceil(round((value - MARGIN) / step, 6)) * step, 3)
 
-    # cells after the scan swap, and macros
+
+def needed_area(netlist, sizes):
+    """Cells with their scan twins, and macros, in um2"""
+    cells, _ = instances(netlist)
     cell_area = 0.0
     macro_area = 0.0
     for cell, count in cells.items():
         if cell not in sizes:
             continue
-        area = sizes[cell] * count
         swap = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", cell)
-        if swap:
-            area = sizes[f"SDFHx{swap.group(1)}_ASAP7_75t_{swap.group(2)}"] * count
+        area = sizes[f"SDFHx{swap.group(1)}_ASAP7_75t_{swap.group(2)}"] if swap else sizes[cell]
         if cell.startswith("fakeregfile"):
-            macro_area += area
+            macro_area += area * count
         else:
-            cell_area += area
+            cell_area += area * count
+    return cell_area, macro_area
 
-    # taps: an end cap at each end of a row and one every 25 um
+
+def core_width(area, target, rows):
+    """Core width for the target share, taps counted"""
+    width = area / target / (rows * ROW)
+    taps = rows * (2 + math.floor(width / TAP_DISTANCE)) * TAP_AREA
+    width = (area + taps) / target / (rows * ROW)
+    return math.ceil(width / SITE) * SITE, taps
+
+
+def outline(blocks, top, height):
+    """Partition widths and places, and the top's outline, for one partition height"""
     rows = round((height - 2 * MARGIN) / ROW)
-    tap_area = sizes["TAPCELL_ASAP7_75t_L"]
-    core_height = rows * ROW
-    width = (cell_area + macro_area) / target / core_height
-    taps = rows * (2 + math.floor(width / TAP_DISTANCE)) * tap_area
-    width = (cell_area + macro_area + taps) / target / core_height
-    sites = math.ceil(width / SITE)
-    core_width = sites * SITE
-    die_width = core_width + 2 * MARGIN
-    share = 100.0 * (cell_area + macro_area + taps) / (core_width * core_height)
-
-    print(f"{args.level}: cells {cell_area:.1f} um2, taps {taps:.1f} um2, macros {macro_area:.1f} um2")
-    print(f"{args.level}: core {core_width:.3f} x {core_height:.2f} um ({sites} sites, {rows} rows), {share:.1f}% at the start")
-    print(f"{args.level}: outline {die_width:.3f} x {height:.2f} um")
-    with open(args.output, "w") as out:
-        out.write(f"export DIE_AREA = 0 0 {die_width:.3f} {height:.3f}\n")
-        out.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {die_width - MARGIN:.3f} {height - MARGIN:.3f}\n")
-        out.write(f"export DIE_WIDTH = {die_width:.3f}\n")
-
-
-def top(args):
-    config = settings(args.config)
-    blocks = {}
-    for path in args.partitions:
-        values = settings(path)
-        name = re.search(r"/([^/]+)/sizes\.mk$", path).group(1)
-        blocks[name] = float(values["DIE_WIDTH"]), float(values["DIE_AREA"].split()[3])
-    edge = float(config["EDGE_MARGIN"])
-    channel = float(config["PARTITION_CHANNEL"])
-    south = float(config["SOUTH_STRIP"])
-    north = float(config["NORTH_CHANNEL"])
-
-    # Partitions west to east, on the top's site and row grid.
-    def on_sites(value):
-        return round(MARGIN + math.ceil(round((value - MARGIN) / SITE, 6)) * SITE, 3)
-
-    def on_rows(value):
-        return round(MARGIN + math.ceil(round((value - MARGIN) / ROW, 6)) * ROW, 3)
-
-    order = config["PARTITION_ORDER"].split()
-    y = on_rows(south)
-    x = on_sites(edge)
+    widths = {}
+    for name, (area, target) in blocks.items():
+        width, taps = core_width(area, target, rows)
+        widths[name] = (round(width + 2 * MARGIN, 3), taps, width, rows)
+    y = on_grid(float(top["SOUTH_STRIP"]), ROW)
+    x = on_grid(float(top["EDGE_MARGIN"]), SITE)
+    channel = float(top["PARTITION_CHANNEL"])
     places = []
-    for entry in order:
+    for entry in top["PARTITION_ORDER"].split():
         instance, design, orient = entry.split(":")
-        width, height = blocks[design]
         places.append((instance, x, y, orient))
-        x = on_sites(x + width + channel)
-    die_width = round(on_sites(x - channel + edge - MARGIN) + MARGIN, 3)
-    tallest = max(height for _, height in blocks.values())
-    die_height = round(on_rows(y + tallest + north - MARGIN) + MARGIN, 3)
+        x = on_grid(x + widths[design][0] + channel, SITE)
+    die_width = round(on_grid(x - channel + float(top["EDGE_MARGIN"]) - MARGIN, SITE) + MARGIN, 3)
+    die_height = round(on_grid(y + height + float(top["NORTH_CHANNEL"]) - MARGIN, ROW) + MARGIN, 3)
+    return widths, places, die_width, die_height
 
-    print(f"{args.level}: outline {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.2f} to 1")
-    with open(args.output, "w") as out:
-        out.write(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}\n")
-        out.write(f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {die_width - MARGIN:.3f} {die_height - MARGIN:.3f}\n")
-        out.write(f"export DIE_WIDTH = {die_width:.3f}\n")
-        out.write("export PARTITION_PLACES = " + " ".join(f"{i}:{x:.3f}:{y:.3f}:{o}" for i, x, y, o in places) + "\n")
-        for instance, x, y, orient in places:
-            print(f"{args.level}: {instance} at {x:.3f} {y:.3f} {orient}")
+
+def write(path, lines):
+    text = "".join(line + "\n" for line in lines)
+    if os.path.exists(path) and open(path).read() == text:
+        return
+    with open(path, "w") as out:
+        out.write(text)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level")
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--output", required=True)
-    parser.add_argument("--netlist")
-    parser.add_argument("--platform")
-    parser.add_argument("--partitions", nargs="*")
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--top", required=True, help="the top's config.mk")
+    parser.add_argument("partitions", nargs="+", help="NAME=CONFIG:NETLIST")
     args = parser.parse_args()
-    if args.partitions:
-        top(args)
-    else:
-        partition(args)
+    sizes = cell_sizes(args.platform)
+    top = settings(args.top)
+
+    blocks = {}
+    for entry in args.partitions:
+        name, files = entry.split("=")
+        config, netlist = files.split(":")
+        cell_area, macro_area = needed_area(netlist, sizes)
+        target = float(settings(config)["START_UTILIZATION"]) / 100.0
+        blocks[name] = (cell_area + macro_area, target)
+        print(f"{name}: cells {cell_area:.1f} um2 with scan twins, macros {macro_area:.1f} um2, {100 * target:.0f}% at the start")
+
+    # The tallest partition height, on the row grid, that keeps the top at
+    # least as wide as the aspect ratio asks; SRAM columns set the least.
+    aspect = float(top["ASPECT_RATIO"])
+    rows = math.ceil((float(top["LEAST_PARTITION_HEIGHT"]) - 2 * MARGIN) / ROW)
+    while True:
+        _, _, die_width, die_height = outline(blocks, top, (rows + 1) * ROW + 2 * MARGIN)
+        if die_width < aspect * die_height:
+            break
+        rows += 1
+    height = round(rows * ROW + 2 * MARGIN, 3)
+    widths, places, die_width, die_height = outline(blocks, top, height)
+
+    for name, (width, taps, core, rows) in widths.items():
+        print(f"{name}: core {core:.3f} x {rows * ROW:.2f} um ({round(core / SITE)} sites, {rows} rows), taps {taps:.1f} um2")
+        print(f"{name}: outline {width:.3f} x {height:.3f} um")
+        write(f"{args.build}/{name}/sizes.mk", [
+            f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}",
+            f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {width - MARGIN:.3f} {height - MARGIN:.3f}",
+        ])
+    print(f"rx_pma: outline {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.2f} to 1")
+    for instance, x, y, orient in places:
+        print(f"rx_pma: {instance} at {x:.3f} {y:.3f} {orient}")
+    write(f"{args.build}/rx_pma/sizes.mk", [
+        f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}",
+        f"export CORE_AREA = {MARGIN:.3f} {MARGIN:.3f} {die_width - MARGIN:.3f} {die_height - MARGIN:.3f}",
+        "export PARTITION_PLACES = " + " ".join(f"{i}:{x:.3f}:{y:.3f}:{o}" for i, x, y, o in places),
+    ])
 
 
 if __name__ == "__main__":

@@ -4,10 +4,9 @@ export DESIGN_NAME = reorder_crossbar
 export DESIGN_NICKNAME = reorder_crossbar
 include $(PROJECT_DIR)/flow/common.mk
 
-# The outline is 135 um tall, and as wide as 50% of the core at the start
-# needs: synthesized cells with their scan twins, taps and macros. The
-# specification, section Floorplan, derives it.
-export DIE_HEIGHT = 135
+# The outline is as wide as 50% of the core at the start needs, counting
+# synthesized cells with their scan twins, taps and macros, and as tall as the
+# top's aspect ratio allows. The specification, section Floorplan, derives it.
 export START_UTILIZATION = 50
 include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
 

@@ -23,6 +23,11 @@ export SOUTH_STRIP = 12.0
 export NORTH_CHANNEL = 10.0
 export PARTITION_ORDER = u_pair_0:lane_pair:R0 u_pair_1:lane_pair:R0 \
   u_crossbar:reorder_crossbar:R0 u_pair_2:lane_pair:MY u_pair_3:lane_pair:MY
+
+# The partitions share one height, the tallest that keeps the outline 2:1,
+# and no less than two SRAMs stacked need.
+export ASPECT_RATIO = 2.0
+export LEAST_PARTITION_HEIGHT = 80
 include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
 
 # The top routes to M7; M8 and M9 carry power only.
