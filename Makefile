@@ -199,5 +199,35 @@ test-floorplan-check:
 # CI: the slice through placement with its checks and proof, and the
 # floorplan check's own test
 .PHONY: ci-place
-ci-place: test-floorplan-check place-lane_pair equivalence-lane_pair
+ci-place: test-floorplan-check place-lane_pair test-place-checks equivalence-lane_pair
 	@echo "== ci-place passes"
+
+# The placement checks must fail on a gap in the constraints, a constraint
+# that matches nothing, an illegal macro and an unconnected supply.
+PLACE_BAD := $(BUILD)/place_bad
+place_check_env = LEVEL=lane_pair OUT=$(PLACE_BAD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" \
+	EXTRA_LEFS="$(EXTRA_LEFS_lane_pair)" EXTRA_LIBS="$(EXTRA_LIBS_lane_pair)"
+
+.PHONY: test-place-checks
+test-place-checks: $(BUILD)/lane_pair/place.done
+	@mkdir -p $(PLACE_BAD)
+	@echo "== placement checks on four bad inputs, each of which they must fail"
+	sed '/read_enable\[\*\]}\]$$/d' constraints/lane_pair.sdc > $(PLACE_BAD)/unconstrained.sdc
+	sed 's/^set_load 10 \[all_outputs\]$$/&\nset_load 10 [get_ports no_such_port]/' constraints/lane_pair.sdc > $(PLACE_BAD)/unmatched.sdc
+	for damage in macro supply; do \
+	  $(call place_check_env,$$damage) RESULTS=$(call results,lane_pair) DAMAGE=$$damage \
+	  $(PNR_CMD) tests/cases/place_bad/damage.tcl > $(PLACE_BAD)/damage_$$damage.log 2>&1 || exit 1; \
+	done
+	@failed=0; \
+	for case in unconstrained unmatched macro supply; do \
+	  if [ -f $(PLACE_BAD)/$$case.sdc ]; then sdc=$(PLACE_BAD)/$$case.sdc; results=$(call results,lane_pair); \
+	  else sdc=constraints/lane_pair.sdc; results=$(PLACE_BAD)/$$case; fi; \
+	  if $(call place_check_env,$$case) RESULTS=$$results SDC_FILE=$$sdc \
+	    $(PNR_CMD) flow/place_checks.tcl > $(PLACE_BAD)/$$case.log 2>&1; then \
+	    echo "placement checks: passed the $$case case"; failed=$$((failed + 1)); \
+	  else \
+	    echo "placement checks: failed the $$case case, as they must: $$(grep -m1 'checks: FAIL' $(PLACE_BAD)/$$case.log)"; \
+	  fi; \
+	done; \
+	echo "$$((4 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -44,6 +44,8 @@ puts $summary "endpoints_failing [sta::endpoint_violation_count max]"
 close $summary
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $out/paths.txt
 report_checks -path_delay max -group_path_count 500 -format end -digits 1 > $out/endpoints.txt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 10 -digits 1 > $out/internal.txt
 # read loop: inside a slice from its pins, and at the top across the slices
 if {[llength [get_pins -quiet {u_pair_*/read_enable[*]}]]} {
   report_checks -path_delay max -through [get_pins {u_pair_*/read_enable[*]}] -group_path_count 8 -digits 1 > $out/read_loop.txt
