@@ -147,6 +147,13 @@ def main():
             check(got == (design, DEF_ORIENT[orient]), f"partition {instance} is a {design} in {orient}")
         xs = [boxes[name][0] for name in names if name in boxes]
         check(xs == sorted(xs), "partitions stand west to east in the order " + " ".join(names))
+
+        # Channels of the top: between partitions, and to each edge of the die.
+        row = [boxes[name] for name in names if name in boxes]
+        x0, y0, x1, y1 = placed.die
+        gaps = [b[0] - a[2] for a, b in zip(row, row[1:])]
+        gaps += [row[0][0] - x0, x1 - row[-1][2], min(b[1] for b in row) - y0, y1 - max(b[3] for b in row)]
+        check(max(gaps) <= 12.0 + 1e-6, f"no channel of the top wider than 12 um (widest {max(gaps):.2f} um)")
     srams = {name: box for name, box in boxes.items() if macros[name][0].startswith("fakeregfile")}
     if srams:
         # Each SRAM keeps its pins on the left edge of its cell, so the west

@@ -19,7 +19,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 # are mirrored copies.
 export EDGE_MARGIN = 2.0
 export PARTITION_CHANNEL = 10.0
-export SOUTH_STRIP = 12.0
+export SOUTH_STRIP = 11.88
 export NORTH_CHANNEL = 10.0
 export PARTITION_ORDER = u_pair_0:lane_pair:R0 u_pair_1:lane_pair:R0 \
   u_crossbar:reorder_crossbar:R0 u_pair_2:lane_pair:MY u_pair_3:lane_pair:MY
