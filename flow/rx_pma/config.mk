@@ -33,6 +33,7 @@ include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
 # The top routes to M7; M8 and M9 carry power only.
 export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/upper_layers_rc.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/partitions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
