@@ -102,7 +102,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(PROJECT)/$(call flow_dir,$(1)) OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
-FLOORPLAN_FILES = flow/write_def.tcl flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
+FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
 
 # Outlines follow the synthesized area of both partitions, and one partition

@@ -35,3 +35,5 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export REMOVE_ABC_BUFFERS = 0
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
