@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence of a placed netlist and the RTL
-#
-#   tools/equivalence.sh LEVEL NETLIST STAGES OUT
-#
+
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder of OUT with its inputs one folder below. Scan shift is held off,
 # and the scan outputs, which the RTL ties to 0, leave both designs.
