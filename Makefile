@@ -1,12 +1,7 @@
 # Receive PMA implementation flow
-#
-#   make synth-LEVEL       synthesis at the slow corner
-#   make floorplan-LEVEL   floorplan, pins, macros, taps, power grid and scan flops
-#   make place-LEVEL       scan stitching, global and detailed placement, checks
-#   make ci-place          the slice through placement, its checks and its proof
-#
-# LEVEL is lane_pair, reorder_crossbar or rx_pma. A stage runs again when the
-# content of one of its inputs or settings changes, not its date.
+
+# A stage runs again when the content of one of its inputs or settings
+# changes, not its date.
 
 include tools/tools.mk
 
