@@ -25,3 +25,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# Port budgets from the top's floorplan and the read loop's split, as the
+# specification derives them.
+[[timing.port]]
+name = ["read_enable*"]
+input_ns = [0.04, 0.711]
+
+[[timing.port]]
+name = ["serdes_*", "core_rst_n", "spacing*", "relock", "deskew_restart*"]
+input_ns = [0.04, 0.570]
+
+[[timing.port]]
+name = ["lane_ready*"]
+output_ns = [0.0, 0.731]
+
+[[timing.port]]
+name = ["ram_rdata*"]
+output_ns = [0.0, 0.611]
+
+[[timing.port]]
+name = ["marker_seen*", "lock*", "lane_number*", "gearbox_overflow*", "fifo_overflow*", "pair_error*"]
+output_ns = [0.0, 0.711]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.04, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -21,3 +21,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# Port budgets from the top's floorplan, as the specification derives them.
+[[timing.port]]
+name = ["ram_rdata*"]
+input_ns = [0.04, 0.770]
+
+[[timing.port]]
+name = ["lane_number*"]
+input_ns = [0.04, 0.670]
+
+[[timing.port]]
+name = ["core_rst_n", "mode*"]
+input_ns = [0.04, 0.570]
+
+[[timing.port]]
+name = ["xbar_data*", "map_error*"]
+output_ns = [0.0, 0.711]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.04, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.04, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

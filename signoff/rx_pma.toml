@@ -43,3 +43,27 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+# Budgets of the other mode: the locked limits hold the data ports in func and
+# the scan ports in shift, and every port keeps a delay in both modes.
+[[timing.port]]
+name = ["serdes_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["pcs_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
