@@ -118,9 +118,9 @@ end;
 
 -- One cycle, with every combinational value computed from the registers
 -- before any register is loaded. An underrun on a lane delays it by one more
--- word for good, as
--- the gearbox keeps the bits that it could not pass. A lock loss or change of
--- configuration reaches the sequencer as an outside restart.
+-- word for good, as the gearbox keeps the bits that it could not pass. A lock
+-- loss or change of configuration reaches the sequencer as an outside
+-- restart.
 ruleset underrun_0: boolean; underrun_1: boolean; outside_restart: boolean do
   rule "clock"
     !(underrun_0 & lanes[0].delay = SKEW) & !(underrun_1 & lanes[1].delay = SKEW)
