@@ -4,6 +4,7 @@
 # changes, not its date.
 
 include tools/tools.mk
+include formal/model.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

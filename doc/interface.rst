@@ -65,8 +65,9 @@ The port uses a four-phase handshake in ``reg_clk``:
 
 An access takes about ten register cycles, because it waits for a whole
 crossing handshake into the core domain that starts after the request. After a
-write is acknowledged, the core uses the new value. A read returns status taken
-after the request was seen.
+write is acknowledged, the core uses the new value, unless a core reset fell
+between the core's copy and the acknowledge; the copy is then reloaded within
+one more handshake. A read returns status taken after the request was seen.
 
 While either domain is in reset, ``reg_ack`` stays low and no access is
 accepted. A request held across the end of a reset is accepted once both

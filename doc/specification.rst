@@ -210,10 +210,19 @@ that is still in WAIT_MARKER or COUNT, without a sticky flag.
 
 Because the group waits 128 cycles after the first marker that it sees, every
 lane has passed its marker of that epoch when ``deskew_restart`` falls, and
-every FIFO starts on the next one, the same epoch for all. This holds while
-the skew between the earliest and the latest lane is at most 118 words
-(125 ns), with the spacing at its minimum of 256 words; more skew is not
-supported and shows as FIFO overflows.
+every FIFO starts on the next one, the same epoch for all. ``deskew_restart``
+is low from the 129th edge after the cycle of that first ``marker_seen``.
+
+Two limits bound the skew between the earliest and the latest SerDes lane,
+gearbox underruns included. The depth allows 125 words (117.6 ns) without an
+overflow: the ready register, the row being written and the realignment take
+one row each of the 128. The start is unambiguous while the markers of one
+epoch are at most 127 words apart. Skew of 126 or 127 words therefore shows as
+a FIFO overflow or a pair error, and the group restarts. From 128 words at the
+minimum spacing of 256 the FIFOs can start one epoch apart with neither error,
+and the output is then out of line by a marker period with ``pcs_valid`` high.
+That case cannot be detected and must be excluded by the link's skew budget,
+or by a larger spacing, which moves the second limit to ``S - 129`` words.
 
 Reorder crossbar
 ~~~~~~~~~~~~~~~~
@@ -333,10 +342,18 @@ handshake that starts after the access, so that a write has reached the core
 and a read returns status taken after the request.
 
 A change of the core's mode or spacing restarts every group whose
-configuration changes, and holds its valids low until it has started again. A
-change of spacing also sends ``relock`` to every lock unit. Because the
-handshake runs after the release of either reset, a reset of one domain alone
-counts as such a write when it changes the core's copy.
+configuration changes, and holds its valids low until it has started again. In
+the base revision every group holds all lanes, and every mode change alters
+each lane's lane numbers, so any change restarts every group. A change of
+spacing also sends ``relock`` to every lock unit in the same cycle, so it sets
+no loss-of-lock flag. Because the handshake runs continuously, and so after
+the release of either reset, a reset of one domain alone counts as such a
+write when it changes the core's copy. The continuous handshake is also what
+repairs a core reset that the register side did not see in time.
+
+A write reaches the register that the core copies only while the request is
+low. The core copies the configuration and takes the snapshot in one cycle, so
+every copy is consistent.
 
 Resets
 ------
@@ -364,9 +381,19 @@ reset          effect                                      minimum length
 =============  ==========================================  ================
 
 The core reset must be seen by the register domain's two-stage synchronizer,
-and every pipeline of the core is cleared within 16 cycles, so its minimum is
-four register-clock periods. The register reset must cover its synchronizer
-and the core's view of the dropped request, which takes about 4 ns.
+and the register side must see the core's acknowledge fall before the reset
+ends. Every pipeline of the core is cleared within 16 cycles, so the minimum
+is four register-clock periods. The register reset must cover its own
+synchronizer and the core dropping its acknowledge after the request falls,
+about 4 ns, because the register side's acknowledge synchronizer restarts at 0
+and a stale acknowledge would otherwise end the next handshake before the core
+has served it.
+
+Two losses are accepted. A register reset that falls between the core's
+snapshot and the register side's copy loses the sticky flags that the
+interrupted read cleared. A core reset after the core has taken a write, but
+before ``reg_ack`` rises, lets the write be acknowledged while the core holds
+its default, until the next handshake reloads the copy.
 
 Clocks and modes
 ----------------
