@@ -27,9 +27,11 @@ own-checks:
 
 # ---------------------------------------------------------------- scan shift
 
-# the final netlist of a level, else the placed one
-scan_netlist = $(firstword $(wildcard build/$(1)/final/$(1).v) build/$(1)/place/$(1).v)
-scan_inputs = $(if $(wildcard build/$(1)/final/$(1).v),build/$(1)/final/$(1).v,build/$(1)/placed.def)
+# the final netlist of a level, else the routed flow's, else the placed one
+final_netlist = $(firstword $(wildcard build/$(1)/final/$(1).v) \
+  $(if $(wildcard build/$(1)/final.done),$(wildcard build/$(1)/flow/results/asap7/$(1)/base/6_final.v)))
+scan_netlist = $(or $(call final_netlist,$(1)),build/$(1)/place/$(1).v)
+scan_inputs = $(if $(call final_netlist,$(1)),$(call final_netlist,$(1)),build/$(1)/placed.def)
 
 .PHONY: check-scan-lane_pair check-scan-reorder_crossbar check-scan-rx_pma
 check-scan-lane_pair: $(call scan_inputs,lane_pair)
