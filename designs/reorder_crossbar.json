@@ -39,16 +39,28 @@
       "rtl/register_port.sv",
       "rtl/rx_pma.sv",
       "tb/rx_pma_tb_pkg.sv",
-      "tb/serdes_source.sv",
-      "tb/lane_checker.sv",
-      "tb/register_host.sv",
       "model/rx_pma_model.sv",
+      "tb/serdes_source.sv",
+      "tb/register_host.sv",
+      "tb/lane_checker.sv",
       "tb/rx_pma_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_crossbar",
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=breakout +mode=1 +seed=2",
+      "+test=breakout +mode=2 +seed=3",
+      "+test=breakout +mode=3 +seed=4",
+      "+test=mode_write +seed=5",
+      "+test=lock_loss +seed=6",
+      "+test=errors +seed=7",
+      "+test=skew_limit +seed=8",
+      "+test=lane_map +seed=9",
+      "+test=cadence +seed=10",
+      "+test=resets +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_sweep +seed=12"
     ]
   },
   "macros": [],
