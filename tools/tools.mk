@@ -19,3 +19,7 @@ SIM_CMD := poppy
 EQUIV_CMD := eqcheck
 EQUIV_SCRIPT := tools/equivalence.sh
 EQUIV_WALL_S := 1200
+
+# Options of the router's tree builder beyond OpenROAD's: bound all skew, so
+# that the tree spends none on timing.
+PNR_CTS_ARGS := -max_skew 25
