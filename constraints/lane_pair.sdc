@@ -1,6 +1,8 @@
 # Lane-pair slice constraints
 
-# Times are in ps and loads in fF. The mode is func unless MODE names shift.
+# Times are in ps and loads in fF. The mode is func unless MODE names shift,
+# or flow, in which the layout flow times the core clock of func with scan
+# shift left free, so that repair sees the shift paths too.
 set mode func
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
@@ -30,7 +32,7 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
 # Hold scan shift off in func and on in shift.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -92,3 +94,9 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# scan enable from the top's buffer tree, timed in the flow alone
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$outside -min 40 [get_ports scan_en]
+}

@@ -1,6 +1,8 @@
 # Receive PMA top-level constraints
 
-# Times are in ps and loads in fF. The mode is func unless MODE names shift.
+# Times are in ps and loads in fF. The mode is func unless MODE names shift,
+# or flow, in which the layout flow times the clocks of func with scan shift
+# and scan mode left free, so that repair sees the shift paths too.
 set mode func
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
@@ -30,7 +32,7 @@ set_timing_derate -late -net_delay 1.05
 # Hold scan shift and scan mode off in func and on in shift.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en scan_mode}]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
@@ -66,6 +68,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 } else {
   set scan_budget [expr {$period / 2}]
+}
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 }
 set core_scan_in {}
 set core_scan_out {}
