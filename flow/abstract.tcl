@@ -1,10 +1,10 @@
-# Abstract and timing view of a placed partition
+# Abstract and timing view of a partition
 
 set level $::env(LEVEL)
 set out $::env(OUT)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 file mkdir $out
 
 # views of one corner, so that each model keeps its own delays
@@ -23,13 +23,23 @@ foreach vt $::env(VT) {
 foreach file $::env(EXTRA_LIBS) {
   read_liberty $file
 }
-read_db $::env(RESULTS)/3_place.odb
 
-# The top drives the ports with its own cells, so the constraints leave out the drivers.
+# The top drives the ports with its own cells, so the constraints leave out
+# the drivers. A routed partition is timed behind its tree with its extracted
+# wires, a placed one with estimates and an ideal clock.
 set ::env(PARTITION_VIEWS) 1
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_SOURCE) eq "final"} {
+  read_db $::env(RESULTS)/6_final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS)/6_final.spef
+} else {
+  read_db $::env(RESULTS)/3_place.odb
+  read_sdc $::env(SDC_FILE)
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if {$corner eq "slow"} {

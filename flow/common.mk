@@ -37,3 +37,6 @@ export SKIP_REPORT_METRICS = 1
 export REMOVE_ABC_BUFFERS = 0
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+
+# clock tree, routing and final stages
+include $(PROJECT_DIR)/flow/route.mk

@@ -34,12 +34,13 @@ set places [list \
   [list $east_x [expr {$core_y1 - $height}] R0] \
   [list $east_x [expr {$core_y1 - 2 * $height}] R0]]
 
+# place_macro moves each SRAM the little that puts its M4 pins on tracks.
 foreach inst $srams place $places {
   lassign $place x y orient
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts "macros: [$inst getName] at $x $y $orient"
+  lassign [$inst getLocation] placed_x placed_y
+  puts "macros: [$inst getName] at [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] $orient"
 }
 
 # Keep cells out of a halo round each column.

@@ -4,13 +4,15 @@ export DESIGN_NAME = rx_pma
 export DESIGN_NICKNAME = rx_pma
 include $(PROJECT_DIR)/flow/common.mk
 
-# Partitions are hardened blocks, placed from their abstracts.
-export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/lane_pair/abstract/lane_pair.lef \
-  $(PROJECT_DIR)/build/reorder_crossbar/abstract/reorder_crossbar.lef
-export ADDITIONAL_SLOW_LIBS = $(PROJECT_DIR)/build/lane_pair/abstract/lane_pair_slow.lib \
-  $(PROJECT_DIR)/build/reorder_crossbar/abstract/reorder_crossbar_slow.lib
-export ADDITIONAL_FAST_LIBS = $(PROJECT_DIR)/build/lane_pair/abstract/lane_pair_fast.lib \
-  $(PROJECT_DIR)/build/reorder_crossbar/abstract/reorder_crossbar_fast.lib
+# Partitions are hardened blocks, placed from the views of their routed
+# layouts (VIEW_DIR, or abstract for those of their placement).
+VIEW_DIR ?= views
+PARTITION_NAMES = lane_pair reorder_crossbar
+export ADDITIONAL_LEFS = $(foreach name,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(name)/$(VIEW_DIR)/$(name).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach name,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(name)/$(VIEW_DIR)/$(name)_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach name,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(name)/$(VIEW_DIR)/$(name)_fast.lib)
+export ADDITIONAL_GDS = $(foreach name,$(PARTITION_NAMES),$(PROJECT_DIR)/build/$(name)/final/$(name).gds)
+export GDS_ALLOW_EMPTY = fakeregfile.*
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Five partitions in one row, west to east, over a south strip for the edge

@@ -1,0 +1,38 @@
+# Settings of the clock tree, routing and final stages
+
+# The layout flow times func with scan shift left free (constraints, MODE
+# flow), so that hold repair covers the shift paths and scan_en gets a tree.
+export MODE = flow
+export FLOW_SDC = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 16
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets $(CTS_TOOL_ARGS)
+
+# SRAM clock pins lead the registers' mean latency by this much, in ps.
+export SRAM_CLOCK_LEAD = 40
+
+# Repair aims past zero at both corners. Hold keeps 15 ps in hand, because a
+# partition's hold reads 4 to 6 ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Both partitions reach their registers this late, in ps, late at the slow
+# corner, so that the top's tree aims at one insertion delay.
+ifneq ($(DESIGN_NAME),rx_pma)
+export CLOCK_LATENCY_TARGET = 225
+endif
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R
