@@ -5,6 +5,7 @@
 
 include tools/tools.mk
 include formal/model.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -58,9 +59,11 @@ SYNTH_MACRO_LEFS_lane_pair := $(SRAM_LEF)
 EXTRA_LEFS_lane_pair := $(SRAM_LEF)
 EXTRA_LIBS_lane_pair := $(SRAM_LIB)
 
-# The top sees its partitions through the views of their placed layouts.
-ABSTRACTS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef)
-BOX_LIBS_rx_pma := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/abstract/$(level)_slow.lib)
+# The top sees its partitions through the views of their routed layouts.
+# VIEW_DIR=abstract takes those of their placement, for an early start.
+VIEW_DIR ?= views
+ABSTRACTS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(VIEW_DIR)/$(level).lef)
+BOX_LIBS_rx_pma := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(VIEW_DIR)/$(level)_slow.lib)
 BOX_LEFS_rx_pma := $(ABSTRACTS)
 EXTRA_LEFS_rx_pma := $(ABSTRACTS)
 EXTRA_LIBS_rx_pma := $(BOX_LIBS_rx_pma)
@@ -96,7 +99,7 @@ logs = $(call flow_dir,$(1))/logs/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT) \
 	WORK_HOME=$(PROJECT)/$(call flow_dir,$(1)) OPENROAD_EXE=$(PNR_EXE) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VIEW_DIR=$(VIEW_DIR)
 
 FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
@@ -156,13 +159,78 @@ $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/place.done $(call hashes,flow/abs
 	for corner in slow fast; do \
 	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
-	  VIEW_CORNER=$$$$corner $(PNR_CMD) flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 || exit 1; \
+	  VIEW_CORNER=$$$$corner VIEW_SOURCE=place $(PNR_CMD) flow/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 || exit 1; \
 	done
 
 .PHONY: abstract-$(1)
 abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+
+# ---------------------------------------------------------------- clock tree, routing and GDS
+
+# Each stage saves its database and reruns when the stage before it, or one of
+# its own files or settings, changes.
+CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_FILES = flow/route.mk
+ROUTE_FILES = flow/route.mk
+FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl
+
+FINAL_DEPS_rx_pma := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.done)
+
+define route_rules
+SETTINGS_cts-$(1) := $(PNR_CTS_ARGS)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(call hashes,$(CTS_FILES)) $(call setting,cts-$(1))
+	@echo "== clock tree of $(1)"
+	$(call orfs,$(1)) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts
+	touch $$@
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done $(call hashes,$(GRT_FILES))
+	@echo "== global route of $(1)"
+	$(call orfs,$(1)) do-5_1_grt
+	touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done $(call hashes,$(ROUTE_FILES))
+	@echo "== detailed route of $(1)"
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(call hashes,$(FINAL_FILES)) $(FINAL_DEPS_$(1))
+	@echo "== final report and GDS of $(1)"
+	$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs,$(1)) do-gds
+	mkdir -p $(BUILD)/$(1)/final
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
+	touch $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.done
+grt-$(1): $(BUILD)/$(1)/grt.done
+route-$(1): $(BUILD)/$(1)/route.done
+final-$(1): $(BUILD)/$(1)/final.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# Views of the routed partitions for the top, one session a corner, so that
+# each model keeps its own delays.
+VIEW_CORNERS := slow fast typical
+
+define view_rules
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.done $(call hashes,flow/abstract.tcl)
+	@echo "== views of $(1)"
+	for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
+	  VIEW_CORNER=$$$$corner VIEW_SOURCE=final $(PNR_CMD) flow/abstract.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 # ---------------------------------------------------------------- checks
 
