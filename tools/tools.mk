@@ -23,3 +23,6 @@ EQUIV_WALL_S := 1200
 # Options of the router's tree builder beyond OpenROAD's: bound all skew, so
 # that the tree spends none on timing.
 PNR_CTS_ARGS := -max_skew 25
+
+# The router's repair on extracted wires, after detailed routing
+PNR_POST_ROUTE_TCL := tools/post_route.tcl
