@@ -92,11 +92,19 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+
+# A chain's output passes straight to the top's scan output pin, so in func it
+# leaves the top's half period and 150 ps for the top's wires.
+if {$mode eq "shift"} {
+  set scan_out_budget $scan_budget
+} else {
+  set scan_out_budget [expr {$period / 2 + 150}]
+}
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# scan enable from the top's buffer tree, timed in the flow alone
+# Scan enable from the top's buffer tree, held for hold in the flow alone.
+# It changes only with the clocks stopped, so it gets no setup budget.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$outside -min 40 [get_ports scan_en]
 }

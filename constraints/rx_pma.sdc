@@ -36,8 +36,11 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
-# Drive the inputs and load the outputs.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive the inputs and load the outputs. Timing views for the chip are
+# written without the drivers, which the chip's own cells replace.
+if {![info exists ::env(PARTITION_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers.
@@ -69,8 +72,10 @@ if {$mode eq "shift"} {
 } else {
   set scan_budget [expr {$period / 2}]
 }
+
+# In the flow, scan enable and scan mode are held for hold alone. They change
+# only with the clocks stopped, so they get no setup budget.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 }
 set core_scan_in {}
