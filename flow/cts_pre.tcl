@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $::env(SRAM_MASTERS)} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -64,21 +64,18 @@ if {[llength $loop]} {
   figure read_loop_setup_ps [format %.1f [get_property $path slack]]
 }
 
-# Clock latency of each register, midway between early and late, and the
-# slew at every clock pin of the registers and the SRAMs.
+# Clock latency of each register of the core clock, midway between early and
+# late, and the slew at every register and SRAM clock pin.
 set latencies {}
 set macro_pins {}
 set worst_slew 0.0
 foreach pin [all_registers -clock_pins] {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  set slew [get_property $pin slew_max_rise]
-  set worst_slew [expr {max($worst_slew, $slew)}]
-  set latency [expr {($early + $late) / 2}]
+  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_rise])}]
+}
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+  set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
   set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
-  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-    dict set macro_pins [get_full_name $pin] $latency
-  } elseif {![string match ICG* $master]} {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] && ![string match ICG* $master]} {
     dict set latencies [get_full_name $pin] $latency
   }
 }
@@ -89,6 +86,8 @@ figure clock_latency_min_ps [format %.1f [tcl::mathfunc::min {*}$values]]
 figure clock_latency_max_ps [format %.1f [tcl::mathfunc::max {*}$values]]
 figure clock_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 figure clock_pin_slew_ps [format %.1f $worst_slew]
+
+# Clock pins of macros (SRAMs and partitions) against the registers' mean
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -129,5 +128,29 @@ foreach kind {max_slew max_capacitance max_fanout} {
   report_check_types -$kind -violators
   set text [sta::redirect_string_end]
   figure ${kind}_violations [regexp -all -line {VIOLATED} $text]
+  set file [open ${stem}_$kind.txt w]
+  puts $file $text
+  close $file
 }
+# cells and area, without fill, decap and taps
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![string match {TAPCELL*} [$master getName]] && ![string match {DECAP*} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+figure cells $cells
+figure cell_area_um2 [format %.1f $cell_area]
+figure macro_area_um2 [format %.1f $macro_area]
+figure core_area_um2 [format %.1f [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]]
 close $summary

@@ -27,6 +27,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 supply pins join the M7 straps that cross them.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lane_pair reorder_crossbar}
+# Partitions: their M6 supply pins join the M7 straps that cross them. The
+# channels' M5 and M6 straps end a micron short of them, clear of the wires
+# that leave the partitions' side pins on M6.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {lane_pair reorder_crossbar} \
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

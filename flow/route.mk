@@ -17,7 +17,8 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets $(CTS_TOOL_ARGS)
 
-# SRAM clock pins lead the registers' mean latency by this much, in ps.
+# SRAMs, whose clock pins lead the registers' mean latency by this much, in ps
+export SRAM_MASTERS = fakeregfile_128x64
 export SRAM_CLOCK_LEAD = 40
 
 # Repair aims past zero at both corners. Hold keeps 15 ps in hand, because a
@@ -25,7 +26,22 @@ export SRAM_CLOCK_LEAD = 40
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
-# routing
+# Repair after detailed routing aims at these, in ps, on its own extraction,
+# which read the crossbar's worst path 6 ps better than the final one.
+export ROUTED_SETUP_MARGIN = 12
+export ROUTED_HOLD_MARGIN = 5
+
+# Global routing keeps a tenth of the tracks back for detailed routing, where
+# the platform keeps a quarter, and so ends without overflow. The crossbar
+# keeps the quarter. Its wires then exceed that reduced capacity on about
+# 15,000 gcell edges, none beyond the tracks that are free, and route clean;
+# with no tracks kept back, detailed routing left 2,838 violations.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+ifeq ($(DESIGN_NAME),reorder_crossbar)
+export GRT_LAYER_ADJUSTMENT = 0.25
+else
+export GRT_LAYER_ADJUSTMENT = 0.1
+endif
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
