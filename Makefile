@@ -172,11 +172,18 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # Each stage saves its database and reruns when the stage before it, or one of
 # its own files or settings, changes.
 CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_FILES = flow/route.mk
-ROUTE_FILES = flow/route.mk
-FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl
+GRT_FILES = flow/route.mk flow/grt_pre.tcl
+ROUTE_FILES = flow/route.mk $(PNR_POST_ROUTE_TCL)
+FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/route_summary.py
+
+# corners of the final reports and the partitions' views
+VIEW_CORNERS := slow fast typical
 
 FINAL_DEPS_rx_pma := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.done)
+
+# Liberty of a level's macros at a corner: the SRAM's one view, or the
+# partitions' routed views
+corner_libs = $(if $(filter rx_pma,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(VIEW_DIR)/$(level)_$(2).lib),$(EXTRA_LIBS_$(1)))
 
 define route_rules
 SETTINGS_cts-$(1) := $(PNR_CTS_ARGS)
@@ -193,7 +200,7 @@ $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done $(call hashes,$(GRT_FILES))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done $(call hashes,$(ROUTE_FILES))
 	@echo "== detailed route of $(1)"
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$(1)) POST_DETAIL_ROUTE_TCL=$(PROJECT)/$(PNR_POST_ROUTE_TCL) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(call hashes,$(FINAL_FILES)) $(FINAL_DEPS_$(1))
@@ -204,6 +211,14 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(call hashes,$(FINAL_FILES))
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
 	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
 	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/final/report PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" MODE=$$$$mode REPORT_CORNER=$$$$corner \
+	  EXTRA_LIBS_slow="$(call corner_libs,$(1),slow)" EXTRA_LIBS_fast="$(call corner_libs,$(1),fast)" \
+	  EXTRA_LIBS_typical="$(call corner_libs,$(1),typical)" \
+	  $(PNR_CMD) flow/final_report.tcl > $(BUILD)/$(1)/final/report_$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
+	done; done
+	python3 scripts/route_summary.py $(1) $(BUILD)/$(1) | tee $(BUILD)/$(1)/final/summary.txt
 	touch $$@
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
@@ -214,23 +229,70 @@ final-$(1): $(BUILD)/$(1)/final.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
-# Views of the routed partitions for the top, one session a corner, so that
-# each model keeps its own delays.
-VIEW_CORNERS := slow fast typical
-
+# Views of each routed level, one session a corner, so that each model keeps
+# its own delays. The top takes those of the partitions; all go to hand-off.
 define view_rules
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.done $(call hashes,flow/abstract.tcl)
 	@echo "== views of $(1)"
-	for corner in $(VIEW_CORNERS); do \
-	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/views PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$(EXTRA_LIBS_$(1))" \
-	  VIEW_CORNER=$$$$corner VIEW_SOURCE=final $(PNR_CMD) flow/abstract.tcl > $(BUILD)/$(1)/views_$$$$corner.log 2>&1 || exit 1; \
-	done
+	$(foreach corner,$(VIEW_CORNERS),LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/views \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" \
+	  EXTRA_LIBS="$(call corner_libs,$(1),$(corner))" VIEW_CORNER=$(corner) VIEW_SOURCE=final \
+	  $(PNR_CMD) flow/abstract.tcl > $(BUILD)/$(1)/views_$(corner).log 2>&1 &&) true
 
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# ---------------------------------------------------------------- hand-off
+
+# GDS, abstract, Liberty of each corner, netlist, parasitics, the constraints
+# of each mode written out plain, and the pin-order file of every level
+HANDOFF := $(BUILD)/handoff
+
+define handoff_rules
+$(HANDOFF)/$(1).done: $(BUILD)/$(1)/views/$(1).lef $(call hashes,flow/write_sdc.tcl flow/pins/$(1).csv)
+	@echo "== hand-off views of $(1)"
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/views/$(1)_*.lib $(HANDOFF)/$(1)/
+	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp flow/pins/$(1).csv $(HANDOFF)/$(1)/$(1)_pins.csv
+	for mode in func shift; do \
+	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" MODE=$$$$mode \
+	  EXTRA_LIBS="$(call corner_libs,$(1),slow)" \
+	  $(PNR_CMD) flow/write_sdc.tcl > $(HANDOFF)/$(1)_$$$$mode.log 2>&1 || exit 1; \
+	done
+	touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).done)
+	@echo "== hand-off views of every level in $(HANDOFF)"
+
+# ---------------------------------------------------------------- sign-off
+
+# Every level again from nothing, partitions first, then the sign-off of each
+# level, one at a time as each takes up to 36 GB, and the project's own checks.
+SIGNOFF_LEVELS := lane_pair reorder_crossbar rx_pma
+
+.PHONY: signoff signoff-layouts
+signoff:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/sizes.done $(BUILD)/sizes.txt
+	$(MAKE) --no-print-directory signoff-layouts
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== sign-off of $$level"; \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	echo "== own checks"; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 
 # ---------------------------------------------------------------- checks
 
