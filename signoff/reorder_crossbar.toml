@@ -7,6 +7,11 @@ synth = "build/reorder_crossbar/synth.v"
 def = "build/reorder_crossbar/final/reorder_crossbar.def"
 gds = "build/reorder_crossbar/final/reorder_crossbar.gds"
 
+# The bench runs the whole top, so the slices' SRAMs need their model here.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/reorder_crossbar.sdc"]
