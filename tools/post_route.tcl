@@ -1,7 +1,16 @@
 # Timing repair on the extracted routed layout
 
+# Port budgets count from the register nearest the mean clock arrival, which
+# the routed clock wires move: read the constraints again on the extracted
+# layout first, as the sign-off does, so that repair and sign-off time the
+# ports from the same register.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # The router's own repair times the routed wires as extracted, at both
 # corners, and routes the nets it changes again. Routing detours cost the
 # crossbar's output ports up to 30 ps over the global route's estimate.
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args "-exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
