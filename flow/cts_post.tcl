@@ -1,65 +1,6 @@
 # Clock tree completion and timing repair
 
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# Follow a clock net back to its port, and tell whether a clock gate lies on the way.
-proc clock_gated {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 0
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 1
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return 1
-    }
-    set input "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input $iterm
-        break
-      }
-    }
-    if {$input eq "NULL"} {
-      return 1
-    }
-    set net [$input getNet]
-  }
-  return 1
-}
-
-# Leaf nets of the tree: driven by a tree cell, with register clock pins on
-# them, and no clock gate above.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set master [[$driver getInst] getMaster]
-  if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-    continue
-  }
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
-    }
-  }
-  if {$sinks == 0 || [clock_gated $net]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x y
-  lappend leaves [list $net $x $y]
-}
-puts "clock: [llength $leaves] ungated leaf nets"
 
 # mean latency of the registers, late at the slow corner
 proc register_mean {block} {
@@ -139,11 +80,12 @@ if {[info exists ::env(CLOCK_LATENCY_TARGET)]} {
   }
 }
 
-# Give each SRAM clock pin a leaf of its own: a copy of the nearest register
-# leaf's driver, fed from the level of the tree above that leaf that clocks
-# the SRAM nearest SRAM_CLOCK_LEAD ps ahead of the registers' mean. The lead
-# pays for the SRAM's late read data to the crossbar and its 50 ps of hold, and
-# its 25 fF pins slow no register.
+# Give each SRAM a branch of its own off the register tree, taken near the
+# tree's root: a chain of tree buffers toward the SRAM, whose length and last
+# cell are chosen to clock its pins SRAM_CLOCK_LEAD ps ahead of the registers'
+# mean. The lead pays for the SRAM's late read data to the crossbar and its
+# 50 ps of hold; the branch leaves the registers' leaves as the tree built
+# them, where the SRAMs' 25 fF pins on a leaf slowed its registers by 30 ps.
 proc input_net {inst} {
   foreach input [$inst getITerms] {
     if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
@@ -155,75 +97,115 @@ proc input_net {inst} {
 proc late_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
-estimate_parasitics -placement
-
-# mean latency of the registers, late at the slow corner
-set total 0.0
-set registers 0
-foreach leaf $leaves {
-  foreach iterm [[lindex $leaf 0] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm isInputSignal]} {
-      set total [expr {$total + [late_arrival [sta::find_pin [[$iterm getInst] getName]/CLK]]}]
-      incr registers
-    }
-  }
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set mean [expr {$total / $registers}]
+estimate_parasitics -placement
+set mean [register_mean $block]
 set target [expr {$mean - $::env(SRAM_CLOCK_LEAD)}]
-puts "clock: ungated registers at [format %.1f $mean] ps on average, SRAMs aimed at [format %.1f $target] ps"
+puts "clock: registers at [format %.1f $mean] ps on average, SRAMs aimed at [format %.1f $target] ps"
 
-set count 0
+# SRAMs and their clock pins
+set sram_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry iterm old_net
-  set box [$iterm getBBox]
-  set px [expr {([$box xMin] + [$box xMax]) / 2}]
-  set py [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  dict lappend sram_pins [$iterm getInst] $iterm
+}
+
+# The branch starts on the net that the tree's first buffer drives.
+if {[dict size $sram_pins]} {
+  set port_net [[$block findBTerm clk] getNet]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set root [[$iterm getInst] findITerm Y]
     }
   }
-  if {$best eq ""} {
-    error "clock: no leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$root eq "" || [$root getNet] eq "NULL"} {
+    error "clock: no buffer at the root of the tree"
+  }
+  set root_net [$root getNet]
+  lassign [center [$root getBBox]] root_x root_y
+}
+
+set db [ord::get_db]
+set trunk_master [$db findMaster $::env(SRAM_CLOCK_TRUNK_CELL)]
+set count 0
+dict for {sram pins} $sram_pins {
+  lassign [center [[lindex $pins 0] getBBox]] pin_x pin_y
+  set best ""
+
+  # Try chains of each length and last cell, each laid evenly from the root
+  # to the SRAM, and keep the one whose latency comes nearest the aim with
+  # a slew at the SRAM within SRAM_CLOCK_MAX_SLEW.
+  foreach length $::env(SRAM_CLOCK_CHAIN_LENGTHS) {
+    foreach last $::env(SRAM_CLOCK_LAST_CELLS) {
+      set cells {}
+      set input_net $root_net
+      for {set stage 1} {$stage <= $length} {incr stage} {
+        set master [expr {$stage == $length ? [$db findMaster $last] : $trunk_master}]
+        set cell [odb::dbInst_create $block $master sram_clock_trial_$stage]
+        set output_net [odb::dbNet_create $block sram_clock_trial_net_$stage]
+        $output_net setSigType CLOCK
+        [$cell findITerm A] connect $input_net
+        [$cell findITerm Y] connect $output_net
+        set x [expr {round($root_x + ($pin_x - $root_x) * $stage / double($length))}]
+        set y [expr {round($root_y + ($pin_y - $root_y) * $stage / double($length))}]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set input_net $output_net
+      }
+      foreach pin $pins {
+        $pin connect $input_net
+      }
+      estimate_parasitics -placement
+      set sram_pin [sta::find_pin [$sram getName]/[[[lindex $pins 0] getMTerm] getName]]
+      set latency [late_arrival $sram_pin]
+      set error [expr {abs($latency - $target)}]
+      set sharp [expr {[get_property $sram_pin slew_max_rise] <= $::env(SRAM_CLOCK_MAX_SLEW)}]
+      if {$sharp && ($best eq "" || $error < [lindex $best 2])} {
+        set best [list $length $last $error $latency]
+      }
+      foreach pin $pins {
+        $pin disconnect
+      }
+      foreach cell [lreverse $cells] {
+        set net [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+      }
+    }
   }
 
-  # Try the copy on each level above the leaf, and keep the one that clocks
-  # the SRAM nearest the aim.
-  set driver [[$best getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer_$count]
-  set net [odb::dbNet_create $block sram_clock_$count]
-  $net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      set buffer_input $pin
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
-    }
+  # Build the chain that came nearest.
+  if {$best eq ""} {
+    error "clock: no chain clocks [$sram getName] within the slew limit"
   }
-  $iterm connect $net
-  $buffer setLocation $px $py
-  $buffer setPlacementStatus PLACED
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set feed ""
-  set feed_error ""
-  for {set level [input_net $driver]} {$level ne "NULL" && [$level getFirstOutput] ne "NULL"} {set level [input_net [[$level getFirstOutput] getInst]]} {
-    $buffer_input connect $level
-    estimate_parasitics -placement
-    set error [expr {abs([late_arrival [sta::find_pin $name]] - $target)}]
-    if {$feed_error eq "" || $error < $feed_error} {
-      set feed $level
-      set feed_error $error
-    }
+  lassign $best length last
+  set input_net $root_net
+  for {set stage 1} {$stage <= $length} {incr stage} {
+    set master [expr {$stage == $length ? [$db findMaster $last] : $trunk_master}]
+    set cell [odb::dbInst_create $block $master sram_clock_buffer_${count}_$stage]
+    set output_net [odb::dbNet_create $block sram_clock_${count}_$stage]
+    $output_net setSigType CLOCK
+    [$cell findITerm A] connect $input_net
+    [$cell findITerm Y] connect $output_net
+    set x [expr {round($root_x + ($pin_x - $root_x) * $stage / double($length))}]
+    set y [expr {round($root_y + ($pin_y - $root_y) * $stage / double($length))}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set input_net $output_net
   }
-  $buffer_input connect $feed
+  foreach pin $pins {
+    $pin connect $input_net
+  }
   estimate_parasitics -placement
-  puts "clock: $name fed from [$feed getName] near [$driver getName],\
-    [format %.1f [expr {[late_arrival [sta::find_pin $name]] - $mean}]] ps from the registers' mean"
+  foreach pin $pins {
+    set name [$sram getName]/[[$pin getMTerm] getName]
+    puts "clock: $name behind $length buffers ending in $last,\
+      [format %.1f [expr {[late_arrival [sta::find_pin $name]] - $mean}]] ps from the registers' mean"
+  }
   incr count
 }
 global_connect

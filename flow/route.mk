@@ -19,7 +19,16 @@ export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) \
 
 # SRAMs, whose clock pins lead the registers' mean latency by this much, in ps
 export SRAM_MASTERS = fakeregfile_128x64
-export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_LEAD = 35
+
+# Each SRAM's branch: a chain of trunk buffers from the tree's root and one
+# of the last cells, with a slew at the SRAM's pins of at most this, in ps at
+# the slow corner, so that it stays within the sign-off's 60 ps at the typical
+# one.
+export SRAM_CLOCK_TRUNK_CELL = BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_CHAIN_LENGTHS = 4 5 6 7 8 9
+export SRAM_CLOCK_LAST_CELLS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_MAX_SLEW = 45
 
 # Repair aims past zero at both corners. Hold keeps 15 ps in hand, because a
 # partition's hold reads 4 to 6 ps worse in flat timing than alone.
