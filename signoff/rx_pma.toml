@@ -67,3 +67,8 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits, so the upper write data bits are defined by the interface as ignored"
