@@ -72,3 +72,19 @@ output_ns = [0.0, 0.47]
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field is wider than 16 bits, so the upper write data bits are defined by the interface as ignored"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_config_crossing.acknowledge", "u_register_port.u_register_file.request", "top_rst_n"]
+reason = "four-phase request and acknowledge of the configuration handshake, and the core's synchronized reset seen by the register port; each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_register_file.mode_word", "u_register_port.u_register_file.spacing_word", "u_register_port.u_register_file.clear_map_word", "u_register_port.u_register_file.clear_error_word"]
+reason = "configuration and clear words, written only while the request is low and taken by the core once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.u_config_crossing.snapshot_error", "u_register_port.u_config_crossing.snapshot_group", "u_register_port.u_config_crossing.snapshot_lock", "u_register_port.u_config_crossing.snapshot_map"]
+reason = "status snapshot, held by the core from its capture until the request falls and copied by the register port once the synchronized acknowledge has risen"
