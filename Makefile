@@ -174,7 +174,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_FILES = flow/route.mk flow/grt_pre.tcl
 ROUTE_FILES = flow/route.mk $(PNR_POST_ROUTE_TCL)
-FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/route_summary.py
+FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/route_summary.py scripts/gds_pins.py
 
 # corners of the final reports and the partitions' views
 VIEW_CORNERS := slow fast typical
@@ -210,6 +210,7 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(call hashes,$(FINAL_FILES))
 	mkdir -p $(BUILD)/$(1)/final
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
 	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	python3 scripts/gds_pins.py $(BUILD)/$(1)/final/$(1).gds
 	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
 	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(BUILD)/$(1)/final/report PLATFORM_DIR=$(PLATFORM_DIR) \
