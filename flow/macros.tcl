@@ -34,10 +34,26 @@ set places [list \
   [list $east_x [expr {$core_y1 - $height}] R0] \
   [list $east_x [expr {$core_y1 - 2 * $height}] R0]]
 
-# place_macro moves each SRAM the little that puts its M4 pins on tracks.
+# The SRAM's pins are on M4, so each place moves down to the nearest one that
+# puts them on the M4 tracks.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] origin count pitch
+set pin_y ""
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
 foreach inst $srams place $places {
   lassign $place x y orient
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  set y [expr {round($y * $dbu)}]
+  set y [expr {$y - (($y + $pin_y - $origin) % $pitch)}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] $y
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] placed_x placed_y
   puts "macros: [$inst getName] at [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}] $orient"

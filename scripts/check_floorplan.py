@@ -163,7 +163,9 @@ def main():
             west = box[2] <= middle
             want = "FN" if west else "N"
             check(macros[name][1] == want, f"SRAM {name} in the {'west' if west else 'east'} column is {want}, its pins facing the channel")
-        check(abs(max(b[3] for b in srams.values()) - core[3]) < 1e-3, "the SRAM columns are flush with the core's north edge")
+        # The SRAMs move down by less than an M4 track to put their pins on tracks.
+        gap = core[3] - max(b[3] for b in srams.values())
+        check(-1e-3 < gap < 0.048, "the SRAM columns are flush with the core's north edge, within an M4 track")
         check(abs(max(b[2] for b in srams.values()) - core[2]) < 1e-3, "the east SRAM column is flush with the core's east edge")
     halo = float(config.get("SRAM_HALO", config.get("MACRO_ROWS_HALO_X", "0")))
     intruders = 0
