@@ -5,7 +5,6 @@
 
 include tools/tools.mk
 include formal/model.mk
-include ci.mk
 include scripts/checks.mk
 
 SHELL := /bin/bash
@@ -171,7 +170,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # ---------------------------------------------------------------- clock tree, routing and GDS
 
 # Each stage saves its database and reruns when the stage before it, or one of
-# its own files or settings, changes.
+# its own files or settings, changes. The clock tree waits for the placement
+# checks.
 CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_FILES = flow/route.mk flow/grt_pre.tcl
 ROUTE_FILES = flow/route.mk $(PNR_POST_ROUTE_TCL)
@@ -189,7 +189,7 @@ corner_libs = $(if $(filter rx_pma,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/
 define route_rules
 SETTINGS_cts-$(1) := $(PNR_CTS_ARGS)
 
-$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(call hashes,$(CTS_FILES)) $(call setting,cts-$(1))
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/placed.def $(call hashes,$(CTS_FILES)) $(call setting,cts-$(1))
 	@echo "== clock tree of $(1)"
 	$(call orfs,$(1)) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts
 	touch $$@
