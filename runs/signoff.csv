@@ -1,0 +1,15 @@
+name,figure,value
+reorder_crossbar,bench_cycles,5524
+reorder_crossbar,bench_throughput_gbps,850.16
+reorder_crossbar,cell_area_um2,3494.83
+reorder_crossbar,core_area_um2,7000.76
+reorder_crossbar,die_area_um2,7199.22
+reorder_crossbar,excepted_endpoints,0
+reorder_crossbar,exceptions,2
+reorder_crossbar,hold_slack_ns,0.010162
+reorder_crossbar,period_ns,0.941
+reorder_crossbar,power_mw,15.4334
+reorder_crossbar,setup_slack_ns,0.018208
+reorder_crossbar,synth_cells,17584
+reorder_crossbar,timed_endpoints,13064
+reorder_crossbar,wire_length_um,350691
