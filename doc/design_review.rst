@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, and each fault that they could show with a failing case was fixed in the
+plan before design work began. A second reading of the plan added four more
+cases (R2-1 to R2-4). The table keeps the result: the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Bench runs are named by their plus-arguments, as the sign-off names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - At P = 5 one PCS lane of a SerDes lane matches in the first marker
+       period and the other three only after four slips, so FIFOs that start
+       on their own first markers are four periods apart, far beyond 128
+       rows.
+     - Every FIFO of a group starts on the same marker epoch: after lock,
+       the first ``marker_seen`` of the group, 128 cycles, then the restart.
+       Minimum marker spacing 256 words. The pair delay is chosen on that
+       common marker.
+     - COVERAGE_DR1
+   * - DR-2
+     - serious
+     - A one-cycle stall flag kept in the register clock is caught about 9%
+       of the time, and a clear on read that lands after the snapshot erases
+       a flag set in between.
+     - Sticky flags live in the core domain, the snapshot is taken by the
+       crossing handshake, and a read clears only the bits that it returned,
+       a set in the same cycle winning. The base revision's ERROR and MAP
+       flags follow the same rule.
+     - COVERAGE_DR2
+   * - DR-3
+     - serious
+     - The read loop from ``u_pair_0`` to ``u_pair_3`` leaves -56 ps with
+       100 ps of skew and the functional change's gate level.
+     - Split 180, 260 and 230 ps, 50 ps of skew between the loop's
+       endpoints, the SRAM clocks on the register tree, and a 32 ps margin.
+     - COVERAGE_DR3
+   * - DR-4
+     - serious
+     - Four SRAMs stacked upright need 134.4 um, more than a 130 um slice.
+     - Two mirrored columns of two at the slice's corner nearest the
+       crossbar, partitions about 135 um tall.
+     - COVERAGE_DR4
+   * - DR-5
+     - serious
+     - 24,000 crossbar cells in 45 x 130 um is 57%, not the required 50%.
+     - Crossbar about 50 x 135 um, outline recomputed.
+     - COVERAGE_DR5
+   * - DR-6
+     - serious
+     - ``rst_n`` alone resets the core's copy of the mode while the registers
+       still hold 8x100G, and nothing reloads it; a core that reads the
+       register clock's fields directly sees them change unsynchronized.
+     - The core keeps its own copy, loaded only by the handshake, which runs
+       continuously and so after the release of either reset.
+     - COVERAGE_DR6
+   * - DR-7
+     - serious
+     - With ``reg_rst_n`` held low from power-up, the register file's clock
+       gate stays closed and its flip-flops stay unknown, and so do lock,
+       ``read_enable`` and ``pcs_valid``.
+     - The clock-gate wrapper ORs the synchronized reset into the enable.
+       Minimum reset lengths cover synchronizers, gates and pipelines.
+     - COVERAGE_DR7
+   * - DR-8
+     - serious
+     - After the functional change, two 100G groups 60 words apart are
+       merged by a 4x200G write in traffic, and nothing restarts them.
+     - A configuration change restarts every group whose configuration
+       changes and holds its valids low until it starts again.
+     - COVERAGE_DR8
+   * - DR-9
+     - serious
+     - At 100 ns of skew each cycle in which the latest lane misses a word
+       adds a row to every other FIFO, until the earliest one overwrites
+       unread rows with valid high.
+     - The cadence is held to 25 in 32 within one word of phase; a gearbox
+       overflow, a FIFO overflow and a pair error set sticky flags and restart
+       the group. An underrun stalls the read side instead (R2-2).
+     - COVERAGE_DR9
+   * - DR-10
+     - lesser
+     - Gating every comparator after lock leaves none to count bad markers.
+     - Comparator 0 stays clocked on every expected marker word.
+     - COVERAGE_DR10
+   * - DR-11
+     - lesser
+     - Synthesis merges the eight equal valid delay lines, so the functional
+       change would need new flip-flops.
+     - Eight separate delay lines, and synthesis keeps every register.
+     - COVERAGE_DR11
+   * - DR-12
+     - lesser
+     - In 8x100G a group whose markers carry 0, 1, 2, 2 maps two physical
+       lanes to logical lane 10 and none to lane 11.
+     - A logical lane that no physical lane selects is a sticky map error,
+       holds the group's valids low and restarts it.
+     - COVERAGE_DR12
+   * - DR-13
+     - lesser
+     - The slice's unit table sums to 16,600 cells, not 21,000.
+     - Scan, gating, buffering and hold repair make up the rest; P is set
+       from the first synthesis.
+     - COVERAGE_DR13
+   * - DR-14
+     - lesser
+     - An SRAM read carried through the crossbar to the pins in one cycle
+       needs 830 to 870 ps on a typical-only view.
+     - The crossbar registers its inputs; timing on that view is marked as
+       an estimate.
+     - COVERAGE_DR14
+   * - DR-15
+     - lesser
+     - 808 ``edge_out`` flip-flops under a 45 um crossbar fill 65% of a 12 um
+       strip crossed by 1,600 nets.
+     - PCS pins and ``edge_out`` spread over the crossbar and both side
+       channels, about 70 um.
+     - COVERAGE_DR15
+   * - R2-1
+     - serious
+     - A SerDes lane re-acquires and moves by 1,000 bits with its cadence
+       unbroken; its lanes lose and regain lock with the same numbers, no
+       FIFO overflows, and valid stays high over data ten words out of line.
+     - Loss of lock of any lane restarts the group: valids drop at once and
+       the start sequence runs again once every lane is locked.
+     - COVERAGE_R21
+   * - R2-2
+     - serious
+     - One SerDes word late within the permitted phase underruns the gearbox,
+       which the plan treated as an error restarting all 32 lanes.
+     - An underrun is a cycle without a FIFO write and stalls the read side.
+       Only an overflow restarts. The gearbox holds five words, enough for a
+       word one early.
+     - COVERAGE_R22
+   * - R2-3
+     - serious
+     - Independent port groups need a start sequencer each, which the
+       functional change could not add within 300 cells.
+     - The base has eight start sequencers, one per SerDes lane, kept apart
+       in synthesis, each with a group mask that selects all lanes. The
+       change only sets the masks by mode and adds the stall flags.
+     - COVERAGE_R23
+   * - R2-4
+     - serious
+     - With a gearbox start at 256 bits, one start phase peaks at 352 bits
+       and takes the latency to 15 cycles.
+     - The gearbox passes 100 bits whenever it holds them, and the fixed
+       path was cut to 8 cycles by merging the demux register with the
+       gearbox output and writing the SRAM straight from the lock unit.
+       The worst gearbox wait is 5 cycles, so the latency is at most 13.
+     - COVERAGE_R24
