@@ -27,7 +27,7 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
        the first ``marker_seen`` of the group, 128 cycles, then the restart.
        Minimum marker spacing 256 words. The pair delay is chosen on that
        common marker.
-     - COVERAGE_DR1
+     - ``+test=workload +seed=1`` (skew near 100 ns, cycle-exact against the model), ``+test=errors +seed=7`` (pairs a word apart); Murphi model ``deskew_messages``
    * - DR-2
      - serious
      - A one-cycle stall flag kept in the register clock is caught about 9%
@@ -37,25 +37,25 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
        crossing handshake, and a read clears only the bits that it returned,
        a set in the same cycle winning. The base revision's ERROR and MAP
        flags follow the same rule.
-     - COVERAGE_DR2
+     - ``+test=errors +seed=7`` and ``+test=skew_limit +seed=8`` (every sticky flag tracked against its events, reads while errors recur); the stall flags come with the functional change, which is not built yet
    * - DR-3
      - serious
      - The read loop from ``u_pair_0`` to ``u_pair_3`` leaves -56 ps with
        100 ps of skew and the functional change's gate level.
      - Split 180, 260 and 230 ps, 50 ps of skew between the loop's
        endpoints, the SRAM clocks on the register tree, and a 32 ps margin.
-     - COVERAGE_DR3
+     - routed slack of the slice and the top in their sign-off runs; ``make check-flat-timing`` (loop slack slice by slice and endpoint skew)
    * - DR-4
      - serious
      - Four SRAMs stacked upright need 134.4 um, more than a 130 um slice.
      - Two mirrored columns of two at the slice's corner nearest the
        crossbar, partitions about 135 um tall.
-     - COVERAGE_DR4
+     - ``make ci-place`` (floorplan check: macro places and orientation); slice sign-off checks ``macros`` and ``placement``
    * - DR-5
      - serious
      - 24,000 crossbar cells in 45 x 130 um is 57%, not the required 50%.
      - Crossbar about 50 x 135 um, outline recomputed.
-     - COVERAGE_DR5
+     - outline from ``scripts/floorplan_sizes.py``; the crossbar needed 43% to route, see *Runs*
    * - DR-6
      - serious
      - ``rst_n`` alone resets the core's copy of the mode while the registers
@@ -63,7 +63,7 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
        register clock's fields directly sees them change unsynchronized.
      - The core keeps its own copy, loaded only by the handshake, which runs
        continuously and so after the release of either reset.
-     - COVERAGE_DR6
+     - ``+test=resets +seed=11`` (core reset alone in traffic, access after it)
    * - DR-7
      - serious
      - With ``reg_rst_n`` held low from power-up, the register file's clock
@@ -71,14 +71,14 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
        ``read_enable`` and ``pcs_valid``.
      - The clock-gate wrapper ORs the synchronized reset into the enable.
        Minimum reset lengths cover synchronizers, gates and pipelines.
-     - COVERAGE_DR7
+     - ``+test=resets +seed=11`` and ``+test=reset_sweep +seed=12``; ``make check-four-state``
    * - DR-8
      - serious
      - After the functional change, two 100G groups 60 words apart are
        merged by a 4x200G write in traffic, and nothing restarts them.
      - A configuration change restarts every group whose configuration
        changes and holds its valids low until it starts again.
-     - COVERAGE_DR8
+     - ``+test=mode_write +seed=5`` (base revision: every change restarts every group); Murphi model ``deskew_messages_split`` for the functional change
    * - DR-9
      - serious
      - At 100 ns of skew each cycle in which the latest lane misses a word
@@ -87,45 +87,45 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
      - The cadence is held to 25 in 32 within one word of phase; a gearbox
        overflow, a FIFO overflow and a pair error set sticky flags and restart
        the group. An underrun stalls the read side instead (R2-2).
-     - COVERAGE_DR9
+     - ``+test=skew_limit +seed=8``, ``+test=errors +seed=7`` (gearbox and FIFO overflow), ``+test=cadence +seed=10``
    * - DR-10
      - lesser
      - Gating every comparator after lock leaves none to count bad markers.
      - Comparator 0 stays clocked on every expected marker word.
-     - COVERAGE_DR10
+     - ``+test=lock_loss +seed=6`` (bad markers after lock)
    * - DR-11
      - lesser
      - Synthesis merges the eight equal valid delay lines, so the functional
        change would need new flip-flops.
      - Eight separate delay lines, and synthesis keeps every register.
-     - COVERAGE_DR11
+     - synthesis keeps every register; equivalence in each level's sign-off
    * - DR-12
      - lesser
      - In 8x100G a group whose markers carry 0, 1, 2, 2 maps two physical
        lanes to logical lane 10 and none to lane 11.
      - A logical lane that no physical lane selects is a sticky map error,
        holds the group's valids low and restarts it.
-     - COVERAGE_DR12
+     - ``+test=lane_map +seed=9``
    * - DR-13
      - lesser
      - The slice's unit table sums to 16,600 cells, not 21,000.
      - Scan, gating, buffering and hold repair make up the rest; P is set
        from the first synthesis.
-     - COVERAGE_DR13
+     - trial synthesis run, see *Runs*
    * - DR-14
      - lesser
      - An SRAM read carried through the crossbar to the pins in one cycle
        needs 830 to 870 ps on a typical-only view.
      - The crossbar registers its inputs; timing on that view is marked as
        an estimate.
-     - COVERAGE_DR14
+     - crossbar sign-off (slack); SRAM timing marked as an estimate
    * - DR-15
      - lesser
      - 808 ``edge_out`` flip-flops under a 45 um crossbar fill 65% of a 12 um
        strip crossed by 1,600 nets.
      - PCS pins and ``edge_out`` spread over the crossbar and both side
        channels, about 70 um.
-     - COVERAGE_DR15
+     - ``make check-pin-order-rx_pma``; top sign-off ``routing``
    * - R2-1
      - serious
      - A SerDes lane re-acquires and moves by 1,000 bits with its cadence
@@ -133,7 +133,7 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
        FIFO overflows, and valid stays high over data ten words out of line.
      - Loss of lock of any lane restarts the group: valids drop at once and
        the start sequence runs again once every lane is locked.
-     - COVERAGE_R21
+     - ``+test=lock_loss +seed=6`` (stream jump of 1,000 bits with the cadence unbroken)
    * - R2-2
      - serious
      - One SerDes word late within the permitted phase underruns the gearbox,
@@ -141,7 +141,7 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
      - An underrun is a cycle without a FIFO write and stalls the read side.
        Only an overflow restarts. The gearbox holds five words, enough for a
        word one early.
-     - COVERAGE_R22
+     - ``+test=cadence +seed=10`` (words one late and one early within the phase)
    * - R2-3
      - serious
      - Independent port groups need a start sequencer each, which the
@@ -149,7 +149,7 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
      - The base has eight start sequencers, one per SerDes lane, kept apart
        in synthesis, each with a group mask that selects all lanes. The
        change only sets the masks by mode and adds the stall flags.
-     - COVERAGE_R23
+     - not built yet: the base holds the eight sequencers; Murphi model ``deskew_messages_split``
    * - R2-4
      - serious
      - With a gearbox start at 256 bits, one start phase peaks at 352 bits
@@ -158,4 +158,4 @@ Bench runs are named by their plus-arguments, as the sign-off names them.
        path was cut to 8 cycles by merging the demux register with the
        gearbox output and writing the SRAM straight from the lock unit.
        The worst gearbox wait is 5 cycles, so the latency is at most 13.
-     - COVERAGE_R24
+     - ``+test=cadence +seed=10`` (every start phase) and the latency assertion of every run
