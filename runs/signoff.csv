@@ -1,4 +1,18 @@
 name,figure,value
+lane_pair,bench_cycles,5524
+lane_pair,bench_throughput_gbps,850.16
+lane_pair,cell_area_um2,2383.39
+lane_pair,core_area_um2,6337.31
+lane_pair,die_area_um2,6530.18
+lane_pair,excepted_endpoints,0
+lane_pair,exceptions,2
+lane_pair,hold_slack_ns,0.010161
+lane_pair,period_ns,0.941
+lane_pair,power_mw,40.1363
+lane_pair,setup_slack_ns,0.025643
+lane_pair,synth_cells,14230
+lane_pair,timed_endpoints,12048
+lane_pair,wire_length_um,100312
 reorder_crossbar,bench_cycles,5524
 reorder_crossbar,bench_throughput_gbps,850.16
 reorder_crossbar,cell_area_um2,3494.83
