@@ -31,3 +31,36 @@ the stage did not produce the figure.
      - -
      - 10,160
      - 2,656
+   * - :doc:`crossbar_routing`
+     - reorder_crossbar
+     - 96f256f
+     - detailed route, 50% start
+     - -
+     - -
+     - -
+     - 90% use
+     - 111,702
+     - -
+     - -
+   * - :doc:`partition_signoff`
+     - reorder_crossbar
+     - 36de02b
+     - sign-off, PASS
+     - +18.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 23,705
+     - 3,495
+   * - :doc:`partition_signoff`
+     - lane_pair
+     - ba73fe6
+     - sign-off, PASS
+     - +25.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 16,050
+     - 2,383
