@@ -5,6 +5,7 @@
 
 include tools/tools.mk
 include formal/model.mk
+include ci.mk
 include scripts/checks.mk
 
 SHELL := /bin/bash
