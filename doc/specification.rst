@@ -389,6 +389,11 @@ about 4 ns, because the register side's acknowledge synchronizer restarts at 0
 and a stale acknowledge would otherwise end the next handshake before the core
 has served it.
 
+Seen at the ports, ``pcs_valid`` is 0 from the second core edge after
+``rst_n`` falls, and the first SerDes word taken after the reset is the one at
+the third core edge after ``rst_n`` rises. A restart of a running group takes
+``pcs_valid`` of that group low within 16 cycles of its cause.
+
 Two losses are accepted. A register reset that falls between the core's
 snapshot and the register side's copy loses the sticky flags that the
 interrupted read cleared. A core reset after the core has taken a write, but
