@@ -444,6 +444,72 @@ changes only ``read_control`` and ``register_port``: the masks of the start
 sequencers follow the mode, and the stall register is added. No pin or macro
 moves.
 
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1. The five partitions stand in one row,
+west to east ``u_pair_0``, ``u_pair_1``, ``u_crossbar``, ``u_pair_2``,
+``u_pair_3``, over a south strip that holds ``edge_in`` and ``edge_out`` and
+under a north channel that holds ``read_control``, the register port, the
+reset synchronizers and the scan wiring. ``u_pair_2`` and ``u_pair_3`` are
+mirrored copies of the one hardened slice, so that the SRAMs and the read
+loop's pins of every slice face the crossbar.
+
+Each partition is as wide as its starting utilization needs, counting the
+synthesized cells with their scan twins, taps and macros over the core: 53%
+for the slice and 43% for the crossbar. The crossbar is wire-bound, and at the
+specified 50% it did not route; that target stays open. All partitions share
+one height, the tallest that keeps the outline at 2:1 and no less than the
+80 um that two stacked SRAMs need. The flow recomputes these sizes from each
+synthesis, and at the present one they are:
+
+=====================  =================
+item                   size
+=====================  =================
+slice                  51.5 x 126.9 um
+crossbar               about 56 x 126.9 um
+channels between       10 um
+south strip            11.9 um
+north channel          10.3 um
+outline                302.5 x 151.2 um
+=====================  =================
+
+In a slice the four SRAMs stand in two mirrored columns of two at the north
+corner nearest the crossbar, with their pins facing a shared channel for the
+FIFO control. The read loop's pins and ``ram_rdata`` sit on that corner, and
+the SerDes words enter on the south edge.
+
+Every wide interface of the top is on the south edge, in the neighbors' order
+west to east: SerDes lanes 0 to 3, PCS lanes 0 to 31 with ``pcs_valid[g]``
+after lane ``4g+3``, then SerDes lanes 4 to 7, each bus in ascending bit
+order. The PCS pins and ``edge_out`` spread over the crossbar and the channels
+beside it. The clocks, resets, register port and scan pins are on the north
+edge. Partitions route to M6, the top to M7, and M8 and M9 carry power.
+
+Port budgets of the partitions follow from this floorplan and the read loop's
+split, in ps:
+
+=============================================  ======  ===  ====
+path                                           source  top  sink
+=============================================  ======  ===  ====
+top register to a partition                       100  470   341
+partition register to the top or the crossbar     200  470   241
+``lane_ready`` to ``read_enable``                 180  260   230
+SRAM to crossbar input                            300  470   141
+=============================================  ======  ===  ====
+
+An input's delay is its source and top share. An output's delay is its top and
+sink share, less the 30 ps of uncertainty that the timer adds again.
+
+Power
+-----
+
+A partition's grid stops at M6, and its M6 straps are its supply pins. The
+top's grid is an M8 and M9 mesh over the whole die, joined to the partitions'
+M6 straps through M7. The static drop budget of 3% is shared as 0.8% inside a
+partition and 2.2% in the top, counting each SRAM at 2 mW, because the drops
+of the levels add.
+
 Partitions
 ----------
 
