@@ -8,7 +8,7 @@ Outline and pins
 ----------------
 
 The outline is recomputed from each synthesis and is written by the flow to
-``build/rx_pma/sizes.mk``. At the present synthesis it is 298.8 x 149.0 um.
+``build/rx_pma/sizes.mk``. At the present synthesis it is 302.5 x 151.2 um.
 Every wide interface is on the south edge, in the order of the neighbors that
 share the channel beside the macro, west to east: SerDes lanes 0 to 3, PCS
 lanes 0 to 31 with ``pcs_valid[g]`` after lane ``4g+3``, then SerDes lanes 4 to

@@ -466,8 +466,8 @@ synthesis, and at the present one they are:
 =====================  =================
 item                   size
 =====================  =================
-slice                  51.5 x 126.9 um
-crossbar               about 56 x 126.9 um
+slice                  50.6 x 129.1 um
+crossbar               55.8 x 129.1 um
 channels between       10 um
 south strip            11.9 um
 north channel          10.3 um
