@@ -31,6 +31,39 @@ the stage did not produce the figure.
      - -
      - 10,160
      - 2,656
+   * - :doc:`placement`
+     - lane_pair
+     - a63fcae
+     - global and detailed placement
+     - +19.0
+     - 0
+     - -
+     - -
+     - -
+     - 17,317
+     - -
+   * - :doc:`placement`
+     - reorder_crossbar
+     - a63fcae
+     - global and detailed placement
+     - +32.0
+     - 0
+     - -
+     - -
+     - -
+     - 24,535
+     - -
+   * - :doc:`placement`
+     - rx_pma
+     - a63fcae
+     - global and detailed placement
+     - +73.6
+     - 0
+     - -
+     - -
+     - -
+     - 15,574
+     - -
    * - :doc:`crossbar_routing`
      - reorder_crossbar
      - 96f256f
