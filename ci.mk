@@ -1,7 +1,7 @@
 # Continuous integration
 
 CI_OUT = $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES := 8
 
 # function checks of every level

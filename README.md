@@ -83,7 +83,7 @@ names a particular tool.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of every level (lock, design, bench, mutants), the slice through placement with its floorplan, constraint and equivalence checks, and early sign-off runs of every level |
+| `make ci` | the test command: sign-off function checks of every level (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, and early sign-off runs of every level |
 | `make place-LEVEL` | synthesis, floorplan, scan and placement of a level |
 | `make signoff-layouts` | every level to GDS, partitions first |
 | `make signoff` | every level again from nothing, `signoff run` on each level, and the project's own checks |
