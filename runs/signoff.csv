@@ -29,16 +29,16 @@ reorder_crossbar,timed_endpoints,13064
 reorder_crossbar,wire_length_um,350691
 rx_pma,bench_cycles,5524
 rx_pma,bench_throughput_gbps,850.16
-rx_pma,cell_area_um2,2078.87
+rx_pma,cell_area_um2,2098.89
 rx_pma,core_area_um2,45242.3
 rx_pma,die_area_um2,45731
 rx_pma,excepted_endpoints,236
 rx_pma,exceptions,10
-rx_pma,hold_slack_ns,0.009843
+rx_pma,hold_slack_ns,0.006617
 rx_pma,max_delays_ns,10.941
 rx_pma,period_ns,0.941
-rx_pma,power_mw,27.9339
-rx_pma,setup_slack_ns,0.059823
+rx_pma,power_mw,173.126
+rx_pma,setup_slack_ns,0.048783
 rx_pma,synth_cells,5001
 rx_pma,timed_endpoints,14900
-rx_pma,wire_length_um,159280
+rx_pma,wire_length_um,159881
