@@ -37,7 +37,7 @@ rx_pma,exceptions,10
 rx_pma,hold_slack_ns,0.006617
 rx_pma,max_delays_ns,10.941
 rx_pma,period_ns,0.941
-rx_pma,power_mw,173.126
+rx_pma,power_mw,188.559
 rx_pma,setup_slack_ns,0.048783
 rx_pma,synth_cells,5001
 rx_pma,timed_endpoints,14900

@@ -18,11 +18,12 @@ notes* (`doc/integration.rst`), and the plan's review in *Design review*
 
 ## Status
 
-**Not signed off.** The slice and the crossbar each pass the whole sign-off
-(SIGNOFF PASS). The top's last whole run passed 28 checks and left one open
-(SIGNOFF OPEN): `levels`, because the crossbar's GDS had been streamed again
-after the crossbar's own run. The functional ECO is not built yet, so neither
-is its sign-off.
+**Not signed off as a whole.** The slice and the crossbar each pass the
+whole sign-off (SIGNOFF PASS). The top's last whole run passed every check,
+and failed only because the pending list still held a row for `levels`, which
+that run had closed; the row is removed and the run repeated. Two of the
+project's own targets stay open (below), and the functional ECO is not built
+yet, so neither is its sign-off.
 
 RTL freeze is declared at commit 565a5bd, the RTL that every level signed off
 on. From there an RTL change needs a reason from a report, a review or a
@@ -30,8 +31,7 @@ failing test, named in its commit. The outline that the utilization targets
 give is 302.5 x 151.2 um (45,731 um2).
 
 Figures below come from the sign-off runs recorded in `runs/signoff.csv` and
-`runs/`: the crossbar at commit 36de02b, the slice and the top on the layouts
-of commit 565a5bd, and the project's own checks on the same layouts.
+`runs/`: the slice, the crossbar and the top on the layouts of commit 565a5bd, and the project's own checks on the same layouts.
 `make signoff` has not yet been run from a clean checkout; these runs were
 made on the incremental build.
 
@@ -61,7 +61,6 @@ Timing and power that rest on the SRAM's typical-only view are estimates.
 
 ## Open items
 
-- Top `levels`: repeat the crossbar's and the top's runs on the same GDS.
 - Crossbar starting utilization: 42.8% against 50%. At 50% the crossbar
   asked for 90% of M2 to M6 and left 111,702 router violations (*Runs*,
   crossbar routing).
