@@ -97,3 +97,14 @@ the stage did not produce the figure.
      - 0
      - 16,050
      - 2,383
+   * - :doc:`top_signoff`
+     - rx_pma
+     - 565a5bd
+     - sign-off, all checks pass
+     - +59.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 18,119
+     - 2,079
