@@ -100,11 +100,11 @@ the stage did not produce the figure.
    * - :doc:`top_signoff`
      - rx_pma
      - 565a5bd
-     - sign-off, all checks pass
-     - +59.8
+     - sign-off, PASS
+     - +48.8
      - 0
-     - +9.8
+     - +6.6
      - 0
      - 0
-     - 18,119
-     - 2,079
+     - 18,121
+     - 2,099

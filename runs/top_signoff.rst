@@ -1,7 +1,7 @@
 Sign-off of the top
 ===================
 
-The top was run whole four times on the routed partitions' views.
+The top was run whole five times on the routed partitions' views.
 
 The first run failed ``structure`` on the sixteen upper bits of
 ``reg_wdata``, which no register reads, ``crossings`` on the register port's
@@ -23,17 +23,17 @@ The second and third runs passed every check but ``levels``, because a
 partition's GDS had been streamed again after that partition's own run. Each
 partition was run again on the GDS that the top uses. The fourth run passed
 every check, and failed only on the pending row for ``levels`` that it had
-closed.
+closed. With the row removed, the fifth run gave SIGNOFF PASS.
 
 ====================  =============
-figure                top, 4th run
+figure                top, 5th run
 ====================  =============
-setup slack, SS       +59.8 ps
-hold slack            +9.8 ps
-clock skew, own       16.6 ps
-placed cells, own     18,119
-power, workload       27.9 mW
-static IR drop        0.72%
+setup slack, SS       +48.8 ps
+hold slack            +6.6 ps
+clock skew, own       16.2 ps
+placed cells, own     18,121
+power, workload       188.6 mW, partitions included
+static IR drop        1.99%
 outline               302.5 x 151.2 um
 ====================  =============
 

@@ -27,7 +27,11 @@ def drop_of(reports, level):
     figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
     if "ir_drop_pct" not in figures:
         return None, f"{path} gives no ir_drop_pct"
-    return float(figures["ir_drop_pct"]), path
+    # Take the value of a figure that the report gives with its bounds.
+    figure = figures["ir_drop_pct"]
+    if isinstance(figure, dict):
+        figure = figure.get("value")
+    return float(figure), path
 
 
 def main():

@@ -18,12 +18,11 @@ notes* (`doc/integration.rst`), and the plan's review in *Design review*
 
 ## Status
 
-**Not signed off as a whole.** The slice and the crossbar each pass the
-whole sign-off (SIGNOFF PASS). The top's last whole run passed every check,
-and failed only because the pending list still held a row for `levels`, which
-that run had closed; the row is removed and the run repeated. Two of the
-project's own targets stay open (below), and the functional ECO is not built
-yet, so neither is its sign-off.
+**Every level signs off (SIGNOFF PASS)**: the slice, the crossbar and the
+top, at commit 565a5bd's RTL and layouts, in runs recorded in
+`runs/signoff.csv`. Two of the project's own targets stay open (below), and
+the functional ECO is not built yet, so neither is its sign-off, and the
+hand-off of both revisions is not done.
 
 RTL freeze is declared at commit 565a5bd, the RTL that every level signed off
 on. From there an RTL change needs a reason from a report, a review or a
@@ -39,8 +38,8 @@ made on the incremental build.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 0.941 ns (1.0625 GHz) | setup slack at SS: slice +25.6 ps, crossbar +18.2 ps, top +59.8 ps | sign-off `slack` |
-| hold, SS and FF | not negative | slice +10.2 ps, crossbar +10.2 ps, top +9.8 ps | sign-off `slack` |
+| core clock | 0.941 ns (1.0625 GHz) | setup slack at SS: slice +25.6 ps, crossbar +18.2 ps, top +48.8 ps | sign-off `slack` |
+| hold, SS and FF | not negative | slice +10.2 ps, crossbar +10.2 ps, top +6.6 ps | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC | sign-off `sdc` |
 | port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns | held | sign-off `sdc`, `clocks` |
 | throughput, 1x800G | at least 850 Gb/s | 850.16 Gb/s | bench `+test=workload` |
@@ -52,9 +51,9 @@ made on the incremental build.
 | SLVT | at most 28% of cells | 5.0% overall | `make check-cell-mix` |
 | starting utilization | slice 53%, crossbar 50% | slice 53.3%, **crossbar 42.8%** | floorplan check |
 | top channels | at most 12 um | 11.88 um widest | floorplan check |
-| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.39%, crossbar 0.19%, top 0.72% | sign-off `ir` |
+| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.39%, crossbar 0.19%, top 1.99%; slice plus top 2.39% | sign-off `ir`, `make check-ir-sum` |
 | scan | chains of at most 256 | 87 chains, longest 238, all shift | `make check-scan-rx_pma` |
-| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 16,050, crossbar 23,705, top 18,119 own | sign-off `placement` |
+| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 16,050, crossbar 23,705, top 18,121 own | sign-off `placement` |
 | outline | about 2:1 | 302.5 x 151.2 um | sign-off `placement` |
 
 Timing and power that rest on the SRAM's typical-only view are estimates.
