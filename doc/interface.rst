@@ -86,6 +86,7 @@ address       name    bits                 access  function
 ``0x03``      GROUP   7:0                  RO      bit ``s`` is 1 while the start sequencer of SerDes lane ``s`` is in RUNNING
 ``0x04``      ERROR   31:0                 RC      sticky errors of SerDes lane ``s``: bit ``s`` gearbox overflow, ``8+s`` FIFO overflow, ``16+s`` pair error, ``24+s`` loss of lock in RUNNING
 ``0x05``      MAP     7:0                  RC      sticky lane map error of the block of logical lanes ``4b`` to ``4b+3``
+``0x06``      STALL   7:0                  RC      ECO revision only: sticky stall flag of port group ``g`` in bit ``g``; reset 0
 ============  ======  ===================  ======  ===================================================
 
 Unused bits and other addresses read 0, and writes to them and to read-only
@@ -95,6 +96,29 @@ RC registers are sticky and cleared on read. A read returns the flags as
 they stood when the core took the snapshot, and clears exactly the bits that it
 returned, in that same core cycle. A flag set in that cycle stays set and is
 returned by the next read, so no event is lost and none is reported twice.
+
+STALL exists in the ECO revision only, and the base revision reads it as 0.
+In the ECO revision the read enable is split by port group, so a FIFO that
+runs dry stops only the ``pcs_valid`` bits of its own group. Bit ``g`` of
+STALL is set when port group ``g`` of the current mode is running and a read
+is withheld because a FIFO of the group is not ready:
+
+=========  ================================  ===========
+mode       port group ``g``                  bits in use
+=========  ================================  ===========
+1x800G     SerDes lanes 0 to 7               0
+2x400G     SerDes lanes ``4g`` to ``4g+3``   1:0
+4x200G     SerDes lanes ``2g`` and ``2g+1``  3:0
+8x100G     SerDes lane ``g``                 7:0
+=========  ================================  ===========
+
+The set condition is checked in every core cycle, so a stall of one cycle is
+kept. Every start of a group sets its bit, because the group runs before its
+FIFOs hold their first row. A bit that sets again after a read that follows
+the start reports a FIFO that ran dry. A mode write leaves the bits as they
+are, so a bit set before it keeps the group number of the old mode. The
+bits are cleared by ``rst_n`` and not by ``reg_rst_n``. *Receive PMA lane
+demux and breakout gearbox*, section Revisions, gives the exact rule.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -109,6 +133,8 @@ mode write while a group is deskewing       the groups whose configuration chang
                                             ``reg_ack`` rises and stays low until they
                                             start again
 write of the value already held             no restart
+mode write while STALL bits are set         the bits stay set, each with the group
+(ECO revision)                              number of the mode in which it was set
 spacing write                               every lock unit goes to HUNT, every group restarts
 access during ``reg_rst_n``                 not accepted; ``reg_ack`` stays low
 access during ``rst_n``                     held; answered after the core has left reset

@@ -436,13 +436,101 @@ register file are gated.
 Revisions
 ---------
 
-The base revision is described above. The functional change for the next
-stepping splits the read enable per port group by mode, and adds eight sticky
-stall flags, one per group, set in the core domain when the group is in
-RUNNING and a read is withheld because a FIFO of the group is not ready. It
-changes only ``read_control`` and ``register_port``: the masks of the start
-sequencers follow the mode, and the stall register is added. No pin or macro
-moves.
+Two revisions of the block ship. The base revision is the one described
+above. The ECO revision is made from the base revision's routed layout by a
+functional change, so that independent breakout ports stop only for their own
+FIFOs. It splits the read enable by port group and adds eight sticky stall
+flags. Only ``read_control`` and the register port change, with the wires
+between them in the top. No port of ``rx_pma`` and no partition, pin or macro
+changes, and the clock tree stays as it is. Whatever this section does not
+state is the same in both revisions. The register that the ECO revision adds
+is STALL in *Receive PMA interface*, section Registers.
+
+Port groups
+~~~~~~~~~~~
+
+In the ECO revision the groups of *Group start* are the port groups of the
+breakout mode. With ``N`` groups in a mode, group ``g`` (0 to ``N-1``) holds
+SerDes lanes ``8g/N`` to ``8(g+1)/N - 1``, with their PCS lanes and FIFOs.
+
+=========  ======  =========================  ===================
+mode       groups  SerDes lanes of group g    stall flags in use
+=========  ======  =========================  ===================
+1x800G     1       0 to 7                     0
+2x400G     2       4g to 4g+3                 0 and 1
+4x200G     4       2g and 2g+1                0 to 3
+8x100G     8       g                          0 to 7
+=========  ======  =========================  ===================
+
+These are the port groups of *Reorder crossbar*, so the FIFOs that are read
+together are those whose lanes the crossbar orders together, and logical
+block ``b`` (``pcs_valid[b]``) belongs to the group that holds SerDes lane
+``b``.
+
+``read_control`` keeps its own copy of the mode, which it loads from the
+core's copy in every cycle. Every mode change alters the membership of every
+group, so it restarts every group, as in the base revision. The copy in
+``read_control`` takes the new mode at the same edge at which the restart
+takes every sequencer to WAIT_LOCK, one cycle after the core's copy has
+changed. In the cycle between, the groups, the read enables and the stall
+flags still follow the old mode. A sequencer therefore never runs with a group
+other than the one that it started in, and the sequencers of a group stay in
+step.
+
+Read enable
+~~~~~~~~~~~
+
+Each start sequencer works as *Group start* describes, over the group that
+holds its SerDes lane. ``read_enable[s]`` is high in a cycle when the
+sequencer of SerDes lane ``s`` is in RUNNING and both FIFOs of every SerDes
+lane of its group are ready. A FIFO that runs dry therefore stalls only its
+own group, while the other groups keep reading.
+
+The causes of a restart act on the group that holds the lane that raised
+them. A gearbox overflow, FIFO overflow, pair error or loss of lock restarts
+only the group of that SerDes lane, and a lane map error of block ``b`` only
+the group that holds SerDes lane ``b``. A change of mode or spacing restarts
+every group. ``pcs_valid[b]`` is ``read_enable[b]`` delayed as in the base
+revision, so the valids of one port group are equal and those of different
+groups are independent. The GROUP register shows each sequencer's state as
+before.
+
+Stall flags
+~~~~~~~~~~~
+
+There is one sticky stall flag for each group number ``g`` from 0 to 7. Flag
+``g`` is set at a core edge when, in the cycle before it, the sequencers of
+group ``g`` are in RUNNING and ``read_enable`` of that group is low, because at
+least one FIFO of the group is not ready. The group number is taken under the
+mode that ``read_control`` holds in that cycle. Numbers that the mode does not
+have never set, so in 1x800G only flag 0 can set.
+
+A group is in RUNNING from the fall of its ``deskew_restart``, while its
+FIFOs still wait for their next marker, so every start of a group sets its
+flag. A flag that sets again once the group is reading means that a FIFO of
+the group ran dry, for example the latest lane's FIFO after a gearbox
+underrun. To watch a group for that, clear its flag by a read once the group
+has run for a marker period.
+
+A flag stays set until a read of STALL clears it, or until ``rst_n``. A read
+returns the flags as they stood when the core took its snapshot, and clears
+exactly the bits that it returned in that same core cycle. A flag that is set
+in that cycle stays set and is returned by the next read, as for ERROR and
+MAP. A change of mode neither sets nor clears a flag, so a flag that was set
+before a change keeps the group number of the old mode. The flags are 0 after
+``rst_n``, and ``reg_rst_n`` alone leaves them as they are.
+
+Operation in 1x800G
+~~~~~~~~~~~~~~~~~~~
+
+In 1x800G every sequencer's group holds all eight SerDes lanes, as in the
+base revision. From a core reset, with MODE left at 1x800G, the ECO revision
+gives the same outputs as the base revision in every cycle for the same
+inputs. The only difference is a read of STALL, which returns flag 0 in bit 0
+where the base revision returns 0.
+
+The group mask adds one gate level to the read loop, which the budget of
+*Deskew read loop* holds.
 
 Floorplan
 ---------
