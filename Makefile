@@ -360,3 +360,7 @@ test-place-checks: $(BUILD)/lane_pair/place.done
 	done; \
 	echo "$$((4 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------- ECO
+
+include eco/eco.mk

@@ -1,0 +1,183 @@
+# Functional ECO on the routed top
+
+# The base's RTL and scripts stay as they are. The ECO's RTL is a patched
+# copy, synthesized as the base top is, and the stage edits the base's routed
+# database into the ECO's layout.
+ECO := $(BUILD)/eco
+ECO_PATCH ?= eco/rtl.patch
+ECO_BASE := $(call results,rx_pma)
+
+# ---------------------------------------------------------------- RTL and synthesis
+
+$(ECO)/rtl.done: $(call hashes,$(RTL) $(ECO_PATCH))
+	@echo "== patched RTL of the ECO"
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)
+	cp -r rtl $(ECO)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(ECO) < $(ECO_PATCH)
+	touch $@
+
+# Synthesis runs in the ECO's folder, so that the script reads the patched
+# copy in place of rtl/.
+$(ECO)/synth.v: $(ECO)/rtl.done $(call hashes,constraints/rx_pma.sdc $(SYNTH_TCL) tools/tools.mk) $(call setting,synth-rx_pma) $(SYNTH_DEPS_rx_pma)
+	@echo "== synthesis of the ECO's rx_pma"
+	rm -rf $(ECO)/synth
+	mkdir -p $(ECO)/synth
+	cd $(ECO) && LEVEL=rx_pma SYNTH_OUT=synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	SYNTH_VT="$(VT)" SYNTH_DONT_USE="$(DONT_USE)" SDC_FILE=$(PROJECT)/constraints/rx_pma.sdc \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_rx_pma)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_rx_pma)" \
+	SYNTH_MACRO_LIBS="$(abspath $(BOX_LIBS_rx_pma))" SYNTH_MACRO_LEFS="$(abspath $(BOX_LEFS_rx_pma))" \
+	$(SYNTH_CMD) synth/run.json $(PROJECT)/$(SYNTH_TCL) 2>&1 | tee synth/synth.log
+	python3 scripts/count_cells.py $(ECO)/synth/rx_pma.v $(PLATFORM_DIR) | tee $(ECO)/synth/counts.txt
+	cp $(ECO)/synth/rx_pma.v $@
+
+.PHONY: eco-rtl eco-synth
+eco-rtl: $(ECO)/rtl.done
+eco-synth: $(ECO)/synth.v
+
+# ---------------------------------------------------------------- layout
+
+# The stock flow's final steps, on the ECO's own flow variant
+ECO_FLOW := $(ECO)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/rx_pma/eco
+ECO_REPORTS := $(ECO_FLOW)/reports/asap7/rx_pma/eco
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/rx_pma/config.mk PROJECT_DIR=$(PROJECT) \
+	WORK_HOME=$(PROJECT)/$(ECO_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VIEW_DIR=$(VIEW_DIR)
+ECO_TCL := tools/eco.tcl
+
+# Repair of the new logic, where it misses, aims at the base's routed margins
+# in ps.
+ECO_SETUP_MARGIN := 12
+ECO_HOLD_MARGIN := 5
+
+# The specification's bound on cells added or moved in the top
+ECO_MOST_CELLS := 300
+SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS)
+ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) flow/route.mk flow/upper_layers_rc.tcl \
+  flow/final_report.tcl scripts/gds_pins.py
+
+# The ECO's netlist with scan flip-flops in the base's chains
+$(ECO)/scan.v: $(ECO)/synth.v $(BUILD)/rx_pma/final.done $(call hashes,eco/flow/scan_netlist.py scripts/scan_shift.py)
+	@echo "== scan chains of the base in the ECO's netlist"
+	python3 eco/flow/scan_netlist.py $(BUILD)/rx_pma/final/rx_pma.v $(ECO)/synth.v $@.new --report $(ECO)/scan_chains.txt
+	mv $@.new $@
+
+# Edit the base's routed database, then write the final views and GDS as the
+# base's final stage does.
+$(ECO)/layout.done: $(ECO)/scan.v $(call hashes,$(ECO_FILES)) $(call setting,eco)
+	@echo "== ECO on the routed rx_pma"
+	rm -rf $(ECO_FLOW) $(ECO)/final
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_rx_pma)" \
+	EXTRA_LIBS_slow="$(call corner_libs,rx_pma,slow)" EXTRA_LIBS_fast="$(call corner_libs,rx_pma,fast)" \
+	BASE_RESULTS=$(ECO_BASE) ECO_NETLIST=$(ECO)/scan.v RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
+	FLOW_SDC=constraints/rx_pma.sdc MODE=flow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_MOST_CELLS=$(ECO_MOST_CELLS) $(PNR_CMD) -threads $(THREADS) $(ECO_TCL) 2>&1 | tee $(ECO)/eco.log
+	for stage in 5_route 6_1_fill; do cp $(ECO_BASE)/$$stage.sdc $(ECO_RESULTS)/$$stage.sdc; done
+	$(eco_orfs) do-6_final.sdc do-6_report
+	$(eco_orfs) do-gds
+	mkdir -p $(ECO)/final
+	cp $(ECO_RESULTS)/6_final.def $(ECO)/final/rx_pma.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO)/final/rx_pma.gds
+	python3 scripts/gds_pins.py $(ECO)/final/rx_pma.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO)/final/rx_pma.v
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  LEVEL=rx_pma RESULTS=$(ECO_RESULTS) OUT=$(ECO)/final/report PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/rx_pma.sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_rx_pma)" MODE=$$mode REPORT_CORNER=$$corner \
+	  EXTRA_LIBS_slow="$(call corner_libs,rx_pma,slow)" EXTRA_LIBS_fast="$(call corner_libs,rx_pma,fast)" \
+	  EXTRA_LIBS_typical="$(call corner_libs,rx_pma,typical)" \
+	  $(PNR_CMD) -threads $(THREADS) flow/final_report.tcl > $(ECO)/final/report_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	grep -h "^eco:" $(ECO)/eco.log | tee $(ECO)/final/summary.txt
+	touch $@
+
+# views of the ECO's routed top, one session a corner
+$(ECO)/views/rx_pma.lef: $(ECO)/layout.done $(call hashes,flow/abstract.tcl)
+	@echo "== views of the ECO's rx_pma"
+	$(foreach corner,$(VIEW_CORNERS),LEVEL=rx_pma RESULTS=$(ECO_RESULTS) OUT=$(ECO)/views \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=constraints/rx_pma.sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_rx_pma)" \
+	  EXTRA_LIBS="$(call corner_libs,rx_pma,$(corner))" VIEW_CORNER=$(corner) VIEW_SOURCE=final \
+	  $(PNR_CMD) -threads $(THREADS) flow/abstract.tcl > $(ECO)/views_$(corner).log 2>&1 &&) true
+
+.PHONY: eco eco-views
+eco: $(ECO)/layout.done
+eco-views: $(ECO)/views/rx_pma.lef
+
+# ---------------------------------------------------------------- own checks
+
+# The project's own checks, on the ECO's files in place of the base top's.
+# Outputs go to build/checks under names that end in _eco.
+ECO_CHECKS := check-scan-rx_pma_eco check-four-state-eco check-four-state-netlist-eco check-flat-timing-eco \
+  check-cell-mix-eco check-pin-order-rx_pma_eco check-ir-sum-eco
+
+.PHONY: eco-checks $(ECO_CHECKS)
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO checks: FAIL$$failed"; exit 1; fi; \
+	echo "ECO checks: all pass"
+
+# The top's chains 0 to 75 run through the base's partitions.
+check-scan-rx_pma_eco: $(ECO)/layout.done $(foreach level,$(CHECK_PARTITIONS),$(call scan_inputs,$(level)))
+	@echo "== scan shift of the ECO's rx_pma"
+	SIM_RUN=$(SIM_RUN) python3 scripts/scan_shift.py rx_pma $(ECO)/final/rx_pma.v \
+	  $(foreach level,$(CHECK_PARTITIONS),--partition $(call scan_netlist,$(level))) --out $(CHECKS)/scan_shift/rx_pma_eco
+
+check-four-state-eco: $(ECO)/rtl.done
+	@echo "== four-state simulation of the ECO's RTL"
+	SIM_RUN=$(SIM_RUN) scripts/four_state.sh $(CHECKS)/four_state/rtl_eco --patch $(ECO_PATCH)
+
+check-four-state-netlist-eco: $(ECO)/synth.v $(foreach level,$(CHECK_PARTITIONS),build/$(level)/synth.v)
+	@echo "== four-state simulation of the ECO's synthesized netlist"
+	SIM_RUN=$(SIM_RUN) scripts/four_state.sh $(CHECKS)/four_state/netlist_eco \
+	  --netlist $(ECO)/synth.v $(foreach level,$(CHECK_PARTITIONS),build/$(level)/synth.v)
+
+# Flat timing reads the ECO's routed top beside the base's partitions.
+ECO_FLAT := $(CHECKS)/flat_timing/eco
+$(ECO_FLAT)/rx_pma.spef: $(ECO)/layout.done scripts/level_parasitics.tcl
+	@echo "== final netlist and parasitics of the ECO's rx_pma"
+	@mkdir -p $(@D)
+	LEVEL=rx_pma OUT=$(@D) STAGE=final PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" \
+	EXTRA_LEFS="$(EXTRA_LEFS_rx_pma)" EXTRA_LIBS="$(EXTRA_LIBS_rx_pma)" \
+	DB=$(ECO_RESULTS)/6_final.odb SDC_FILE=constraints/rx_pma.sdc \
+	$(PNR_CMD) -threads $(THREADS) scripts/level_parasitics.tcl > $(@D)/rx_pma.log 2>&1 || { tail -20 $(@D)/rx_pma.log; exit 1; }
+
+eco_flat_list = $(foreach level,$(CHECK_PARTITIONS),$(level) $(FLAT)/final/$(level).$(1)) rx_pma $(ECO_FLAT)/rx_pma.$(1)
+
+check-flat-timing-eco: $(foreach level,$(CHECK_PARTITIONS),$(FLAT)/final/$(level).spef) $(ECO_FLAT)/rx_pma.spef
+	@echo "== flat timing across the hierarchy, ECO revision"
+	OUT=$(ECO_FLAT)/run STAGE=final PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) NETLISTS="$(call eco_flat_list,v)" \
+	PARASITICS_SLOW="$(call eco_flat_list,spef)" PARASITICS_FAST="$(call eco_flat_list,spef)" \
+	SRAM_LEF=$(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	SDC_FILE=constraints/rx_pma.sdc $(PNR_CMD) -threads $(THREADS) scripts/flat_timing.tcl > $(ECO_FLAT)/run.log 2>&1 \
+	  || { grep "^flat timing:" $(ECO_FLAT)/run.log; exit 1; }
+	@grep "^flat timing:" $(ECO_FLAT)/run.log
+
+# The cell mix reads a build folder of the base's partitions and the ECO's top.
+ECO_MIX := $(CHECKS)/cell_mix_eco
+check-cell-mix-eco: $(ECO)/layout.done $(foreach level,$(CHECK_PARTITIONS),build/$(level)/placed.def) $(CHECK_ABSTRACTS)
+	@echo "== SLVT share and utilization, ECO revision"
+	rm -rf $(ECO_MIX)
+	mkdir -p $(ECO_MIX)/rx_pma/final
+	$(foreach level,$(CHECK_PARTITIONS),ln -s $(abspath build/$(level)) $(ECO_MIX)/$(level) &&) true
+	ln -s $(abspath build/rx_pma/floorplan.def) $(ECO_MIX)/rx_pma/floorplan.def
+	ln -s $(abspath $(ECO)/final/rx_pma.def) $(ECO_MIX)/rx_pma/final/rx_pma.def
+	python3 scripts/cell_mix.py --build $(ECO_MIX) --platform $(CHECK_PLATFORM) $(addprefix --lef ,$(CHECK_ABSTRACTS))
+
+check-pin-order-rx_pma_eco: $(ECO)/layout.done $(CHECK_ABSTRACTS)
+	@echo "== pin order of the ECO's rx_pma"
+	python3 scripts/pin_order.py rx_pma --def $(ECO)/final/rx_pma.def $(addprefix --lef ,$(CHECK_ABSTRACTS))
+
+# The ECO's sign-off run gives the top's drop; the partitions keep the base's.
+ECO_IR := $(CHECKS)/ir_sum_eco
+check-ir-sum-eco:
+	@echo "== static IR drop of the levels added up, ECO revision"
+	rm -rf $(ECO_IR)
+	mkdir -p $(ECO_IR)
+	$(foreach level,$(CHECK_PARTITIONS),ln -s $(abspath build/signoff/$(level)) $(ECO_IR)/$(level) &&) true
+	ln -s $(abspath build/signoff/rx_pma_eco) $(ECO_IR)/rx_pma
+	python3 scripts/ir_sum.py --reports $(ECO_IR)
