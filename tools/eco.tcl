@@ -1,0 +1,267 @@
+# Functional ECO on the routed top
+
+set platform $::env(PLATFORM_DIR)
+set base $::env(BASE_RESULTS)
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+file mkdir $results $reports
+set summary [open $reports/eco.txt w]
+proc note {text} {
+  puts "eco: $text"
+  puts $::summary $text
+  flush $::summary
+}
+
+# views of both corners
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT) {
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
+}
+foreach file $::env(EXTRA_LEFS) {
+  read_lef $file
+}
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $::env(VT) {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
+      read_liberty -corner $corner $file
+    }
+  }
+  foreach file $::env(EXTRA_LIBS_$corner) {
+    read_liberty -corner $corner $file
+  }
+}
+
+# the base's routed top, timed as the flow times it
+# Port budgets count from the mean clock arrival, so the constraints are read
+# once the wires are extracted.
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+note "base: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/base_hold.txt
+report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/base_setup.txt
+
+# Record the base's cells, and lock every one but the fill.
+set base_cells [dict create]
+set orients [dict create]
+set fill 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set base_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getPlacementStatus] [$master getType]]
+  dict set orients [$inst getName] [$inst getOrient]
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fill
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+}
+note "base: [dict size $base_cells] cells, $fill of them fill"
+
+# Take the fill out, to be put back around the new cells with the same names
+# where nothing changed.
+remove_fillers
+
+# Note each logic cell's drivers, to wire up again any that the new netlist drops.
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [list inst [[$other getInst] getName] [[$other getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [list port [$bterm getName]]
+      }
+    }
+    dict set drivers [$inst getName] [[$iterm getMTerm] getName] $driver
+  }
+}
+
+# Take on the ECO's netlist. Cells and wires that still serve stay.
+follow_edits
+set changed_nets [update_netlist $::env(ECO_NETLIST)]
+note "netlist: $changed_nets nets change their pins"
+
+# Put back in place the base's cells that the new netlist has no use for, their
+# inputs on the nets that feed them and their outputs unloaded, so that no
+# cell of the base goes.
+set replaced {}
+dict for {name entry} $base_cells {
+  lassign $entry master_name location status type
+  if {$type eq "CORE_SPACER" || [$block findInst $name] ne "NULL"} {
+    continue
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient [dict get $orients $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus LOCKED
+  lappend replaced $name
+}
+proc driver_net {block driver} {
+  lassign $driver kind owner pin
+  if {$kind eq "port"} {
+    return [[$block findBTerm $owner] getNet]
+  }
+  set iterm [[$block findInst $owner] findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block "eco_unloaded_${owner}_$pin"]
+  }
+  return [$iterm getNet]
+}
+foreach name $replaced {
+  set inst [$block findInst $name]
+  if {![dict exists $drivers $name]} {
+    continue
+  }
+  dict for {pin driver} [dict get $drivers $name] {
+    if {[llength $driver]} {
+      [$inst findITerm $pin] connect [driver_net $block $driver]
+    }
+  }
+}
+global_connect
+note "netlist: [llength $replaced] cells of the base stay in place unloaded"
+
+# Keep the base's cells that stay out of any repair.
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Place the new cells and route the changed nets.
+set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+note "placed and routed: $edit"
+
+# Repair what the new logic misses, with new cells only.
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+note "after the edit: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+if {$setup < 0 || $hold < 0} {
+  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+  set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+  note "repaired: $edit, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+}
+global_route -end_incremental
+
+# Fill the gaps again, and give the base's cells back their status.
+filler_placement -prefix FILLER_
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $base_cells $name] 2]
+    $inst setDoNotTouch 0
+  }
+}
+
+# Count what changed against the base, fill apart.
+set added {}
+set moved {}
+set resized {}
+set fill_changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set spacer [expr {[$master getType] eq "CORE_SPACER"}]
+  if {![dict exists $base_cells $name]} {
+    if {$spacer} {
+      incr fill_changed
+    } else {
+      lappend added $name
+    }
+    continue
+  }
+  lassign [dict get $base_cells $name] old_master old_location
+  if {$spacer} {
+    if {$old_master ne [$master getName] || $old_location ne [$inst getLocation]} {
+      incr fill_changed
+    }
+    continue
+  }
+  if {$old_location ne [$inst getLocation]} {
+    lappend moved $name
+  }
+  if {$old_master ne [$master getName]} {
+    lappend resized $name
+  }
+}
+set removed {}
+dict for {name entry} $base_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    if {[lindex $entry 3] eq "CORE_SPACER"} {
+      incr fill_changed
+    } else {
+      lappend removed $name
+    }
+  }
+}
+note "cells: [llength $added] added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized"
+set changed [expr {[llength $added] + [llength $moved]}]
+if {$changed > $::env(ECO_MOST_CELLS)} {
+  error "eco: $changed cells added or moved, over $::env(ECO_MOST_CELLS)"
+}
+note "fill: $fill_changed fill cells differ from the base's"
+set listing [open $reports/eco_cells.txt w]
+foreach {kind names} [list added $added removed $removed moved $moved resized $resized] {
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lassign [$inst getLocation] x y
+      puts $listing "$kind $name [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+    } else {
+      puts $listing "$kind $name"
+    }
+  }
+}
+close $listing
+
+# Tell where the new cells stand against the north channel above the partitions.
+set partition_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  }
+}
+set north 0
+foreach name $added {
+  if {[[[$block findInst $name] getBBox] yMin] >= $partition_top} {
+    incr north
+  }
+}
+note "north channel: $north of [llength $added] new cells above the partitions"
+
+# final timing and checks of the edited layout
+extract_parasitics -for_timing -ext_model_file $rules
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+note "final: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_hold.txt
+check_placement -verbose
+set violations [dict get $edit violations]
+note "routing: $violations violations"
+set antennas [check_antennas]
+note "antennas: $antennas violations"
+
+write_db $results/6_1_fill.odb
+note "written $results/6_1_fill.odb"
+close $summary
+if {$violations > 0 || $antennas > 0} {
+  error "eco: the edited layout has $violations routing and $antennas antenna violations"
+}
