@@ -236,6 +236,12 @@ of its block of four logical lanes. Because a port group has as many lane
 numbers as lanes, a duplicate or out-of-range lane number always leaves some
 logical lane unselected, so this one rule covers both.
 
+Each logical lane's select is held as two one-hot fields, the block of eight
+physical lanes (one of four) and the lane within the block (one of eight). The
+data of a logical lane that two physical lanes select is undefined. A lane
+number changes only while its lane is out of lock, when its group is not
+running, so such data is never marked valid.
+
 =========  ===========================  ================================
 mode       port groups                  lane numbers in a group
 =========  ===========================  ================================
@@ -545,8 +551,10 @@ loop's pins of every slice face the crossbar.
 
 Each partition is as wide as its starting utilization needs, counting the
 synthesized cells with their scan twins, taps and macros over the core: 53%
-for the slice and 43% for the crossbar. The crossbar is wire-bound, and at the
-specified 50% it did not route; that target stays open. All partitions share
+for the slice and 50% for the crossbar. The crossbar is wire-bound. Its data
+pins enter on the west and east edges in rows that each hold one bit of every
+physical lane, so that a bit's selection stays within its row and only the
+selects and the outputs run north to south. All partitions share
 one height, the tallest that keeps the outline at 2:1 and no less than the
 80 um that two stacked SRAMs need. The flow recomputes these sizes from each
 synthesis, and at the present one they are:
@@ -554,12 +562,12 @@ synthesis, and at the present one they are:
 =====================  =================
 item                   size
 =====================  =================
-slice                  50.6 x 129.1 um
-crossbar               55.8 x 129.1 um
+slice                  51.5 x 126.9 um
+crossbar               48.9 x 126.9 um
 channels between       10 um
 south strip            11.9 um
 north channel          10.3 um
-outline                302.5 x 151.2 um
+outline                299.1 x 149.0 um
 =====================  =================
 
 In a slice the four SRAMs stand in two mirrored columns of two at the north

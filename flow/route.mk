@@ -42,10 +42,8 @@ export ROUTED_HOLD_MARGIN = 5
 
 # Global routing keeps a tenth of the tracks back for detailed routing, where
 # the platform keeps a quarter, and so ends without overflow; the top keeps a
-# twentieth, as a tenth left two tracks of overflow in its channels. The crossbar
-# keeps the quarter. Its wires then exceed that reduced capacity on about
-# 15,000 gcell edges, none beyond the tracks that are free, and route clean;
-# with no tracks kept back, detailed routing left 2,838 violations.
+# twentieth, as a tenth left two tracks of overflow in its channels. The
+# crossbar, whose selection wires fill its vertical layers, keeps the quarter.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 ifeq ($(DESIGN_NAME),reorder_crossbar)
 export GRT_LAYER_ADJUSTMENT = 0.25

@@ -6,24 +6,27 @@ module lane_map
   input  logic                                core_rst_n,
   input  logic [PCS_LANES*5-1:0]              lane_number,
   input  logic [1:0]                          mode,
-  output logic [PCS_LANES-1:0][PCS_LANES-1:0] select,
-  output logic [SERDES_LANES-1:0]             map_error
+  output logic [PCS_LANES-1:0][SELECT_HIGH-1:0] select_high,
+  output logic [PCS_LANES-1:0][SELECT_LOW-1:0]  select_low,
+  output logic [SERDES_LANES-1:0]               map_error
 );
 
   localparam int NUMBER_WIDTH = 5;
 
   logic [PCS_LANES*NUMBER_WIDTH-1:0]      lane_number_reg;
-  logic [PCS_LANES-1:0][1:0]              mode_reg;
+  logic [SELECT_HIGH-1:0][1:0]            mode_reg;
   logic [PCS_LANES-1:0][NUMBER_WIDTH-1:0] target;
   logic [PCS_LANES-1:0]                   target_valid;
   logic [PCS_LANES-1:0][PCS_LANES-1:0]    select_next;
+  logic [PCS_LANES-1:0][SELECT_HIGH-1:0]  high_next;
+  logic [PCS_LANES-1:0][SELECT_LOW-1:0]   low_next;
   logic [PCS_LANES-1:0]                   unselected;
 
-  // Keep a copy of the mode for each physical lane, so that no single
-  // register drives all 1,024 selects.
+  // Keep a copy of the mode for each block of physical lanes, so that no
+  // single register drives the targets of all 32 lanes.
   always_ff @(posedge clk) begin
     lane_number_reg <= lane_number;
-    mode_reg <= {PCS_LANES{mode}};
+    mode_reg <= {SELECT_HIGH{mode}};
   end
 
   // Place each physical lane at its group's first logical lane plus its
@@ -36,7 +39,7 @@ module lane_map
 
     // bits of the position that name the port group
     always_comb begin
-      case (mode_reg[p])
+      case (mode_reg[p / SELECT_LOW])
         MODE_1X800G: begin
           group_bits = 5'b00000;
         end
@@ -65,15 +68,33 @@ module lane_map
     end
   end
 
+  // Split each one-hot select into a block of eight physical lanes and a lane
+  // within the block. Twelve select wires then run along each logical lane's
+  // column of the crossbar instead of 32.
+  always_comb begin
+    for (int n = 0; n < PCS_LANES; n++) begin
+      for (int h = 0; h < SELECT_HIGH; h++) begin
+        high_next[n][h] = |select_next[n][SELECT_LOW*h +: SELECT_LOW];
+      end
+      for (int l = 0; l < SELECT_LOW; l++) begin
+        low_next[n][l] = 1'b0;
+        for (int h = 0; h < SELECT_HIGH; h++) begin
+          low_next[n][l] = low_next[n][l] | select_next[n][SELECT_LOW*h + l];
+        end
+      end
+    end
+  end
+
   // select registers
   always_ff @(posedge clk) begin
-    select <= select_next;
+    select_high <= high_next;
+    select_low <= low_next;
   end
 
   // logical lanes without a physical lane
   always_comb begin
     for (int n = 0; n < PCS_LANES; n++) begin
-      unselected[n] = ~|select[n];
+      unselected[n] = ~|select_high[n];
     end
   end
 

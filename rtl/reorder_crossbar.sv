@@ -18,8 +18,10 @@ module reorder_crossbar
 );
 
   logic [PCS_LANES-1:0][PCS_WIDTH-1:0] lane_in;
-  logic [PCS_LANES-1:0][PCS_LANES-1:0] select;
-  logic [PCS_LANES-1:0][PCS_WIDTH-1:0] lane_out;
+  logic [PCS_LANES-1:0][SELECT_HIGH-1:0] select_high;
+  logic [PCS_LANES-1:0][SELECT_LOW-1:0]  select_low;
+  logic [PCS_LANES-1:0][SELECT_HIGH-1:0][PCS_WIDTH-1:0] block_out;
+  logic [PCS_LANES-1:0][PCS_WIDTH-1:0]   lane_out;
 
   // input registers
   always_ff @(posedge clk) begin
@@ -32,16 +34,22 @@ module reorder_crossbar
     .core_rst_n(core_rst_n),
     .lane_number(lane_number),
     .mode(mode),
-    .select(select),
+    .select_high(select_high),
+    .select_low(select_low),
     .map_error(map_error)
   );
 
-  // Pass the selected physical lane, or 0 where none is selected.
+  // Select within each block of eight physical lanes, then between the
+  // blocks, or pass 0 where no physical lane is selected.
   always_comb begin
     for (int n = 0; n < PCS_LANES; n++) begin
       lane_out[n] = '0;
-      for (int p = 0; p < PCS_LANES; p++) begin
-        lane_out[n] = lane_out[n] | ({PCS_WIDTH{select[n][p]}} & lane_in[p]);
+      for (int h = 0; h < SELECT_HIGH; h++) begin
+        block_out[n][h] = '0;
+        for (int l = 0; l < SELECT_LOW; l++) begin
+          block_out[n][h] = block_out[n][h] | ({PCS_WIDTH{select_low[n][l]}} & lane_in[SELECT_LOW*h + l]);
+        end
+        lane_out[n] = lane_out[n] | ({PCS_WIDTH{select_high[n][h]}} & block_out[n][h]);
       end
     end
   end

@@ -19,6 +19,10 @@ package rx_pma_pkg;
   localparam int FIFO_DEPTH = 128;
   localparam int RESTART_WAIT = 128;
 
+  // crossbar selects, by block of physical lanes and lane within the block
+  localparam int SELECT_LOW = 8;
+  localparam int SELECT_HIGH = PCS_LANES / SELECT_LOW;
+
   // breakout modes
   localparam logic [1:0] MODE_1X800G = 2'd0;
   localparam logic [1:0] MODE_2X400G = 2'd1;

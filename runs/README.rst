@@ -108,3 +108,47 @@ the stage did not produce the figure.
      - 0
      - 18,121
      - 2,099
+   * - :doc:`crossbar_routing`, frozen RTL at 50%
+     - reorder_crossbar
+     - this record's commit
+     - global route, failed
+     - -
+     - -
+     - -
+     - 50,135
+     - -
+     - -
+     - 2,954
+   * - :doc:`crossbar_routing`, attempt 1, lanes in rows
+     - reorder_crossbar
+     - this record's commit
+     - global route, failed
+     - -
+     - -
+     - -
+     - 83,966
+     - -
+     - -
+     - 2,954
+   * - :doc:`crossbar_routing`, attempt 2, bits in rows
+     - reorder_crossbar
+     - this record's commit
+     - global route
+     - -
+     - -
+     - -
+     - 28,735
+     - 4,452, stopped
+     - -
+     - 2,954
+   * - :doc:`crossbar_routing`, attempt 3, factored selects
+     - reorder_crossbar
+     - this record's commit
+     - detailed route
+     - +26.5
+     - 0
+     - +8.3
+     - 121
+     - 0
+     - -
+     - 2,967
