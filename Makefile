@@ -247,55 +247,90 @@ views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# ---------------------------------------------------------------- ECO
+
+include eco/eco.mk
+
 # ---------------------------------------------------------------- hand-off
 
-# GDS, abstract, Liberty of each corner, netlist, parasitics, the constraints
-# of each mode written out plain, and the pin-order file of every level
+# For each revision of the top: GDS, abstract, Liberty of each corner, netlist,
+# parasitics of each corner, the constraints of each mode written out plain,
+# the team's pin-order file, and the pin-order files of the south edge for the
+# SerDes wrapper and the RS-FEC neighbor. The kit has one set of RC rules for
+# every corner, so the three parasitics files are one extraction. The views are
+# then read back against each other.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := flow/write_sdc.tcl flow/pins/rx_pma.csv scripts/check_handoff.py
+HANDOFF_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# revision, its results, final and views folders
 define handoff_rules
-$(HANDOFF)/$(1).done: $(BUILD)/$(1)/views/$(1).lef $(call hashes,flow/write_sdc.tcl flow/pins/$(1).csv)
-	@echo "== hand-off views of $(1)"
+$(HANDOFF)/$(1).done: $(4)/rx_pma.lef $(call hashes,$(HANDOFF_FILES))
+	@echo "== hand-off views of the $(1) revision"
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/views/$(1).lef $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/views/$(1)_*.lib $(HANDOFF)/$(1)/
-	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp flow/pins/$(1).csv $(HANDOFF)/$(1)/$(1)_pins.csv
+	cp $(3)/rx_pma.gds $(3)/rx_pma.v $(4)/rx_pma.lef $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(VIEW_CORNERS),$(4)/rx_pma_$(corner).lib) $(HANDOFF)/$(1)/
+	for corner in $(VIEW_CORNERS); do cp $(2)/6_final.spef $(HANDOFF)/$(1)/rx_pma_$$$$corner.spef; done
+	cp flow/pins/rx_pma.csv $(HANDOFF)/$(1)/rx_pma_pins.csv
+	python3 scripts/check_handoff.py pins $(4)/rx_pma.lef $(HANDOFF)/$(1)
 	for mode in func shift; do \
-	  LEVEL=$(1) RESULTS=$(call results,$(1)) OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SDC_FILE=constraints/$(1).sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_$(1))" MODE=$$$$mode \
-	  EXTRA_LIBS="$(call corner_libs,$(1),slow)" \
-	  $(PNR_CMD) flow/write_sdc.tcl > $(HANDOFF)/$(1)_$$$$mode.log 2>&1 || exit 1; \
+	  LEVEL=rx_pma RESULTS=$(2) OUT=$(HANDOFF)/$(1)/rx_pma_$$$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC_FILE=constraints/rx_pma.sdc VT="$(VT)" EXTRA_LEFS="$(EXTRA_LEFS_rx_pma)" MODE=$$$$mode \
+	  EXTRA_LIBS="$(call corner_libs,rx_pma,slow)" \
+	  $(PNR_CMD) -threads $(THREADS) flow/write_sdc.tcl > $(HANDOFF)/$(1)_$$$$mode.log 2>&1 || exit 1; \
 	done
+	python3 scripts/check_handoff.py check $(HANDOFF)/$(1) --layer-map $(HANDOFF_LAYERS) | tee $(HANDOFF)/$(1)_check.txt
 	touch $$@
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(eval $(call handoff_rules,base,$(call results,rx_pma),$(BUILD)/rx_pma/final,$(BUILD)/rx_pma/views))
+$(eval $(call handoff_rules,eco,$(ECO_RESULTS),$(ECO)/final,$(ECO)/views))
 
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level).done)
-	@echo "== hand-off views of every level in $(HANDOFF)"
+handoff: $(HANDOFF)/base.done $(HANDOFF)/eco.done
+	@echo "== hand-off views of both revisions in $(HANDOFF)"
+
+# The read-back must fail on a hand-off whose views disagree.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+.PHONY: test-handoff-check
+test-handoff-check:
+	@echo "== hand-off read-back on a bad hand-off, which it must fail"
+	rm -rf $(HANDOFF_BAD)
+	python3 tests/cases/handoff_bad/make_case.py $(HANDOFF_BAD)
+	@if python3 scripts/check_handoff.py check $(HANDOFF_BAD) --layer-map $(HANDOFF_LAYERS) > $(HANDOFF_BAD).log 2>&1; then \
+	  echo "hand-off check: passed a bad hand-off"; exit 1; \
+	fi
+	@for fault in "pin serdes_data\[1\]: the LEF's M5 shape" "the GDS labels pcs_data\[9\]" \
+	  "serdes_data\[0\] input setup misses its budget" "pcs_valid\[0\] is in the Liberty view but has no delay" \
+	  "rx_pma_pcs_pins.csv departs"; do \
+	  grep -q "$$fault" $(HANDOFF_BAD).log || { echo "hand-off check: missed $$fault"; cat $(HANDOFF_BAD).log; exit 1; }; \
+	done
+	@echo "hand-off check: failed the bad hand-off on each of its five faults, as it must"
 
 # ---------------------------------------------------------------- sign-off
 
-# Every level again from nothing, partitions first, then the sign-off of each
-# level, one at a time as each takes up to 36 GB, and the project's own checks.
-SIGNOFF_LEVELS := lane_pair reorder_crossbar rx_pma
+# Every level and the ECO again from nothing, partitions first, then the top,
+# then the ECO on the top's routed database. Then the sign-off of each, one at
+# a time as each takes up to 36 GB, and the project's own checks of both
+# revisions.
+SIGNOFF_CONFIGS := lane_pair reorder_crossbar rx_pma rx_pma_eco
 
 .PHONY: signoff signoff-layouts
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/sizes.done $(BUILD)/sizes.txt
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(BUILD)/sizes.done $(BUILD)/sizes.txt
 	$(MAKE) --no-print-directory signoff-layouts
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== sign-off of $$level"; \
-	  signoff run signoff/$$level.toml || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  echo "== sign-off of $$config"; \
+	  signoff run signoff/$$config.toml || status=1; \
 	done; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	echo "== own checks of the ECO revision"; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
+signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done) $(ECO)/layout.done
 
 # ---------------------------------------------------------------- checks
 
@@ -360,7 +395,3 @@ test-place-checks: $(BUILD)/lane_pair/place.done
 	done; \
 	echo "$$((4 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# ---------------------------------------------------------------- ECO
-
-include eco/eco.mk
