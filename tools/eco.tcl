@@ -12,7 +12,8 @@ proc note {text} {
   flush $::summary
 }
 
-# views of both corners
+# Take both corners' views. The fast corner has a later copy of one library
+# that lacks some arcs, which is left out.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $::env(VT) {
   read_lef $platform/lef/asap7sc7p5t_28_[string map {VT {}} $vt]_1x_220121a.lef
@@ -24,7 +25,9 @@ define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach vt $::env(VT) {
     foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
-      read_liberty -corner $corner $file
+      if {![string match *_250407.* $file]} {
+        read_liberty -corner $corner $file
+      }
     }
   }
   foreach file $::env(EXTRA_LIBS_$corner) {
@@ -32,9 +35,8 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
-# the base's routed top, timed as the flow times it
-# Port budgets count from the mean clock arrival, so the constraints are read
-# once the wires are extracted.
+# Time the base's routed top as the flow does. Port budgets count from the
+# mean clock arrival, so the constraints are read once the wires are extracted.
 read_db $base/6_final.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
