@@ -77,12 +77,12 @@ $(FLAT_LEVELS)/$(1).spef: build/$(1)/$(FLAT_DONE) scripts/level_parasitics.tcl
 	LEVEL=$(1) OUT=$$(@D) STAGE=$(FLAT_STAGE) PLATFORM_DIR=$$(CHECK_PLATFORM) VT="$$(VT)" \
 	EXTRA_LEFS="$$(EXTRA_LEFS_$(1))" EXTRA_LIBS="$$(EXTRA_LIBS_$(1))" \
 	DB=build/$(1)/flow/results/asap7/$(1)/base/$(FLAT_DB) SDC_FILE=constraints/$(1).sdc \
-	$$(PNR_CMD) scripts/level_parasitics.tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
+	$$(PNR_CMD) -threads $$(THREADS) scripts/level_parasitics.tcl > $$(@D)/$(1).log 2>&1 || { tail -20 $$(@D)/$(1).log; exit 1; }
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call flat_level_rules,$(level))))
 
 flat_list = $(foreach level,$(CHECK_LEVELS),$(level) $(1)/$(level).$(2))
-flat_env = OUT=$(1) STAGE=$(FLAT_STAGE) PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" \
+flat_env = OUT=$(1) STAGE=$(FLAT_STAGE) PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) \
 	NETLISTS="$(call flat_list,$(FLAT_LEVELS),v)" PARASITICS_SLOW="$(2)" PARASITICS_FAST="$(2)" \
 	SRAM_LEF=$(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -146,10 +146,12 @@ test-own-checks: build/lane_pair/placed.def $(foreach level,$(CHECK_LEVELS),$(FL
 	  SDC_FILE=constraints/rx_pma.sdc $(PNR_CMD) scripts/flat_timing.tcl; \
 	expect_fail flat_timing_late "FAIL the read loop fails" env $(call flat_env,$(BAD)/flat_late,$(call flat_list,$(FLAT_LEVELS),spef)) \
 	  SDC_FILE=tests/cases/flat_timing_bad/late_ready.sdc $(PNR_CMD) scripts/flat_timing.tcl; \
+	expect_fail flat_timing_ideal "FAIL (setup|hold) fails" env $(call flat_env,$(BAD)/flat_ideal,$(call flat_list,$(FLAT_LEVELS),spef)) \
+	  SDC_FILE=tests/cases/flat_timing_bad/ideal_ports.sdc $(PNR_CMD) scripts/flat_timing.tcl; \
 	expect_fail cell_mix "FAIL over 28%" python3 scripts/cell_mix.py --build tests/cases/slvt_bad --platform $(CHECK_PLATFORM) \
 	  --lef tests/cases/slvt_bad/partitions.lef; \
 	expect_fail pin_order "FAIL .*order" python3 scripts/pin_order.py bad --def tests/cases/pin_order_bad/layout.def \
 	  --pins tests/cases/pin_order_bad/pins.csv; \
 	expect_fail ir_sum "FAIL over 3.0%" python3 scripts/ir_sum.py --reports tests/cases/ir_bad; \
-	echo "$$((7 - failed)) passed, $$failed failed"; \
+	echo "$$((8 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -6,6 +6,7 @@ set stage $::env(STAGE)
 set top rx_pma
 set faults {}
 file mkdir $out
+set_thread_count $::env(THREADS)
 set summary [open $out/summary.txt w]
 
 proc note {text} {
@@ -73,15 +74,6 @@ foreach level {lane_pair reorder_crossbar rx_pma} {
   read_verilog [dict get $inputs $level netlist]
 }
 link_design -hier $top
-read_sdc $::env(SDC_FILE)
-
-# The SRAM has only a typical view, so it keeps the slice's 10% derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
-if {$stage ne "placed"} {
-  set_propagated_clock [all_clocks]
-}
 
 # parasitics of each partition instance, then of the top
 set netlist [open [dict get $inputs $top netlist]]
@@ -109,6 +101,36 @@ foreach corner {slow fast} {
 }
 note "linked $top with [llength $slices] slices and the crossbar, [llength [get_cells -hierarchical *]] instances"
 
+# The top's port budgets count from the mean clock arrival at its own
+# registers. Read its constraints behind the built tree, with the partitions'
+# clock pins held while they are read, so that the mean leaves out the
+# partitions' registers as the top's own sign-off does.
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+  set partition_clocks [get_pins [lmap {instance master} $partitions {string cat $instance /clk}]]
+  set_case_analysis 0 $partition_clocks
+}
+read_sdc $::env(SDC_FILE)
+if {$stage ne "placed"} {
+  foreach corner {slow fast} {
+    note [format "port budgets count from the top's mean clock arrival, %.1f ps at the %s corner" \
+      [mean_clock_arrival clk $corner] $corner]
+  }
+  unset_case_analysis $partition_clocks
+  set_propagated_clock [all_clocks]
+
+  # Read the top's parasitics again, since the loads that the constraints
+  # set on the outputs are timed wrongly until then.
+  foreach corner {slow fast} {
+    read_spef -corner $corner [dict get $inputs $top $corner]
+  }
+}
+
+# The SRAM has only a typical view, so it keeps the slice's 10% derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
+
 # setup and hold at both corners
 foreach corner {slow fast} {
   set setup [worst_slack -max -corner $corner]
@@ -122,6 +144,24 @@ foreach corner {slow fast} {
     lappend faults [format "hold fails at the %s corner (%.1f ps)" $corner $hold]
   }
   report_checks -path_delay min_max -corner $corner -group_path_count 10 -digits 1 > $out/paths_$corner.txt
+
+  # paths from and to the top's ports alone
+  foreach {side kind} {max setup min hold} {
+    set paths [concat [find_timing_paths -path_delay $side -corner $corner -from [all_inputs]] \
+      [find_timing_paths -path_delay $side -corner $corner -to [all_outputs]]]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      lappend faults "no $kind path from or to a port at the $corner corner"
+    } else {
+      note [format "%s corner: worst %s slack on port paths %.1f ps" $corner $kind $worst]
+    }
+  }
 }
 
 # Read loop: from each slice's ready flags through the top to each slice's
