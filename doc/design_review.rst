@@ -3,9 +3,10 @@ Design review
 
 The plan was read against the requirements before design work began. Each
 fault that could be shown with a failing case was fixed in the plan, and a
-second reading of the plan added four more cases (R2-1 to R2-4). The table keeps the result: the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
-Bench runs are named by their plus-arguments, as the sign-off names them.
+second reading of the plan added four more cases (R2-1 to R2-4). The table
+keeps the result: the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+plus-arguments, as the sign-off names them.
 
 .. list-table::
    :header-rows: 1
