@@ -45,3 +45,18 @@ export SCAN_CHAINS = clk 76 85 reg_clk 86 86
 
 # placement
 export PLACE_DENSITY = 0.55
+
+# clock tree: the crossbar clocked later than the tree gives, in ps late at
+# the slow corner, by a chain of CROSSBAR_CLOCK_CELLS at its clock pin
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/rx_pma/cts_post.tcl
+export CROSSBAR_CLOCK_DELAY = 40
+export CROSSBAR_CLOCK_CHAIN_LENGTHS = 1 2 3
+export CROSSBAR_CLOCK_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CROSSBAR_CLOCK_MAX_SLEW = 45
+
+# Repair before routing keeps no hold margin. The estimated wires read the
+# port registers' clocks 8 to 27 ps later at FF than the routed layout does,
+# so a margin there padded about a thousand paths that needed none once
+# routed. A margin just under zero ends that padding, and the repair after
+# detailed routing keeps its own margin on the extracted layout.
+export HOLD_SLACK_MARGIN = -0.5

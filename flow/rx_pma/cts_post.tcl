@@ -1,0 +1,78 @@
+# Clock tree completion of the top
+
+# The crossbar's outputs reach the edge_out registers beside it with little
+# more than the crossbar's own clock-to-output, so that the tree as built
+# leaves these 800 paths short of hold. Clock the crossbar later instead, by
+# a short chain of buffers at its clock pin, and let those paths meet hold on
+# their own. Each trial chain is timed, and the one nearest the aim, with a
+# sharp edge at the pin, is kept.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set crossbar_pin [[$block findInst u_crossbar] findITerm clk]
+set tree_net [$crossbar_pin getNet]
+lassign [$crossbar_pin getAvgXY] found pin_x pin_y
+
+# Build a chain of cells at the pin, and return them.
+proc crossbar_chain {block db tree_net crossbar_pin masters pin_x pin_y prefix} {
+  set cells {}
+  set input $tree_net
+  set step 0
+  foreach master $masters {
+    set cell [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$step]
+    set output [odb::dbNet_create $block ${prefix}_net_$step]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $output
+    $cell setLocation [expr {$pin_x - 1000 * ($step + 1)}] [expr {$pin_y + 1000}]
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    set input $output
+    incr step
+  }
+  $crossbar_pin connect $input
+  return $cells
+}
+
+# Take a chain out again, and put the pin back on the tree.
+proc crossbar_unchain {tree_net crossbar_pin cells} {
+  $crossbar_pin connect $tree_net
+  foreach cell [lreverse $cells] {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+}
+
+estimate_parasitics -placement
+set tree_arrival [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]
+set target [expr {$tree_arrival + $::env(CROSSBAR_CLOCK_DELAY)}]
+puts "clock: the tree reaches the crossbar at [format %.1f $tree_arrival] ps, aimed at [format %.1f $target] ps"
+
+# Try chains of each length and cell.
+set best ""
+foreach length $::env(CROSSBAR_CLOCK_CHAIN_LENGTHS) {
+  foreach master $::env(CROSSBAR_CLOCK_CELLS) {
+    set cells [crossbar_chain $block $db $tree_net $crossbar_pin [lrepeat $length $master] $pin_x $pin_y crossbar_clock_trial]
+    estimate_parasitics -placement
+    set pin [sta::find_pin u_crossbar/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set sharp [expr {[get_property $pin slew_max_rise] <= $::env(CROSSBAR_CLOCK_MAX_SLEW)}]
+    set error [expr {abs($arrival - $target)}]
+    if {$sharp && ($best eq "" || $error < [lindex $best 2])} {
+      set best [list $length $master $error]
+    }
+    crossbar_unchain $tree_net $crossbar_pin $cells
+  }
+}
+if {$best eq ""} {
+  error "clock: no chain clocks the crossbar within the slew limit"
+}
+
+# Build the chain that came nearest.
+lassign $best length master
+crossbar_chain $block $db $tree_net $crossbar_pin [lrepeat $length $master] $pin_x $pin_y crossbar_clock_delay
+estimate_parasitics -placement
+puts "clock: the crossbar behind $length of $master at\
+  [format %.1f [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]] ps"
+
+source $::env(PROJECT_DIR)/flow/cts_post.tcl
