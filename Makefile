@@ -173,7 +173,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # Each stage saves its database and reruns when the stage before it, or one of
 # its own files or settings, changes. The clock tree waits for the placement
 # checks.
-CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/rx_pma/cts_post.tcl
 GRT_FILES = flow/route.mk flow/grt_pre.tcl
 ROUTE_FILES = flow/route.mk $(PNR_POST_ROUTE_TCL)
 FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/route_summary.py scripts/gds_pins.py
