@@ -173,7 +173,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # Each stage saves its database and reruns when the stage before it, or one of
 # its own files or settings, changes. The clock tree waits for the placement
 # checks.
-CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/rx_pma/cts_post.tcl
+CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_FILES_rx_pma = flow/rx_pma/cts_post.tcl
 GRT_FILES = flow/route.mk flow/grt_pre.tcl
 ROUTE_FILES = flow/route.mk $(PNR_POST_ROUTE_TCL)
 FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/route_summary.py scripts/gds_pins.py
@@ -190,7 +191,7 @@ corner_libs = $(if $(filter rx_pma,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/
 define route_rules
 SETTINGS_cts-$(1) := $(PNR_CTS_ARGS)
 
-$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/placed.def $(call hashes,$(CTS_FILES)) $(call setting,cts-$(1))
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/placed.def $(call hashes,$(CTS_FILES) $(CTS_FILES_$(1))) $(call setting,cts-$(1))
 	@echo "== clock tree of $(1)"
 	$(call orfs,$(1)) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts
 	touch $$@
