@@ -1,0 +1,454 @@
+--- a/rtl/config_crossing.sv
++++ b/rtl/config_crossing.sv
+@@ -9,21 +9,25 @@
+   input  logic [15:0]             spacing_word,
+   input  logic                    clear_error_word,
+   input  logic                    clear_map_word,
++  input  logic                    clear_stall_word,
+   output logic                    acknowledge,
+   input  logic [PCS_LANES-1:0]    lock,
+   input  logic [SERDES_LANES-1:0] running,
+   input  logic [31:0]             error_flags,
+   input  logic [SERDES_LANES-1:0] map_flags,
++  input  logic [SERDES_LANES-1:0] stall_flags,
+   output logic [PCS_LANES-1:0]    snapshot_lock,
+   output logic [SERDES_LANES-1:0] snapshot_group,
+   output logic [31:0]             snapshot_error,
+   output logic [SERDES_LANES-1:0] snapshot_map,
++  output logic [SERDES_LANES-1:0] snapshot_stall,
+   output logic [1:0]              mode,
+   output logic [15:0]             spacing,
+   output logic                    config_restart,
+   output logic                    relock,
+   output logic                    clear_error,
+-  output logic                    clear_map
++  output logic                    clear_map,
++  output logic                    clear_stall
+ );
+ 
+   logic        request_seen;
+@@ -33,6 +37,7 @@
+   logic [15:0] spacing_held;
+   logic        clear_error_held;
+   logic        clear_map_held;
++  logic        clear_stall_held;
+ 
+   // request synchronizer
+   bit_sync u_request_sync (
+@@ -52,6 +57,7 @@
+       spacing_held <= spacing_word;
+       clear_error_held <= clear_error_word;
+       clear_map_held <= clear_map_word;
++      clear_stall_held <= clear_stall_word;
+     end
+   end
+ 
+@@ -90,6 +96,7 @@
+   // Clear the sticky flags in the cycle that takes the snapshot.
+   assign clear_error = apply & clear_error_held;
+   assign clear_map = apply & clear_map_held;
++  assign clear_stall = apply & clear_stall_held;
+ 
+   // status snapshot
+   always_ff @(posedge clk) begin
+@@ -98,6 +105,7 @@
+       snapshot_group <= running;
+       snapshot_error <= error_flags;
+       snapshot_map <= map_flags;
++      snapshot_stall <= stall_flags;
+     end
+   end
+ 
+--- a/rtl/read_control.sv
++++ b/rtl/read_control.sv
+@@ -4,6 +4,7 @@
+ (
+   input  logic                    clk,
+   input  logic                    core_rst_n,
++  input  logic [1:0]              mode,
+   input  logic [PCS_LANES-1:0]    lock,
+   input  logic [SERDES_LANES-1:0] marker_seen,
+   input  logic [SERDES_LANES-1:0] lane_ready,
+@@ -14,21 +15,92 @@
+   input  logic                    config_restart,
+   input  logic                    clear_error,
+   input  logic                    clear_map,
++  input  logic                    clear_stall,
+   output logic [SERDES_LANES-1:0] read_enable,
+   output logic [SERDES_LANES-1:0] deskew_restart,
+   output logic [SERDES_LANES-1:0] running,
+   output logic [31:0]             error_flags,
+-  output logic [SERDES_LANES-1:0] map_flags
++  output logic [SERDES_LANES-1:0] map_flags,
++  output logic [SERDES_LANES-1:0] stall_flags
+ );
+ 
+-  // Every group holds all eight SerDes lanes in this revision.
+-  localparam logic [SERDES_LANES-1:0] GROUP_MASK = '1;
+-
++  logic [2:0]              group_bits;
++  logic [SERDES_LANES-1:0] group_locked;
++  logic [SERDES_LANES-1:0] group_marker;
++  logic [SERDES_LANES-1:0] group_ready;
++  logic [SERDES_LANES-1:0] group_error;
++  logic [SERDES_LANES-1:0] group_map_error;
+   logic [SERDES_LANES-1:0] lane_locked;
+   logic [SERDES_LANES-1:0] lane_error;
+   logic [SERDES_LANES-1:0] map_check;
+   logic [31:0]             error_set;
+   logic [SERDES_LANES-1:0] map_set;
++  logic [SERDES_LANES-1:0] stalled;
++  logic [SERDES_LANES-1:0] stall_set;
++
++  // Keep the bits of the SerDes lane number that name the port group. Take
++  // those of a new mode at the edge at which its change restarts every group,
++  // so that no sequencer runs with a group other than the one it started in.
++  always_ff @(posedge clk) begin
++    if (!core_rst_n) begin
++      group_bits <= 3'b000;
++    end else begin
++      case (mode)
++        MODE_1X800G: begin
++          group_bits <= 3'b000;
++        end
++        MODE_2X400G: begin
++          group_bits <= 3'b100;
++        end
++        MODE_4X200G: begin
++          group_bits <= 3'b110;
++        end
++        MODE_8X100G: begin
++          group_bits <= 3'b111;
++        end
++      endcase
++    end
++  end
++
++  // AND over each lane's group, from pairs and quads that every lane shares.
++  // A lane takes in its partner, the other pair of its quad and the other
++  // quad only where the group bits leave them in its group.
++  function automatic logic [SERDES_LANES-1:0] group_all(
++    input logic [SERDES_LANES-1:0] lanes,
++    input logic [2:0]              bits
++  );
++    logic [3:0] pairs;
++    logic [1:0] quads;
++    for (int i = 0; i < 4; i++) begin
++      pairs[i] = &lanes[2*i +: 2];
++    end
++    for (int i = 0; i < 2; i++) begin
++      quads[i] = &pairs[2*i +: 2];
++    end
++    for (int s = 0; s < SERDES_LANES; s++) begin
++      group_all[s] = lanes[s] & (lanes[s ^ 1] | bits[0]) & (pairs[(s / 2) ^ 1] | bits[1])
++                     & (quads[(s / 4) ^ 1] | bits[2]);
++    end
++  endfunction
++
++  // OR over each lane's group, built in the same way
++  function automatic logic [SERDES_LANES-1:0] group_any(
++    input logic [SERDES_LANES-1:0] lanes,
++    input logic [2:0]              bits
++  );
++    logic [3:0] pairs;
++    logic [1:0] quads;
++    for (int i = 0; i < 4; i++) begin
++      pairs[i] = |lanes[2*i +: 2];
++    end
++    for (int i = 0; i < 2; i++) begin
++      quads[i] = |pairs[2*i +: 2];
++    end
++    for (int s = 0; s < SERDES_LANES; s++) begin
++      group_any[s] = lanes[s] | (lanes[s ^ 1] & ~bits[0]) | (pairs[(s / 2) ^ 1] & ~bits[1])
++                     | (quads[(s / 4) ^ 1] & ~bits[2]);
++    end
++  endfunction
+ 
+   // lane conditions
+   for (genvar s = 0; s < SERDES_LANES; s++) begin : g_lane
+@@ -36,17 +108,23 @@
+   end
+   assign lane_error = gearbox_overflow | fifo_overflow | pair_error;
+ 
++  // group conditions
++  assign group_locked = group_all(lane_locked, group_bits);
++  assign group_marker = group_any(marker_seen, group_bits);
++  assign group_ready = group_all(lane_ready, group_bits);
++  assign group_error = group_any(lane_error, group_bits);
++  assign group_map_error = group_any(map_error, group_bits);
++
+   // start sequencers
+   for (genvar s = 0; s < SERDES_LANES; s++) begin : g_sequencer
+     start_sequencer u_sequencer (
+       .clk(clk),
+       .core_rst_n(core_rst_n),
+-      .group_mask(GROUP_MASK),
+-      .lane_locked(lane_locked),
+-      .marker_seen(marker_seen),
+-      .lane_ready(lane_ready),
+-      .lane_error(lane_error),
+-      .map_error(map_error),
++      .group_locked(group_locked[s]),
++      .group_marker(group_marker[s]),
++      .group_ready(group_ready[s]),
++      .group_error(group_error[s]),
++      .group_map_error(group_map_error[s]),
+       .config_restart(config_restart),
+       .read_enable(read_enable[s]),
+       .deskew_restart(deskew_restart[s]),
+@@ -59,14 +137,38 @@
+   assign error_set = {running & ~lane_locked, pair_error, fifo_overflow, gearbox_overflow};
+   assign map_set = map_error & map_check;
+ 
++  // Watch each group through the sequencer of its first SerDes lane, as the
++  // sequencers of a group stay in step.
++  assign stalled = running & ~read_enable;
++
++  always_comb begin
++    stall_set = '0;
++    case (group_bits)
++      3'b000: begin
++        stall_set[0] = stalled[0];
++      end
++      3'b100: begin
++        stall_set[1:0] = {stalled[4], stalled[0]};
++      end
++      3'b110: begin
++        stall_set[3:0] = {stalled[6], stalled[4], stalled[2], stalled[0]};
++      end
++      default: begin
++        stall_set = stalled;
++      end
++    endcase
++  end
++
+   // Clear the bits that a read returned, and let a set in the same cycle win.
+   always_ff @(posedge clk) begin
+     if (!core_rst_n) begin
+       error_flags <= '0;
+       map_flags <= '0;
++      stall_flags <= '0;
+     end else begin
+       error_flags <= (error_flags & ~{32{clear_error}}) | error_set;
+       map_flags <= (map_flags & ~{SERDES_LANES{clear_map}}) | map_set;
++      stall_flags <= (stall_flags & ~{SERDES_LANES{clear_stall}}) | stall_set;
+     end
+   end
+ 
+--- a/rtl/register_file.sv
++++ b/rtl/register_file.sv
+@@ -20,13 +20,19 @@
+   output logic [15:0]             spacing_word,
+   output logic                    clear_error_word,
+   output logic                    clear_map_word,
++  output logic                    clear_stall_word,
+   input  logic                    acknowledge,
+   input  logic [PCS_LANES-1:0]    snapshot_lock,
+   input  logic [SERDES_LANES-1:0] snapshot_group,
+   input  logic [31:0]             snapshot_error,
+-  input  logic [SERDES_LANES-1:0] snapshot_map
++  input  logic [SERDES_LANES-1:0] snapshot_map,
++  input  logic [SERDES_LANES-1:0] snapshot_stall
+ );
+ 
++  // Define the stall register's address here and not in the package,
++  // because the partitions read the package and are not rebuilt.
++  localparam logic [7:0] ADDR_STALL = 8'h06;
++
+   typedef enum logic [1:0] {
+     ACCESS_IDLE,
+     ACCESS_WAIT,
+@@ -116,9 +122,11 @@
+     if (!port_rst_n) begin
+       clear_error_word <= 1'b0;
+       clear_map_word <= 1'b0;
++      clear_stall_word <= 1'b0;
+     end else if (handshake_start) begin
+       clear_error_word <= access_start & ~reg_write & (reg_addr == ADDR_ERROR);
+       clear_map_word <= access_start & ~reg_write & (reg_addr == ADDR_MAP);
++      clear_stall_word <= access_start & ~reg_write & (reg_addr == ADDR_STALL);
+     end
+   end
+ 
+@@ -187,6 +195,9 @@
+         ADDR_MAP: begin
+           read_data[SERDES_LANES-1:0] = snapshot_map;
+         end
++        ADDR_STALL: begin
++          read_data[SERDES_LANES-1:0] = snapshot_stall;
++        end
+         default: begin
+           read_data = '0;
+         end
+--- a/rtl/register_port.sv
++++ b/rtl/register_port.sv
+@@ -17,12 +17,14 @@
+   input  logic [SERDES_LANES-1:0] running,
+   input  logic [31:0]             error_flags,
+   input  logic [SERDES_LANES-1:0] map_flags,
++  input  logic [SERDES_LANES-1:0] stall_flags,
+   output logic [1:0]              mode,
+   output logic [15:0]             spacing,
+   output logic                    config_restart,
+   output logic                    relock,
+   output logic                    clear_error,
+-  output logic                    clear_map
++  output logic                    clear_map,
++  output logic                    clear_stall
+ );
+ 
+   // crossing words
+@@ -32,10 +34,12 @@
+   logic [15:0]             spacing_word;
+   logic                    clear_error_word;
+   logic                    clear_map_word;
++  logic                    clear_stall_word;
+   logic [PCS_LANES-1:0]    snapshot_lock;
+   logic [SERDES_LANES-1:0] snapshot_group;
+   logic [31:0]             snapshot_error;
+   logic [SERDES_LANES-1:0] snapshot_map;
++  logic [SERDES_LANES-1:0] snapshot_stall;
+ 
+   // register domain
+   register_file u_register_file (
+@@ -54,11 +58,13 @@
+     .spacing_word(spacing_word),
+     .clear_error_word(clear_error_word),
+     .clear_map_word(clear_map_word),
++    .clear_stall_word(clear_stall_word),
+     .acknowledge(acknowledge),
+     .snapshot_lock(snapshot_lock),
+     .snapshot_group(snapshot_group),
+     .snapshot_error(snapshot_error),
+-    .snapshot_map(snapshot_map)
++    .snapshot_map(snapshot_map),
++    .snapshot_stall(snapshot_stall)
+   );
+ 
+   // core domain
+@@ -70,21 +76,25 @@
+     .spacing_word(spacing_word),
+     .clear_error_word(clear_error_word),
+     .clear_map_word(clear_map_word),
++    .clear_stall_word(clear_stall_word),
+     .acknowledge(acknowledge),
+     .lock(lock),
+     .running(running),
+     .error_flags(error_flags),
+     .map_flags(map_flags),
++    .stall_flags(stall_flags),
+     .snapshot_lock(snapshot_lock),
+     .snapshot_group(snapshot_group),
+     .snapshot_error(snapshot_error),
+     .snapshot_map(snapshot_map),
++    .snapshot_stall(snapshot_stall),
+     .mode(mode),
+     .spacing(spacing),
+     .config_restart(config_restart),
+     .relock(relock),
+     .clear_error(clear_error),
+-    .clear_map(clear_map)
++    .clear_map(clear_map),
++    .clear_stall(clear_stall)
+   );
+ 
+ endmodule
+--- a/rtl/rx_pma.sv
++++ b/rtl/rx_pma.sv
+@@ -54,6 +54,7 @@
+   logic [SERDES_LANES-1:0] running;
+   logic [31:0]             error_flags;
+   logic [SERDES_LANES-1:0] map_flags;
++  logic [SERDES_LANES-1:0] stall_flags;
+ 
+   // configuration
+   logic [1:0]  mode;
+@@ -62,6 +63,7 @@
+   logic        relock;
+   logic        clear_error;
+   logic        clear_map;
++  logic        clear_stall;
+ 
+   // crossbar outputs
+   logic [PCS_LANES*PCS_WIDTH-1:0] xbar_data;
+@@ -194,6 +196,7 @@
+   read_control u_read_control (
+     .clk(clk),
+     .core_rst_n(top_rst_n),
++    .mode(mode),
+     .lock(lock),
+     .marker_seen(marker_seen),
+     .lane_ready(lane_ready),
+@@ -204,11 +207,13 @@
+     .config_restart(config_restart),
+     .clear_error(clear_error),
+     .clear_map(clear_map),
++    .clear_stall(clear_stall),
+     .read_enable(read_enable),
+     .deskew_restart(deskew_restart),
+     .running(running),
+     .error_flags(error_flags),
+-    .map_flags(map_flags)
++    .map_flags(map_flags),
++    .stall_flags(stall_flags)
+   );
+ 
+   // reorder crossbar
+@@ -252,12 +257,14 @@
+     .running(running),
+     .error_flags(error_flags),
+     .map_flags(map_flags),
++    .stall_flags(stall_flags),
+     .mode(mode),
+     .spacing(spacing),
+     .config_restart(config_restart),
+     .relock(relock),
+     .clear_error(clear_error),
+-    .clear_map(clear_map)
++    .clear_map(clear_map),
++    .clear_stall(clear_stall)
+   );
+ 
+   // The top's own chains are stitched after placement.
+--- a/rtl/start_sequencer.sv
++++ b/rtl/start_sequencer.sv
+@@ -4,12 +4,11 @@
+ (
+   input  logic                    clk,
+   input  logic                    core_rst_n,
+-  input  logic [SERDES_LANES-1:0] group_mask,
+-  input  logic [SERDES_LANES-1:0] lane_locked,
+-  input  logic [SERDES_LANES-1:0] marker_seen,
+-  input  logic [SERDES_LANES-1:0] lane_ready,
+-  input  logic [SERDES_LANES-1:0] lane_error,
+-  input  logic [SERDES_LANES-1:0] map_error,
++  input  logic                    group_locked,
++  input  logic                    group_marker,
++  input  logic                    group_ready,
++  input  logic                    group_error,
++  input  logic                    group_map_error,
+   input  logic                    config_restart,
+   output logic                    read_enable,
+   output logic                    deskew_restart,
+@@ -31,21 +30,10 @@
+   state_t                  state_next;
+   logic [COUNT_WIDTH-1:0]  count;
+   logic                    count_done;
+-  logic                    group_locked;
+-  logic                    group_marker;
+-  logic                    group_ready;
+-  logic                    group_error;
+-  logic                    group_map_error;
+   logic                    lock_lost;
+   logic                    map_lost;
+   logic                    restart;
+ 
+-  // group conditions
+-  assign group_locked = &(lane_locked | ~group_mask);
+-  assign group_marker = |(marker_seen & group_mask);
+-  assign group_ready = &(lane_ready | ~group_mask);
+-  assign group_error = |(lane_error & group_mask);
+-  assign group_map_error = |(map_error & group_mask);
+   assign count_done = (count == COUNT_LAST);
+ 
+   // restart causes
