@@ -375,12 +375,12 @@ reset. In scan mode the synchronizers' outputs are held inactive.
 reset          effect                                      minimum length
 =============  ==========================================  ================
 ``rst_n``      lock units to HUNT, FIFOs held, sequencers  40 ns (43 core
-               to WAIT_LOCK, core copy of the               cycles)
-               configuration to its defaults, sticky flags
-               and ``pcs_valid`` cleared. The register
-               port holds every access until the core has
-               left reset and a handshake has reloaded the
-               core's copy.
+               to WAIT_LOCK, core copy of the              cycles)
+               configuration to its defaults, sticky
+               flags and ``pcs_valid`` cleared. The
+               register port holds every access until the
+               core has left reset and a handshake has
+               reloaded the core's copy.
 ``reg_rst_n``  registers to their defaults, ``reg_ack``    40 ns (4
                low, request dropped. The next handshake    register cycles)
                pushes the defaults to the core.
