@@ -409,12 +409,12 @@ its default, until the next handshake reloads the copy.
 Clocks and modes
 ----------------
 
-=============  =========  =============================  ===========
-clock          port       ``func``                       ``shift``
-=============  =========  =============================  ===========
-``clk``        ``clk``    0.941 ns (1.0625 GHz)          10 ns
-``reg_clk``    ``reg_clk`` 10 ns, asynchronous to clk    10 ns
-=============  =========  =============================  ===========
+=============  ===========  =============================  ===========
+clock          port         ``func``                       ``shift``
+=============  ===========  =============================  ===========
+``clk``        ``clk``      0.941 ns (1.0625 GHz)          10 ns
+``reg_clk``    ``reg_clk``  10 ns, asynchronous to clk     10 ns
+=============  ===========  =============================  ===========
 
 The core period is the lane rate over 100 bits: 106.25 Gb/s / 100 bits. In
 ``shift`` both ``scan_en`` and ``scan_mode`` are 1 and both clocks come from
