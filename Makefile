@@ -313,7 +313,8 @@ test-handoff-check:
 # Every level and the ECO again from nothing, partitions first, then the top,
 # then the ECO on the top's routed database. Then the sign-off of each, one at
 # a time as each takes up to 36 GB, and the project's own checks of both
-# revisions.
+# revisions. An ECO that fails leaves the base's sign-off to run, and fails
+# its own.
 SIGNOFF_CONFIGS := lane_pair reorder_crossbar rx_pma rx_pma_eco
 
 .PHONY: signoff signoff-layouts
@@ -321,6 +322,8 @@ signoff:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(BUILD)/sizes.done $(BUILD)/sizes.txt
 	$(MAKE) --no-print-directory signoff-layouts
 	status=0; \
+	echo "== ECO on the routed top"; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== sign-off of $$config"; \
 	  signoff run signoff/$$config.toml || status=1; \
@@ -331,7 +334,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
-signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done) $(ECO)/layout.done
+signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 
 # ---------------------------------------------------------------- checks
 

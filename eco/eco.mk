@@ -43,7 +43,7 @@ ECO_RESULTS := $(ECO_FLOW)/results/asap7/rx_pma/eco
 ECO_REPORTS := $(ECO_FLOW)/reports/asap7/rx_pma/eco
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/rx_pma/config.mk PROJECT_DIR=$(PROJECT) \
-	WORK_HOME=$(PROJECT)/$(ECO_FLOW) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
+	WORK_HOME=$(abspath $(ECO_FLOW)) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VIEW_DIR=$(VIEW_DIR)
 ECO_TCL := tools/eco.tcl
 

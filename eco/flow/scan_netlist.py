@@ -12,6 +12,7 @@ from scan_shift import Module, Tracer, port_bits, read_netlist  # noqa: E402
 LONGEST_CHAIN = 256
 FLOP = re.compile(r"^(\s*)DFFHQNx(\d)_ASAP7_75t_(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 TIE = re.compile(r"^\s*TIELOx1_ASAP7_75t_\w+\s+\S+\s*\(\s*\.L\(\s*(scan_out\[\d+\])\s*\)\s*\);\n", re.M)
+GATE = re.compile(r"^(\s*\w+_ASAP7_75t_\w+\s+)(_\d+_)\s", re.M)
 CLOCK_THROUGH = {"ICG": "CLK", "BUF": "A"}
 
 
@@ -176,6 +177,10 @@ def main():
                 f"    .SE(scan_en),\n    .SI({scan_input[name]})\n  );")
 
     new_body = FLOP.sub(swap, body)
+
+    # Give the gates that synthesis numbered names of their own, so that none
+    # takes the name of another gate of the base.
+    new_body = GATE.sub(lambda gate: f"{gate.group(1)}eco{gate.group(2)} ", new_body)
     tied = set()
 
     def untie(tie):
