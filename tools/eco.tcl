@@ -151,14 +151,19 @@ foreach inst [$block getInsts] {
 set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
 note "placed and routed: $edit"
 
-# Repair what the new logic misses, with new cells only.
+# Repair what the new logic misses, with new cells only: slews and loads
+# first, then setup, and hold once the nets are routed.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 note "after the edit: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 if {$setup < 0 || $hold < 0} {
-  repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
-  note "repaired: $edit, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+  note "repaired: $edit"
 }
 global_route -end_incremental
 
@@ -214,10 +219,6 @@ dict for {name entry} $base_cells {
   }
 }
 note "cells: [llength $added] added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized"
-set changed [expr {[llength $added] + [llength $moved]}]
-if {$changed > $::env(ECO_MOST_CELLS)} {
-  error "eco: $changed cells added or moved, over $::env(ECO_MOST_CELLS)"
-}
 note "fill: $fill_changed fill cells differ from the base's"
 set listing [open $reports/eco_cells.txt w]
 foreach {kind names} [list added $added removed $removed moved $moved resized $resized] {
@@ -263,7 +264,21 @@ note "antennas: $antennas violations"
 
 write_db $results/6_1_fill.odb
 note "written $results/6_1_fill.odb"
-close $summary
-if {$violations > 0 || $antennas > 0} {
-  error "eco: the edited layout has $violations routing and $antennas antenna violations"
+
+# Fail on what the layout must not have, once the database is written for
+# the reports.
+set changed [expr {[llength $added] + [llength $moved]}]
+set faults {}
+if {$changed > $::env(ECO_MOST_CELLS)} {
+  lappend faults "$changed cells added or moved, over $::env(ECO_MOST_CELLS)"
 }
+if {$violations > 0 || $antennas > 0} {
+  lappend faults "$violations routing and $antennas antenna violations"
+}
+if {[llength $faults]} {
+  note "FAIL [join $faults {; }]"
+  close $summary
+  error "eco: [join $faults {; }]"
+}
+note "passes: $changed cells added or moved, at most $::env(ECO_MOST_CELLS)"
+close $summary
