@@ -140,6 +140,100 @@ foreach name $replaced {
 global_connect
 note "netlist: [llength $replaced] cells of the base stay in place unloaded"
 
+# Hang each new flip-flop on the nearest leaf of its own clock. The update
+# takes any net of the same clock, which can be the branch to a partition's
+# clock pin, far earlier than the registers' leaves.
+proc clock_root {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 30} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {$input eq "NULL"} {
+          set input [[$iterm getInst] findITerm CLK]
+        }
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $base_cells [$inst getName]] || ![$master isSequential]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set driver "NULL"
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+      set leaf 0
+    }
+  }
+  if {$leaf && $driver ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+    dict set leaves [$net getName] [list [clock_root $net] {*}[$driver getLocation]]
+  }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
+  if {$gated} {
+    continue
+  }
+  set root [clock_root $net]
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {name entry} $leaves {
+    lassign $entry leaf_root leaf_x leaf_y
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $name $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf of $root for [$inst getName]"
+  }
+  $clock disconnect
+  $clock connect [$block findNet [lindex $best 0]]
+  incr rehung
+}
+note "clock: $rehung new flip-flops moved to a leaf of their clock"
+
 # Keep the base's cells that stay out of any repair.
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
