@@ -4,32 +4,179 @@ Integration notes
 ``rx_pma`` is a hard macro of one port. The switch places 64 of them. This
 page tells you what the chip needs to know to place, feed, clock and time it.
 
-Outline and pins
-----------------
+Two revisions ship. The base revision stalls all 32 PCS lanes whenever any
+FIFO runs dry. The ECO revision is made from the base revision's routed
+layout: it splits the read enable by port group and adds the STALL register.
+Both have the same outline, pins, power grid, clock tree and scan chains, so
+either can stand in the same place of the chip. Whatever this page does not
+mark as one revision's holds for both.
 
-The outline is recomputed from each synthesis and is written by the flow to
-``build/rx_pma/sizes.mk``. At the present synthesis it is 302.5 x 151.2 um.
-Every wide interface is on the south edge, in the order of the neighbors that
-share the channel beside the macro, west to east: SerDes lanes 0 to 3, PCS
-lanes 0 to 31 with ``pcs_valid[g]`` after lane ``4g+3``, then SerDes lanes 4 to
-7, each bus in ascending bit order. The pins alternate between M5 and M7. The
-clocks, the resets, the register port and the scan pins are on the north
-edge.
+Hand-off
+--------
 
-The pin-order files are handed over with the macro, one for each level:
+``make handoff`` writes each revision's views under ``build/handoff/base``
+and ``build/handoff/eco``:
 
 ============================  ===============================================
 file                          content
 ============================  ===============================================
-``flow/pins/rx_pma.csv``      the top's pins, by edge, window and layer
-``flow/pins/lane_pair.csv``   the slice's pins, for the top's own floorplan
-``flow/pins/reorder_crossbar.csv``  the crossbar's pins
+``rx_pma.gds``                layout, with the partitions' layouts merged in
+``rx_pma.lef``                abstract, pins and obstructions by layer
+``rx_pma_slow.lib``           timing view at SS, 0.63 V, 100 C
+``rx_pma_typical.lib``        timing view at TT
+``rx_pma_fast.lib``           timing view at FF
+``rx_pma.v``                  routed netlist of the top, partitions as cells
+``rx_pma_slow.spef`` and      parasitics of the top, one file per corner
+the typical and fast ones
+``rx_pma_func.sdc``           constraints of the functional mode
+``rx_pma_shift.sdc``          constraints of scan shift
+``rx_pma_pins.csv``           the team's pin-order file of the top
+``rx_pma_serdes_pins.csv``    the south edge's SerDes pins, west to east
+``rx_pma_pcs_pins.csv``       the south edge's PCS pins, west to east
 ============================  ===============================================
 
-Each row gives an edge, a window along it in um (from the west or south end,
-and ``$width`` for the edge's length), the layers in turn, and the pins in the
-order in which they are placed. The flow places pins from these files, and the
-check ``make check-pin-order-rx_pma`` holds the layout to them.
+The kit has one set of RC rules for every corner, so the three parasitics
+files hold the same extraction. The Liberty views are written one corner per
+session, from constraints without the driving-cell lines, so that no view
+carries another corner's clock-to-output delay. Port timing in the views
+counts from the clock port. Figures that rest on the SRAM's typical-only
+timing view are estimates.
+
+Each hand-off is read back once it is written: the LEF's pins against the
+GDS's pin shapes and labels, the netlist's ports against the LEF, each
+Liberty view's port timing against the budgets of the functional
+constraints, and the pin-order files against the LEF's south edge. *Runs*,
+section Hand-off, gives the result.
+
+Outline and pins
+----------------
+
+The outline is 302.5 x 151.2 um, the same in both revisions. Every wide
+interface is on the south edge, in the order of the neighbors that share the
+channel beside the macro, west to east: SerDes lanes 0 to 3, PCS lanes 0 to
+31 with ``pcs_valid[g]`` after lane ``4g+3``, then SerDes lanes 4 to 7, each
+bus in ascending bit order. The pins alternate between M5 and M7. The
+clocks, the resets, the register port and the scan pins are on the north
+edge.
+
+``rx_pma_serdes_pins.csv`` is for the SerDes wrapper and
+``rx_pma_pcs_pins.csv`` for the RS-FEC neighbor. Each row gives a pin's place
+in the order, its name, its layer and the x of its centre in um from the
+macro's west edge. ``rx_pma_pins.csv`` gives every edge of the top by window
+and layer, in the form from which the flow places the pins, and the check
+``make check-pin-order-rx_pma`` holds each layout to it.
+
+Clocks
+------
+
+=============  ==============  =============================================
+port           frequency       notes
+=============  ==============  =============================================
+``clk``        1.0625 GHz      core clock; the SerDes words arrive
+                               already in it
+``reg_clk``    100 MHz         register port, asynchronous to ``clk``
+=============  ==============  =============================================
+
+Both clocks run during reset, because every register but the reset
+synchronizers resets synchronously. The insertion delay from each clock port
+to the registers, as the Liberty views give it at the sharpest clock edge, is
+in ps:
+
+=========  ========  ==============  ==============  ==============
+revision   clock     SS              TT              FF
+=========  ========  ==============  ==============  ==============
+base       clk       249 to 310      184 to 232      147 to 190
+base       reg_clk   88 to 99        65 to 72        52 to 59
+ECO        clk       258 to 312      190 to 234      152 to 193
+ECO        reg_clk   89 to 99        65 to 72        51 to 59
+=========  ========  ==============  ==============  ==============
+
+Each cell gives the least and the most insertion. The base's sign-off run
+measured a mean arrival at the registers of 306.8 ps for ``clk`` and
+102.8 ps for ``reg_clk`` at SS (186.5 ps and 60.9 ps at FF), and that mean is
+the reference of every port budget below. The ECO's new flip-flops hang on
+existing leaves of the tree, which moves the least insertion of ``clk`` by up
+to 9 ps and the register clock skew from 14.7 ps to 17.6 ps at SS.
+The chip's tree must balance each clock port against the registers that it
+faces across the edge.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
+is asserted asynchronously at its pin and released through a two-stage
+synchronizer in its own domain. Hold each low for at least 40 ns. Either may
+be released alone. While either domain is in reset the register port accepts
+no access, and ``reg_ack`` stays low. After ``rst_n`` every ``pcs_valid`` is
+0 until its group has locked and started again. In the ECO revision the STALL
+flags are cleared by ``rst_n`` and not by ``reg_rst_n``.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` with a four-phase handshake. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, the
+block raises ``reg_ack``, with ``reg_rdata`` valid while it is high, you drop
+``reg_req``, and the block drops ``reg_ack``. An access takes about ten
+register cycles, because it rides on a whole handshake into the core domain.
+*Receive PMA interface*, section Register port, gives the registers and what
+happens when requests meet.
+
+Inside the block, the request and the acknowledge cross between ``reg_clk``
+and ``clk`` through two-stage synchronizers. The configuration words, and the
+status snapshot that a read returns, are held stable by the handshake while
+the other domain takes them. The chip needs no relation between the two
+clocks.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, and are the
+share of the cycle that the chip may use outside the macro:
+
+====================  ============  ===========  ==============================
+ports                 clock         direction    outside the macro, max / min
+====================  ============  ===========  ==============================
+``serdes_*``          ``clk``       in           380 ps / 0
+``pcs_*``             ``clk``       out          420 ps / 0
+``reg_*``             ``reg_clk``   in and out   5 ns / 0
+``scan_in``,          ``clk``,      in and out   470 ps / 0 in func,
+``scan_out``          ``reg_clk``                2 ns / 0 in shift
+``rst_n``             async         in           one core period, no hold
+``reg_rst_n``         async         in           one register period, no hold
+``scan_en``,          static        in           held at 0 in func, 1 in shift
+``scan_mode``
+====================  ============  ===========  ==============================
+
+The read-back of the hand-off found every port of both revisions within
+these budgets at every corner (*Runs*, section Hand-off).
+
+Scan
+----
+
+The macro has 87 scan chains: 0 to 63 in the slices (16 each, ``u_pair_0``
+first), 64 to 75 in the crossbar, 76 to 85 in the top's core domain and 86 in
+the register domain. Every flip-flop but the reset and crossing synchronizers
+is a scan flip-flop with an inverted output, so a chain inverts once per
+flip-flop. Chains hold at most 256 flip-flops.
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at
+10 ns from the tester. ``scan_mode`` holds both reset synchronizers inactive.
+Chains 76 to 85 shift on ``clk`` and chain 86 on ``reg_clk``. For capture,
+drop ``scan_en`` and keep ``scan_mode`` at 1.
+
+=========  ===================  =============================================
+revision   longest chain        top's chains
+=========  ===================  =============================================
+base       238                  76 to 85: 212 each, 86: 56
+ECO        238                  76 to 80 and 82 to 85: 212 each,
+                                81: 231, 86: 57
+=========  ===================  =============================================
+
+The ECO's new flip-flops join the top's chains next to flip-flops of the same
+module and clock. ``make check-scan-rx_pma`` and
+``make check-scan-rx_pma_eco`` shift a pattern through every chain of each
+revision's netlist.
 
 Power
 -----
@@ -42,32 +189,63 @@ strap ends: the static drop inside the macro is budgeted at 2.2% in the top
 and 0.8% in each partition from feed points at that pitch. M8 and M9 carry no
 signals.
 
-Clocks and resets
------------------
+=========  ===========  ==========  ==========  ========================
+revision   top          slice       crossbar    slice and top
+=========  ===========  ==========  ==========  ========================
+base       1.99%        0.39%       0.19%       2.39%
+ECO        1.99%        0.39%       0.19%       2.39%
+=========  ===========  ==========  ==========  ========================
 
-=============  ==============  =============================================
-port           frequency       notes
-=============  ==============  =============================================
-``clk``        1.0625 GHz      core clock; the SerDes words arrive
-                               already in it
-``reg_clk``    100 MHz         register port, asynchronous to ``clk``
-=============  ==============  =============================================
+The drops are static, at the workload's power, with each SRAM counted at
+2 mW, from the sign-off runs named in *Runs*. The ECO's figure comes from the
+whole sign-off run of the stand-in change (*Runs*, ECO on the routed top),
+since the ECO of the RTL patch has no sign-off run yet. The ECO revision
+keeps the partitions of the base.
 
-Both clocks run during reset, because every register but the reset
-synchronizers resets synchronously. Hold ``rst_n`` low for at least 40 ns and
-``reg_rst_n`` for at least 40 ns. Either may be released alone. In scan test,
-``scan_mode`` holds both reset synchronizers inactive and ``scan_en`` shifts
-the 87 chains at 10 ns.
-
-Timing views
+ECO revision
 ------------
 
-``make handoff`` writes the GDS, LEF, Liberty at the slow, typical and fast
-corners, netlist, SPEF and SDC of each level under ``build/handoff``. The
-Liberty views are written one corner per session, from constraints without
-the driving-cell lines, so that no view carries another corner's
-clock-to-output delay. Port timing in the views counts from the mean clock
-arrival at the port registers. The SerDes inputs need 380 ps of the cycle
-outside the macro, and the PCS outputs 420 ps.
+The ECO revision changes only ``read_control`` and the register port. Each
+start sequencer's group follows the breakout mode, so a FIFO that runs dry
+stalls only its own port group and the other groups keep reading. In 1x800G
+the ECO revision gives the same outputs as the base revision in every cycle.
+It adds the register STALL at address ``0x06``, read-to-clear, with one
+sticky flag per port group, set when the group runs and a read is withheld.
+The base revision reads 0 there. *Receive PMA lane demux and breakout
+gearbox*, section Revisions, gives the exact rules.
 
-Figures that rest on the SRAM's typical-only timing view are estimates.
+The change is made on the base's routed layout by ``make eco``. On the layout
+of commit 47a00d6 it added 481 cells and 20 flip-flops, moved, resized and
+removed none, and rerouted 2,483 nets. No pin, macro, partition or clock
+buffer moved, and the 127 base cells that the change no longer uses stay in
+place with their outputs unloaded.
+
+Open items
+----------
+
+The figures of this page come from the layouts of commit 47a00d6. The
+crossbar has since been laid out again at its specified 50% starting
+utilization, and both revisions are to be built again on it.
+
+================================  ==========================================
+item                              figure
+================================  ==========================================
+ECO revision's timing             setup -324.0 ps at SS in func on 93
+                                  endpoints, read loop -72.6 ps; the
+                                  patch's synthesis alone is 64.9 ps short
+ECO revision's size               481 cells added against the
+                                  specification's 300
+ECO revision's sign-off           not run on the RTL patch; the stand-in
+                                  change passed every check but the
+                                  record's missing row
+die area                          45,731 um2 against the 44,600 um2 of the
+                                  locked limits
+mutants                           6 survivors of 50, within the bars
+hand-off read-back                ``scan_in[64]`` hold at FF 3.9 ps short
+                                  at the insertion midpoint, within the
+                                  21.3 ps half spread, and passed by the
+                                  sign-off
+================================  ==========================================
+
+Until the ECO revision signs off, only the base revision is signed off, and
+the ECO's views describe a layout that misses setup inside the macro.
