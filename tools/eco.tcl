@@ -169,7 +169,7 @@ proc clock_root {net} {
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![dict exists $base_cells [$inst getName]] || ![$master isSequential]} {
+  if {![dict exists $base_cells [$inst getName]] || ![$master isSequential] || [string match ICG* [$master getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]
