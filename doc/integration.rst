@@ -96,7 +96,8 @@ measured a mean arrival at the registers of 306.8 ps for ``clk`` and
 102.8 ps for ``reg_clk`` at SS (186.5 ps and 60.9 ps at FF), and that mean is
 the reference of every port budget below. The ECO's new flip-flops hang on
 existing leaves of the tree, which moves the least insertion of ``clk`` by up
-to 9 ps and the register clock skew from 14.7 ps to 17.6 ps at SS.
+to 9 ps and the top's register clock skew from 16.2 ps to 19.3 ps in the
+sign-off.
 The chip's tree must balance each clock port against the registers that it
 faces across the edge.
 
@@ -197,10 +198,10 @@ ECO        1.99%        0.39%       0.19%       2.39%
 =========  ===========  ==========  ==========  ========================
 
 The drops are static, at the workload's power, with each SRAM counted at
-2 mW, from the sign-off runs named in *Runs*. The ECO's figure comes from the
-whole sign-off run of the stand-in change (*Runs*, ECO on the routed top),
-since the ECO of the RTL patch has no sign-off run yet. The ECO revision
-keeps the partitions of the base.
+2 mW, from the sign-off runs named in *Runs*. The ECO's figure comes from a
+sign-off run of its timing and drop alone (*Runs*, ECO on the routed top),
+since the ECO of the RTL patch has no whole sign-off run yet. The ECO
+revision keeps the partitions of the base.
 
 ECO revision
 ------------
@@ -230,7 +231,7 @@ utilization, and both revisions are to be built again on it.
 ================================  ==========================================
 item                              figure
 ================================  ==========================================
-ECO revision's timing             setup -324.0 ps at SS in func on 93
+ECO revision's timing             setup -305.4 ps at SS in func on 90
                                   endpoints, read loop -72.6 ps; the
                                   patch's synthesis alone is 64.9 ps short
 ECO revision's size               481 cells added against the

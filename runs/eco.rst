@@ -97,17 +97,18 @@ nets_rerouted                              372               2,483
 flip-flops added                           18                20
 longest top chain          212             229               231
 setup, SS, func            +48.8 ps        +48.9 ps          -305.4 ps
-hold, FF                   +6.6 ps         +6.7 ps           +10.1 ps
-clock skew, top            16.2 ps         17.9 ps           17.6 ps
+hold, FF                   +6.6 ps         +6.7 ps           +9.6 ps
+clock skew, top            16.2 ps         17.9 ps           19.3 ps
 read loop, SS              +93.7 ps        +93.7 ps          -72.6 ps
-static IR drop, top        1.99%           1.99%             passed
+static IR drop, top        1.99%           1.99%             1.99%
 power, workload            188.6 mW        188.6 mW          not run
 =========================  ==============  ================  ==================
 
-Setup, skew and IR are the sign-off's figures (the base's fifth run, the
-stand-in's whole run and the patch's timing run); the patch's hold and skew
-and every read-loop figure come from the stage's final reports, and the cell
-counts from the sign-off's ``frozen`` check.
+Setup, hold, skew and IR are the sign-off's figures (the base's fifth run,
+the stand-in's whole run, and a run of ``slack``, ``clocks`` and ``ir`` on
+the patch's layout). The read-loop figures come from the final reports of the
+flow and the stage, and the cell counts from the sign-off's ``frozen``
+check.
 
 Open
 ----

@@ -67,4 +67,4 @@ The Liberty views were not timed against the layouts' own sign-off, and the
 shift mode's constraints were not compared with the views, which model the
 functional mode only. The three parasitics files of a revision are one
 extraction, since the kit has one set of RC rules. The ECO's views describe a
-layout that misses setup inside the macro by 324 ps at the slow corner.
+layout that misses setup inside the macro by 305 ps at the slow corner.
