@@ -26,8 +26,9 @@ file                          content
 ``rx_pma_typical.lib``        timing view at TT
 ``rx_pma_fast.lib``           timing view at FF
 ``rx_pma.v``                  routed netlist of the top, partitions as cells
-``rx_pma_slow.spef`` and      parasitics of the top, one file per corner
-the typical and fast ones
+``rx_pma_slow.spef``          parasitics of the top at SS
+``rx_pma_typical.spef``       parasitics at TT
+``rx_pma_fast.spef``          parasitics at FF
 ``rx_pma_func.sdc``           constraints of the functional mode
 ``rx_pma_shift.sdc``          constraints of scan shift
 ``rx_pma_pins.csv``           the team's pin-order file of the top
