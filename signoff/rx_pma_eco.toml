@@ -13,8 +13,8 @@ gds = "build/eco/final/rx_pma.gds"
 [frozen]
 start = "build/rx_pma/final/rx_pma.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_read_control.group_mode*", "u_read_control.stall_flags*", "u_register_port.u_config_crossing.snapshot_stall*", "u_register_port.u_config_crossing.clear_stall_held*", "u_register_port.u_register_file.clear_stall_word*"]
-reason = "the flip-flops that the ECO adds, the mode copy and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved"
+except = ["u_read_control.group_bits*", "u_read_control.stall_flags*", "u_register_port.u_config_crossing.snapshot_stall*", "u_register_port.u_config_crossing.clear_stall_held*", "u_register_port.u_register_file.clear_stall_word*"]
+reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved"
 
 [[macro]]
 name = "fakeregfile_128x64"
