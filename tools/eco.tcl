@@ -49,6 +49,9 @@ note "base: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/base_hold.txt
 report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/base_setup.txt
 
+# Bar from repair the cells that the flow bars.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Record the base's cells, and lock every one but the fill.
 set base_cells [dict create]
 set orients [dict create]
