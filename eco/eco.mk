@@ -74,7 +74,7 @@ $(ECO)/layout.done: $(ECO)/scan.v $(call hashes,$(ECO_FILES)) $(call setting,eco
 	EXTRA_LIBS_slow="$(call corner_libs,rx_pma,slow)" EXTRA_LIBS_fast="$(call corner_libs,rx_pma,fast)" \
 	BASE_RESULTS=$(ECO_BASE) ECO_NETLIST=$(ECO)/scan.v RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
 	FLOW_SDC=constraints/rx_pma.sdc MODE=flow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_MOST_CELLS=$(ECO_MOST_CELLS) $(PNR_CMD) -threads $(THREADS) $(ECO_TCL) 2>&1 | tee $(ECO)/eco.log
+	ECO_MOST_CELLS=$(ECO_MOST_CELLS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_CMD) -threads $(THREADS) $(ECO_TCL) 2>&1 | tee $(ECO)/eco.log
 	for stage in 5_route 6_1_fill; do cp $(ECO_BASE)/$$stage.sdc $(ECO_RESULTS)/$$stage.sdc; done
 	$(eco_orfs) do-6_final.sdc do-6_report
 	$(eco_orfs) do-gds
