@@ -97,7 +97,7 @@ measured a mean arrival at the registers of 306.8 ps for ``clk`` and
 102.8 ps for ``reg_clk`` at SS (186.5 ps and 60.9 ps at FF), and that mean is
 the reference of every port budget below. The ECO's new flip-flops hang on
 existing leaves of the tree, which moves the least insertion of ``clk`` by up
-to 9 ps and the top's register clock skew from 16.2 ps to 19.3 ps in the
+to 9 ps and the top's register clock skew from 16.2 ps to 19.2 ps in the
 sign-off.
 The chip's tree must balance each clock port against the registers that it
 faces across the edge.
@@ -172,7 +172,7 @@ revision   longest chain        top's chains
 =========  ===================  =============================================
 base       238                  76 to 85: 212 each, 86: 56
 ECO        238                  76 to 80 and 82 to 85: 212 each,
-                                81: 231, 86: 57
+                                81: 232, 86: 57
 =========  ===================  =============================================
 
 The ECO's new flip-flops join the top's chains next to flip-flops of the same
@@ -217,9 +217,9 @@ The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
 The change is made on the base's routed layout by ``make eco``. On the layout
-of commit 47a00d6 it added 481 cells and 20 flip-flops, moved, resized and
-removed none, and rerouted 2,483 nets. No pin, macro, partition or clock
-buffer moved, and the 127 base cells that the change no longer uses stay in
+of commit 47a00d6 it added 489 cells and 21 flip-flops, moved, resized and
+removed none, and rerouted 2,311 nets. No pin, macro, partition or clock
+buffer moved, and the 128 base cells that the change no longer uses stay in
 place with their outputs unloaded.
 
 Open items
@@ -232,10 +232,10 @@ utilization, and both revisions are to be built again on it.
 ================================  ==========================================
 item                              figure
 ================================  ==========================================
-ECO revision's timing             setup -305.4 ps at SS in func on 90
-                                  endpoints, read loop -72.6 ps; the
-                                  patch's synthesis alone is 64.9 ps short
-ECO revision's size               481 cells added against the
+ECO revision's timing             setup -81.6 ps at SS in func on 84
+                                  endpoints, from the crossbar's
+                                  ``map_error``; read loop +19.6 ps
+ECO revision's size               489 cells added against the
                                   specification's 300
 ECO revision's sign-off           not run on the RTL patch; the stand-in
                                   change passed every check but the

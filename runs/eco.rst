@@ -46,60 +46,62 @@ then (setup -251.0 ps, hold -257.1 ps), with the read loop at +95.4 ps and
 RTL patch
 ---------
 
-With ``eco/rtl.patch`` the router's update reported::
+The patch's first draft decoded the group bits from a copy of the mode. Its
+synthesis estimated the path from that copy through the group conditions to
+each sequencer's counter at -64.9 ps, and the ECO stage left it at -324 ps
+after repair. The committed patch keeps the group bits themselves in
+registers, and its synthesis meets the clock by 73 ps in the estimate. On it
+the router's update reported::
 
-   [INFO ECO-0020] Of 11915 inputs of registers, blocks and output ports 122 get another signal.
-     213 gates of the new netlist come, 0 signals are mended by a few gates, 86 inputs of gates move.
-   [INFO ECO-0023] Of 24546 cells 127 go and 315 come; 36 pins of cells that stay change nets;
-     623 nets have other pins.
+   [INFO ECO-0020] Of 11919 inputs of registers, blocks and output ports 123 get another signal.
+     227 gates of the new netlist come, 0 signals are mended by a few gates, 67 inputs of gates move.
+   [INFO ECO-0023] Of 24546 cells 128 go and 326 come; 32 pins of cells that stay change nets;
+     614 nets have other pins.
 
-Right after the update the worst setup slack at the slow corner was
--856 ps, from ``u_read_control.group_mode[1]`` through the decode of the group
-bits, the group conditions and each sequencer's next state, 15 levels with an
-``INVx1`` driving 11 loads. The synthesis of the patched RTL had already
-estimated that path at -64.9 ps before any wire. The repair of new cells
-(slews, then setup, then hold with routing between) brought it to -324 ps,
-now led by ``map_error`` from the crossbar, which reaches ``read_control``
-through the base's 430 ps of buffers and then passes 14 levels of the new
-group logic, where the base's path had 250 ps. The stage then failed on its
-cell bound:
+Right after the update the worst setup slack at the slow corner was -412 ps.
+The repair of new cells (slews, then setup, then hold with routing between)
+brought it to -96 ps, with the flow's barred cells barred from repair too. What is left starts at ``map_error`` of the crossbar,
+which reaches ``read_control`` 786 ps into the cycle through the base's chain
+of buffers across the die, and then passes the per-group OR and the
+sequencer's next state, about 400 ps where the base's path had 250 ps. The
+stage then failed on its cell bound:
 
 ::
 
-   eco: cells: 481 added, 0 removed, 0 moved, 0 resized
-   eco: final: setup -324.0 ps, hold 10.1 ps
-   eco: FAIL 481 cells added or moved, over 300
+   eco: cells: 489 added, 0 removed, 0 moved, 0 resized
+   eco: final: setup -96.3 ps, hold 10.2 ps
+   eco: FAIL 489 cells added or moved, over 300
 
-The first run of the patch also put ``u_read_control.stall_flags[0]`` on the
-branch that clocks the crossbar's clock pin, which the update took for a net
-of the same clock, 180 ps ahead of the registers' leaves, and the top's clock
-skew rose to 195 ps. The stage now hangs every new flip-flop on the nearest
-register leaf of its clock, and the skew came back to 17.6 ps.
+A first run had put ``u_read_control.stall_flags[0]`` on the branch that
+clocks the crossbar's clock pin, which the update took for a net of the same
+clock, 180 ps ahead of the registers' leaves, and the top's clock skew rose
+to 195 ps. The stage now hangs every new flip-flop on the nearest register
+leaf of its clock.
 
 With the bound lifted in a scratch run, the layout passed the sign-off's
-``frozen``, ``equiv``, ``structure``, ``crossings`` and ``design`` checks,
-and the project's scan shift (87 chains, longest 238), four-state and
-pin-order checks. The sign-off's timing on it gave::
+``frozen``, ``equiv``, ``structure``, ``crossings``, ``design`` and ``size``
+checks, and the project's scan shift (87 chains, longest 238), four-state,
+cell mix and pin-order checks. The sign-off's timing on it gave::
 
-   FAIL  slack        41 of 42 items passed, 96 s
-           fail setup/func/SS: -0.30541 ns (at least 0), u_crossbar/map_error[0] to
-           u_read_control.g_sequencer[3].u_sequencer.count[1]$_DFF_P_/D; 90 of 6561 endpoints miss
+   FAIL  slack        41 of 42 items passed, 112 s
+           fail setup/func/SS: -0.081583 ns (at least 0), u_crossbar/map_error[0] to
+           u_read_control.g_sequencer[4].u_sequencer.count[5]$_DFF_P_/D; 84 of 6563 endpoints miss
 
 =========================  ==============  ================  ==================
 figure                     base            stand-in ECO      ECO of the patch
 =========================  ==============  ================  ==================
-cells_added                                88                481
+cells_added                                88                489
 cells_moved                                0                 0
 cells_resized                              0                 0
 cells_removed                              0                 0
-base cells left unloaded                   22                127
-nets_rerouted                              372               2,483
-flip-flops added                           18                20
-longest top chain          212             229               231
-setup, SS, func            +48.8 ps        +48.9 ps          -305.4 ps
-hold, FF                   +6.6 ps         +6.7 ps           +9.6 ps
+base cells left unloaded                   22                128
+nets_rerouted                              372               2,311
+flip-flops added                           18                21
+longest top chain          212             229               232
+setup, SS, func            +48.8 ps        +48.9 ps          -81.6 ps
+hold, FF                   +6.6 ps         +6.7 ps           +9.9 ps
 clock skew, top            16.2 ps         17.9 ps           19.3 ps
-read loop, SS              +93.7 ps        +93.7 ps          -72.6 ps
+read loop, SS              +93.7 ps        +93.7 ps          +19.6 ps
 static IR drop, top        1.99%           1.99%             1.99%
 power, workload            188.6 mW        188.6 mW          not run
 =========================  ==============  ================  ==================
@@ -113,11 +115,12 @@ check.
 Open
 ----
 
-The ECO of ``eco/rtl.patch`` does not meet the clock and adds 486 cells
-against the specification's 300, so it has no whole sign-off run yet. Both come
-from the patch's logic: 315 cells come in with the netlist update alone, 72
-of them inverters by which the update takes signals of the other polarity,
-and the deepest paths are already 65 ps short in synthesis. The patch needs
-the mode's group bits and the group error and map error conditions
-restructured or registered before the stage can close. The stage itself and
-its sign-off configuration ran clean on the stand-in.
+The ECO of ``eco/rtl.patch`` misses the clock by 82 ps at the slow corner and
+adds 489 cells against the specification's 300, so it has no whole sign-off
+run yet. Both come from the patch's logic as the layout sees it. Of the 326
+cells that the netlist update brings, about 60 are inverters by which it
+takes signals of the other polarity, and repair adds the rest, 129 of them
+buffers. The late
+``map_error`` paths need the map error's group condition taken from a
+register, or restructured, before the stage can close. The stage and its
+sign-off configuration ran clean on the stand-in.

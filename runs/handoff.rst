@@ -42,13 +42,13 @@ ps, with half the insertion spread:
 ======================  ==================  ==================
 ports and check         base                ECO
 ======================  ==================  ==================
-serdes_data setup, SS   +295.1 (30.4)       +296.2 (27.1)
-serdes_data hold, FF    +12.9 (21.3)        +18.6 (20.5)
-pcs_data setup, SS      +317.7 (30.4)       +327.1 (27.1)
-pcs_data hold, FF       +47.8 (21.3)        +39.7 (20.5)
-reg_wdata hold, FF      +12.1 (3.9)         +12.0 (3.9)
-scan_in hold, FF        -3.9 (21.3)         +12.2 (3.9)
-scan_out setup, SS      +106.3 (30.4)       +50.1 (27.1)
+serdes_data setup, SS   +295.1 (30.4)       +296.4 (27.0)
+serdes_data hold, FF    +12.9 (21.3)        +18.8 (20.7)
+pcs_data setup, SS      +317.7 (30.4)       +327.0 (27.0)
+pcs_data hold, FF       +47.8 (21.3)        +39.5 (20.7)
+reg_wdata hold, FF      +12.1 (3.9)         +12.1 (3.9)
+scan_in hold, FF        -3.9 (21.3)         +12.1 (3.9)
+scan_out setup, SS      +106.3 (30.4)       +48.3 (27.0)
 ======================  ==================  ==================
 
 The base's ``scan_in[64]`` hold at FF is 3.9 ps short at the midpoint and
@@ -67,4 +67,4 @@ The Liberty views were not timed against the layouts' own sign-off, and the
 shift mode's constraints were not compared with the views, which model the
 functional mode only. The three parasitics files of a revision are one
 extraction, since the kit has one set of RC rules. The ECO's views describe a
-layout that misses setup inside the macro by 305 ps at the slow corner.
+layout that misses setup inside the macro by 82 ps at the slow corner.
