@@ -60,8 +60,8 @@ the router's update reported::
 
 Right after the update the worst setup slack at the slow corner was -412 ps.
 The repair of new cells (slews, then setup, then hold with routing between)
-brought it to -96 ps, with the flow's barred cells barred from repair too. What is left starts at ``map_error`` of the crossbar,
-which reaches ``read_control`` 786 ps into the cycle through the base's chain
+brought it to -96 ps, with the flow's barred cells barred from repair too.
+What is left starts at ``map_error`` of the crossbar, which reaches ``read_control`` 786 ps into the cycle through the base's chain
 of buffers across the die, and then passes the per-group OR and the
 sequencer's next state, about 400 ps where the base's path had 250 ps. The
 stage then failed on its cell bound:
@@ -100,7 +100,7 @@ flip-flops added                           18                21
 longest top chain          212             229               232
 setup, SS, func            +48.8 ps        +48.9 ps          -81.6 ps
 hold, FF                   +6.6 ps         +6.7 ps           +9.9 ps
-clock skew, top            16.2 ps         17.9 ps           19.3 ps
+clock skew, top            16.2 ps         17.9 ps           19.2 ps
 read loop, SS              +93.7 ps        +93.7 ps          +19.6 ps
 static IR drop, top        1.99%           1.99%             1.99%
 power, workload            188.6 mW        188.6 mW          not run
@@ -120,7 +120,6 @@ adds 489 cells against the specification's 300, so it has no whole sign-off
 run yet. Both come from the patch's logic as the layout sees it. Of the 326
 cells that the netlist update brings, about 60 are inverters by which it
 takes signals of the other polarity, and repair adds the rest, 129 of them
-buffers. The late
-``map_error`` paths need the map error's group condition taken from a
+buffers. The late ``map_error`` paths need the map error's group condition taken from a
 register, or restructured, before the stage can close. The stage and its
 sign-off configuration ran clean on the stand-in.
