@@ -4,13 +4,13 @@ CI_OUT = $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES := 8
 
-# function checks of every level
+# function checks of every level and of the ECO revision, on its patched RTL
 .PHONY: ci-function
-ci-function:
+ci-function: eco-rtl
 	@mkdir -p $(CI_OUT)
-	for level in $(LEVELS); do \
-	  echo "== sign-off checks $(CI_CHECKS) of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$level || exit 1; \
+	for config in $(LEVELS) rx_pma_eco; do \
+	  echo "== sign-off checks $(CI_CHECKS) of $$config"; \
+	  signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config || exit 1; \
 	done
 
 # constraints and taps of every level before routing
@@ -25,5 +25,5 @@ ci-early: place-lane_pair synth-reorder_crossbar synth-rx_pma
 	done
 
 .PHONY: ci
-ci: ci-function ci-place ci-early
+ci: ci-function ci-place ci-early test-handoff-check
 	@echo "== ci passes"
