@@ -308,6 +308,21 @@ test-handoff-check:
 	done
 	@echo "hand-off check: failed the bad hand-off on each of its five faults, as it must"
 
+# ---------------------------------------------------------------- pictures
+
+# Each level's routed layout without its power grid and fill, and the
+# crossbar's congestion after global routing, for the documents
+PICTURES := $(foreach level,$(LEVELS),doc/images/$(level).png) doc/images/crossbar_congestion.png
+CROSSBAR_DIE = $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/reorder_crossbar/final/reorder_crossbar.def)
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
+	for level in $(LEVELS); do \
+	  QT_QPA_PLATFORM=offscreen LEVEL=$$level PICTURE=doc/images/$$level.png openroad -exit scripts/layout_picture.tcl || exit 1; \
+	done
+	python3 scripts/congestion_map.py $(call reports,reorder_crossbar)/congestion.rpt \
+	  --die $(CROSSBAR_DIE) -o doc/images/crossbar_congestion.png
+
 # ---------------------------------------------------------------- sign-off
 
 # Every level and the ECO again from nothing, partitions first, then the top,
