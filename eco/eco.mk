@@ -17,15 +17,20 @@ $(ECO)/rtl.done: $(call hashes,$(RTL) $(ECO_PATCH))
 	patch -p1 --no-backup-if-mismatch -d $(ECO) < $(ECO_PATCH)
 	touch $@
 
+# Keep the group conditions as a module of their own, so that synthesis maps
+# the sequencers' logic behind them as it did in the base and the netlist
+# update keeps those cells.
+ECO_KEEP_MODULES := port_groups
+
 # Synthesis runs in the ECO's folder, so that the script reads the patched
 # copy in place of rtl/.
-$(ECO)/synth.v: $(ECO)/rtl.done $(call hashes,constraints/rx_pma.sdc $(SYNTH_TCL) tools/tools.mk) $(call setting,synth-rx_pma) $(SYNTH_DEPS_rx_pma)
+$(ECO)/synth.v: $(ECO)/rtl.done $(call hashes,constraints/rx_pma.sdc $(SYNTH_TCL) tools/tools.mk eco/eco.mk) $(call setting,synth-rx_pma) $(SYNTH_DEPS_rx_pma)
 	@echo "== synthesis of the ECO's rx_pma"
 	rm -rf $(ECO)/synth
 	mkdir -p $(ECO)/synth
 	cd $(ECO) && LEVEL=rx_pma SYNTH_OUT=synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	SYNTH_VT="$(VT)" SYNTH_DONT_USE="$(DONT_USE)" SDC_FILE=$(PROJECT)/constraints/rx_pma.sdc \
-	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_rx_pma)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_rx_pma)" \
+	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_rx_pma)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_rx_pma) $(ECO_KEEP_MODULES)" \
 	SYNTH_MACRO_LIBS="$(abspath $(BOX_LIBS_rx_pma))" SYNTH_MACRO_LEFS="$(abspath $(BOX_LEFS_rx_pma))" \
 	$(SYNTH_CMD) synth/run.json $(PROJECT)/$(SYNTH_TCL) 2>&1 | tee synth/synth.log
 	python3 scripts/count_cells.py $(ECO)/synth/rx_pma.v $(PLATFORM_DIR) | tee $(ECO)/synth/counts.txt

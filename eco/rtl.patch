@@ -59,6 +59,77 @@
      end
    end
  
+--- a/rtl/port_groups.sv
++++ b/rtl/port_groups.sv
+@@ -0,0 +1,68 @@
++// Port group conditions
++module port_groups
++  import rx_pma_pkg::*;
++(
++  input  logic [2:0]              group_bits,
++  input  logic [SERDES_LANES-1:0] lane_fault,
++  input  logic [SERDES_LANES-1:0] marker_seen,
++  input  logic [SERDES_LANES-1:0] lane_ready,
++  input  logic [SERDES_LANES-1:0] map_error,
++  output logic [SERDES_LANES-1:0] group_fault,
++  output logic [SERDES_LANES-1:0] group_marker,
++  output logic [SERDES_LANES-1:0] group_ready,
++  output logic [SERDES_LANES-1:0] group_map_error
++);
++
++  // AND over each lane's group. A lane takes in its partner, the other pair
++  // of its quad and the other quad unless the group bits part them from it.
++  // Quads are taken from the lanes directly, so that no lane passes more
++  // than three gates.
++  function automatic logic [SERDES_LANES-1:0] group_all(
++    input logic [SERDES_LANES-1:0] lanes,
++    input logic [2:0]              bits
++  );
++    logic [3:0] pairs;
++    logic [1:0] quads;
++    logic [3:0] others;
++    for (int p = 0; p < 4; p++) begin
++      pairs[p] = &lanes[2*p +: 2];
++    end
++    for (int q = 0; q < 2; q++) begin
++      quads[q] = &lanes[4*q +: 4];
++    end
++    for (int p = 0; p < 4; p++) begin
++      others[p] = (pairs[p ^ 1] | bits[1]) & (quads[(p / 2) ^ 1] | bits[2]);
++    end
++    for (int s = 0; s < SERDES_LANES; s++) begin
++      group_all[s] = lanes[s] & (lanes[s ^ 1] | bits[0]) & others[s / 2];
++    end
++  endfunction
++
++  // OR over each lane's group, built in the same way
++  function automatic logic [SERDES_LANES-1:0] group_any(
++    input logic [SERDES_LANES-1:0] lanes,
++    input logic [2:0]              bits
++  );
++    logic [3:0] pairs;
++    logic [1:0] quads;
++    logic [3:0] others;
++    for (int p = 0; p < 4; p++) begin
++      pairs[p] = |lanes[2*p +: 2];
++    end
++    for (int q = 0; q < 2; q++) begin
++      quads[q] = |lanes[4*q +: 4];
++    end
++    for (int p = 0; p < 4; p++) begin
++      others[p] = (pairs[p ^ 1] & ~bits[1]) | (quads[(p / 2) ^ 1] & ~bits[2]);
++    end
++    for (int s = 0; s < SERDES_LANES; s++) begin
++      group_any[s] = lanes[s] | (lanes[s ^ 1] & ~bits[0]) | others[s / 2];
++    end
++  endfunction
++
++  assign group_fault = group_any(lane_fault, group_bits);
++  assign group_marker = group_any(marker_seen, group_bits);
++  assign group_ready = group_all(lane_ready, group_bits);
++  assign group_map_error = group_any(map_error, group_bits);
++
++endmodule
 --- a/rtl/read_control.sv
 +++ b/rtl/read_control.sv
 @@ -4,6 +4,7 @@
@@ -69,7 +140,7 @@
    input  logic [PCS_LANES-1:0]    lock,
    input  logic [SERDES_LANES-1:0] marker_seen,
    input  logic [SERDES_LANES-1:0] lane_ready,
-@@ -14,21 +15,92 @@
+@@ -14,39 +15,81 @@
    input  logic                    config_restart,
    input  logic                    clear_error,
    input  logic                    clear_map,
@@ -87,13 +158,13 @@
 -  localparam logic [SERDES_LANES-1:0] GROUP_MASK = '1;
 -
 +  logic [2:0]              group_bits;
-+  logic [SERDES_LANES-1:0] group_locked;
++  logic [SERDES_LANES-1:0] group_fault;
 +  logic [SERDES_LANES-1:0] group_marker;
 +  logic [SERDES_LANES-1:0] group_ready;
-+  logic [SERDES_LANES-1:0] group_error;
 +  logic [SERDES_LANES-1:0] group_map_error;
    logic [SERDES_LANES-1:0] lane_locked;
-   logic [SERDES_LANES-1:0] lane_error;
+-  logic [SERDES_LANES-1:0] lane_error;
++  logic [SERDES_LANES-1:0] lane_fault;
    logic [SERDES_LANES-1:0] map_check;
    logic [31:0]             error_set;
    logic [SERDES_LANES-1:0] map_set;
@@ -123,60 +194,28 @@
 +      endcase
 +    end
 +  end
-+
-+  // AND over each lane's group, from pairs and quads that every lane shares.
-+  // A lane takes in its partner, the other pair of its quad and the other
-+  // quad only where the group bits leave them in its group.
-+  function automatic logic [SERDES_LANES-1:0] group_all(
-+    input logic [SERDES_LANES-1:0] lanes,
-+    input logic [2:0]              bits
-+  );
-+    logic [3:0] pairs;
-+    logic [1:0] quads;
-+    for (int i = 0; i < 4; i++) begin
-+      pairs[i] = &lanes[2*i +: 2];
-+    end
-+    for (int i = 0; i < 2; i++) begin
-+      quads[i] = &pairs[2*i +: 2];
-+    end
-+    for (int s = 0; s < SERDES_LANES; s++) begin
-+      group_all[s] = lanes[s] & (lanes[s ^ 1] | bits[0]) & (pairs[(s / 2) ^ 1] | bits[1])
-+                     & (quads[(s / 4) ^ 1] | bits[2]);
-+    end
-+  endfunction
-+
-+  // OR over each lane's group, built in the same way
-+  function automatic logic [SERDES_LANES-1:0] group_any(
-+    input logic [SERDES_LANES-1:0] lanes,
-+    input logic [2:0]              bits
-+  );
-+    logic [3:0] pairs;
-+    logic [1:0] quads;
-+    for (int i = 0; i < 4; i++) begin
-+      pairs[i] = |lanes[2*i +: 2];
-+    end
-+    for (int i = 0; i < 2; i++) begin
-+      quads[i] = |pairs[2*i +: 2];
-+    end
-+    for (int s = 0; s < SERDES_LANES; s++) begin
-+      group_any[s] = lanes[s] | (lanes[s ^ 1] & ~bits[0]) | (pairs[(s / 2) ^ 1] & ~bits[1])
-+                     | (quads[(s / 4) ^ 1] & ~bits[2]);
-+    end
-+  endfunction
  
    // lane conditions
    for (genvar s = 0; s < SERDES_LANES; s++) begin : g_lane
-@@ -36,17 +108,23 @@
+     assign lane_locked[s] = &lock[4*s +: 4];
    end
-   assign lane_error = gearbox_overflow | fifo_overflow | pair_error;
- 
-+  // group conditions
-+  assign group_locked = group_all(lane_locked, group_bits);
-+  assign group_marker = group_any(marker_seen, group_bits);
-+  assign group_ready = group_all(lane_ready, group_bits);
-+  assign group_error = group_any(lane_error, group_bits);
-+  assign group_map_error = group_any(map_error, group_bits);
+-  assign lane_error = gearbox_overflow | fifo_overflow | pair_error;
++  // A lane error and a loss of lock restart the group alike.
++  assign lane_fault = gearbox_overflow | fifo_overflow | pair_error | ~lane_locked;
 +
++  // group conditions
++  port_groups u_port_groups (
++    .group_bits(group_bits),
++    .lane_fault(lane_fault),
++    .marker_seen(marker_seen),
++    .lane_ready(lane_ready),
++    .map_error(map_error),
++    .group_fault(group_fault),
++    .group_marker(group_marker),
++    .group_ready(group_ready),
++    .group_map_error(group_map_error)
++  );
+ 
    // start sequencers
    for (genvar s = 0; s < SERDES_LANES; s++) begin : g_sequencer
      start_sequencer u_sequencer (
@@ -188,15 +227,14 @@
 -      .lane_ready(lane_ready),
 -      .lane_error(lane_error),
 -      .map_error(map_error),
-+      .group_locked(group_locked[s]),
++      .group_fault(group_fault[s]),
 +      .group_marker(group_marker[s]),
 +      .group_ready(group_ready[s]),
-+      .group_error(group_error[s]),
 +      .group_map_error(group_map_error[s]),
        .config_restart(config_restart),
        .read_enable(read_enable[s]),
        .deskew_restart(deskew_restart[s]),
-@@ -59,14 +137,38 @@
+@@ -59,14 +102,38 @@
    assign error_set = {running & ~lane_locked, pair_error, fifo_overflow, gearbox_overflow};
    assign map_set = map_error & map_check;
  
@@ -412,7 +450,7 @@
    // The top's own chains are stitched after placement.
 --- a/rtl/start_sequencer.sv
 +++ b/rtl/start_sequencer.sv
-@@ -4,12 +4,11 @@
+@@ -4,12 +4,10 @@
  (
    input  logic                    clk,
    input  logic                    core_rst_n,
@@ -422,15 +460,18 @@
 -  input  logic [SERDES_LANES-1:0] lane_ready,
 -  input  logic [SERDES_LANES-1:0] lane_error,
 -  input  logic [SERDES_LANES-1:0] map_error,
-+  input  logic                    group_locked,
++  input  logic                    group_fault,
 +  input  logic                    group_marker,
 +  input  logic                    group_ready,
-+  input  logic                    group_error,
 +  input  logic                    group_map_error,
    input  logic                    config_restart,
    output logic                    read_enable,
    output logic                    deskew_restart,
-@@ -31,21 +30,10 @@
+@@ -28,62 +26,52 @@
+   localparam logic [COUNT_WIDTH-1:0] COUNT_LAST = COUNT_WIDTH'(RESTART_WAIT - 1);
+ 
+   state_t                  state;
++  state_t                  state_before_map;
    state_t                  state_next;
    logic [COUNT_WIDTH-1:0]  count;
    logic                    count_done;
@@ -439,9 +480,10 @@
 -  logic                    group_ready;
 -  logic                    group_error;
 -  logic                    group_map_error;
-   logic                    lock_lost;
-   logic                    map_lost;
+-  logic                    lock_lost;
+-  logic                    map_lost;
    logic                    restart;
++  logic                    map_lost;
  
 -  // group conditions
 -  assign group_locked = &(lane_locked | ~group_mask);
@@ -451,4 +493,81 @@
 -  assign group_map_error = |(map_error & group_mask);
    assign count_done = (count == COUNT_LAST);
  
-   // restart causes
+-  // restart causes
+-  assign lock_lost = ~group_locked & (state != WAIT_LOCK);
+-  assign map_lost = group_map_error & (state == RUNNING);
+-  assign restart = group_error | lock_lost | map_lost | config_restart;
++  // Restart on a fault of the group, an error or a loss of lock. In
++  // WAIT_LOCK a loss of lock only keeps the sequencer where it is.
++  assign restart = group_fault | config_restart;
+ 
+   // Take a restart ahead of every other transition.
+   always_comb begin
+-    state_next = state;
++    state_before_map = state;
+     if (restart) begin
+-      state_next = WAIT_LOCK;
++      state_before_map = WAIT_LOCK;
+     end else begin
+       case (state)
+         WAIT_LOCK: begin
+-          if (group_locked) begin
+-            state_next = WAIT_MARKER;
+-          end
++          state_before_map = WAIT_MARKER;
+         end
+         WAIT_MARKER: begin
+           if (group_marker) begin
+-            state_next = COUNT;
++            state_before_map = COUNT;
+           end
+         end
+         COUNT: begin
+-          if (count_done && group_map_error) begin
+-            state_next = WAIT_LOCK;
+-          end else if (count_done) begin
+-            state_next = RUNNING;
++          if (count_done) begin
++            state_before_map = RUNNING;
+           end
+         end
+         default: begin
+-          state_next = RUNNING;
++          state_before_map = RUNNING;
+         end
+       endcase
+     end
+   end
+ 
++  // Let a lane map error end RUNNING, or COUNT in its last cycle, only at the
++  // last gates before the registers, because it is the latest input.
++  assign map_check = (state == COUNT && count_done) || (state == RUNNING);
++  assign map_lost = group_map_error & map_check;
++  assign state_next = map_lost ? WAIT_LOCK : state_before_map;
++
+   // state and outputs
+   always_ff @(posedge clk) begin
+     if (!core_rst_n) begin
+@@ -97,11 +85,12 @@
+     end
+   end
+ 
+-  // Count the cycles spent in COUNT.
++  // Count the cycles spent in COUNT. A map error can only end COUNT in its
++  // last cycle, which clears the count anyway.
+   always_ff @(posedge clk) begin
+     if (!core_rst_n) begin
+       count <= '0;
+-    end else if (state == COUNT && state_next == COUNT) begin
++    end else if (state == COUNT && state_before_map == COUNT) begin
+       count <= count + 1'b1;
+     end else begin
+       count <= '0;
+@@ -111,7 +100,4 @@
+   // Read while every FIFO of the group is ready.
+   assign read_enable = running & group_ready;
+ 
+-  // map error checks
+-  assign map_check = (state == COUNT && count_done) || (state == RUNNING);
+-
+ endmodule
