@@ -237,6 +237,46 @@ foreach inst [$block getInsts] {
 }
 note "clock: $rehung new flip-flops moved to a leaf of their clock"
 
+# Hang each new flip-flop's scan enable on that of the nearest flip-flop of
+# the base. The update ties it to the port's buffer, ahead of the enable's
+# tree, which misses hold at the base's leaves.
+set enables {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+    lappend enables [list [$enable getNet] {*}[$inst getLocation]]
+  }
+}
+set moved_enables 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach entry $enables {
+    lassign $entry net other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan enable of the base for [$inst getName]"
+  }
+  $enable disconnect
+  $enable connect [lindex $best 0]
+  incr moved_enables
+}
+note "scan: $moved_enables new flip-flops moved to the scan enable of their nearest neighbour"
+
 # Keep the base's cells that stay out of any repair.
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]]} {
@@ -248,18 +288,27 @@ foreach inst [$block getInsts] {
 set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
 note "placed and routed: $edit"
 
-# Repair what the new logic misses, with new cells only: slews and loads
-# first, then setup, and hold once the nets are routed.
+# Repair what the new logic misses, with new cells only. Every buffer counts
+# against the bound, so setup is repaired by sizing first, which also cures
+# most slews, and only then are slews and loads buffered. Hold is repaired
+# once the nets are routed, and pads no end that already meets it.
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 note "after the edit: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 if {$setup < 0 || $hold < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
+  set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+  note "sized: setup [format %.1f [worst_slack -max]] ps"
   repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+  }
+  if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+    set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+  }
   note "repaired: $edit"
 }
 global_route -end_incremental
