@@ -143,6 +143,35 @@ foreach name $replaced {
 global_connect
 note "netlist: [llength $replaced] cells of the base stay in place unloaded"
 
+# Put new loads of an input port behind the port's own buffer, as the base
+# has every input. The update ties them to the port's net.
+set behind_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffer "NULL"
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $base_cells [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set buffer $inst
+    }
+  }
+  if {$buffer eq "NULL"} {
+    continue
+  }
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![dict exists $base_cells [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+      incr behind_buffers
+    }
+  }
+}
+note "ports: $behind_buffers new loads moved behind the port's buffer"
+
 # Hang each new flip-flop on the nearest leaf of its own clock. The update
 # takes any net of the same clock, which can be the branch to a partition's
 # clock pin, far earlier than the registers' leaves.
