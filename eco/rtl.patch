@@ -132,7 +132,12 @@
 +endmodule
 --- a/rtl/read_control.sv
 +++ b/rtl/read_control.sv
-@@ -4,6 +4,7 @@
+@@ -1,9 +1,12 @@
+ // Deskew read control
++`include "port_groups.sv"
++
+ module read_control
+   import rx_pma_pkg::*;
  (
    input  logic                    clk,
    input  logic                    core_rst_n,
@@ -140,7 +145,7 @@
    input  logic [PCS_LANES-1:0]    lock,
    input  logic [SERDES_LANES-1:0] marker_seen,
    input  logic [SERDES_LANES-1:0] lane_ready,
-@@ -14,39 +15,81 @@
+@@ -14,39 +17,81 @@
    input  logic                    config_restart,
    input  logic                    clear_error,
    input  logic                    clear_map,
@@ -234,7 +239,7 @@
        .config_restart(config_restart),
        .read_enable(read_enable[s]),
        .deskew_restart(deskew_restart[s]),
-@@ -59,14 +102,38 @@
+@@ -59,14 +104,38 @@
    assign error_set = {running & ~lane_locked, pair_error, fifo_overflow, gearbox_overflow};
    assign map_set = map_error & map_check;
  
