@@ -42,3 +42,18 @@ rx_pma,setup_slack_ns,0.092017
 rx_pma,synth_cells,5001
 rx_pma,timed_endpoints,14900
 rx_pma,wire_length_um,187585
+rx_pma_eco,bench_cycles,5779
+rx_pma_eco,bench_throughput_gbps,850.16
+rx_pma_eco,cell_area_um2,1897.82
+rx_pma_eco,core_area_um2,44087.9
+rx_pma_eco,die_area_um2,44570.7
+rx_pma_eco,excepted_endpoints,240
+rx_pma_eco,exceptions,10
+rx_pma_eco,hold_slack_ns,0.00886
+rx_pma_eco,max_delays_ns,10.941
+rx_pma_eco,period_ns,0.941
+rx_pma_eco,power_mw,185.987
+rx_pma_eco,setup_slack_ns,0.028451
+rx_pma_eco,synth_cells,5072
+rx_pma_eco,timed_endpoints,14984
+rx_pma_eco,wire_length_um,192808
