@@ -1,125 +1,152 @@
 ECO on the routed top
 =====================
 
-The ECO stage (``make eco``) was built and run on the routed top of the base
-revision at commit 47a00d6, the layouts that signed off, first with a
-stand-in patch and then with ``eco/rtl.patch``. Both runs used the same
-script and the same partitions' views.
+The ECO stage (``make eco``) edits the routed top of the base revision into
+the ECO revision. It synthesizes the patched RTL as the base top is, swaps its
+flip-flops for scan flip-flops in the base's chains, and has the router's
+netlist update take the routed database to that netlist. Every base cell is
+locked, the new cells are placed in free space, only the nets whose pins
+change are routed again, and only new cells are repaired. The stage fails on
+more than 300 cells added or moved.
 
-The stage synthesizes the patched RTL as the base top is, swaps its
-flip-flops for scan flip-flops and threads them into the base's chains, and
-has the router's netlist update take the routed database to that netlist.
-Every cell of the base is locked, the fill is taken out and put back around
-the new cells, and only the nets whose pins change are routed again. Base
-cells that the new netlist no longer uses stay in place with their outputs
-unloaded, so that no cell of the base moves or goes. New flip-flops join
-existing leaves of the clock tree, and no clock cell is added.
+The runs below are on the rebuilt base: the crossbar at 50% with its new pins
+and RTL, and the top's clock plan with the crossbar clocked 40 ps later. The
+base layouts were built from commit 67b2c5b. An earlier patch, run on the
+layouts of commit 47a00d6, had added 489 cells and missed setup by 81.6 ps at
+SS, through the crossbar's late ``map_error``.
 
-Stand-in patch
---------------
+First run on the rebuilt base
+-----------------------------
 
-The stand-in added eight sticky flags in ``read_control``, read back at
-``0x06`` through the register port's snapshot, which is the STALL register
-without the port groups. The stage placed and routed it in under a minute
-with no routing or antenna violation, and every new cell stood in the north
-channel. A whole sign-off run of the ECO configuration on that layout gave:
+The patch of that earlier run gave, on the rebuilt base::
+
+   eco: after the edit: setup -519.0 ps, hold -23.4 ps
+   eco: cells: 811 added, 0 removed, 0 moved, 0 resized
+   eco: final: setup -14.2 ps, hold 9.7 ps
+   eco: FAIL 811 cells added or moved, over 300
+
+The netlist update brought 302 cells, and repair added 509, of which 404 were
+hold buffers. Three causes were found in the reports.
+
+- The new flip-flops' scan enables were tied to the port's buffer, ahead of
+  the enable's tree, and missed hold by 23.4 ps. The stage now hangs each one
+  on the scan enable net of its nearest base flip-flop.
+- Hold repair then still added 404 buffers to a layout that met hold, because
+  it padded 452 ends that met hold narrowly. The stage now repairs hold only
+  where it misses, without that padding.
+- The worst setup paths ran from the crossbar's ``map_error`` through the
+  group OR, merged by synthesis into the sequencer's next state, and on to
+  every bit of each sequencer's count. A group bit drove up to 28 loads.
+
+RTL variants
+------------
+
+Each variant was synthesized and taken through the netlist update alone,
+which counts the cells that it brings before any repair:
+
+====  ===========================================================  ======
+run   patch                                                        cells
+====  ===========================================================  ======
+1     the earlier patch                                             302
+2     group conditions in a module that synthesis keeps apart       288
+3     as 2, the module flattened                                    299
+4     the sequencer unchanged, its masks decoded from group bits    314
+5     as 2, a lane's errors and loss of lock as one condition       243
+6     as 5, the map error applied at the sequencer's last gates     221
+7     as 6, the module flattened                                    255
+8     as 6, STALL added after the read multiplexer                  238
+====  ===========================================================  ======
+
+Variant 6 is the committed patch. The merged condition is exact, because in
+WAIT_LOCK a loss of lock only keeps the sequencer there. A map error can only
+end RUNNING, or COUNT in its last cycle, so it never reaches the count, and
+synthesis then keeps the count's logic off the late path.
+
+Stage runs
+----------
+
+========================================================  =====  =========
+stage run                                                 cells  setup, SS
+========================================================  =====  =========
+variant 2, scan enables hung on the base's tree            781    +12.6 ps
+variant 5, hold repaired only where it misses              326    -5.5 ps
+variant 6                                                  290    +9.9 ps
+variant 6, setup repaired by sizing before buffering       280    +10.6 ps
+as above, new loads of input ports behind their buffer     282    +14.2 ps
+========================================================  =====  =========
+
+The figures are the stage's own final timing. The last row is the committed
+state. Its 282 cells are the update's 221 (64 in ``port_groups``, 21
+flip-flops, 55 inverters and ties of the update, and the sequencers', stall
+flags' and register port's gates) and 61 buffers of the slew and load repair.
+A sign-off run of the layout of the fourth row failed ``electrical``, because
+a new gate of the STALL address decode sat on ``reg_addr[1]`` ahead of its
+port buffer. The stage now moves such loads behind the buffer.
+
+Sign-off
+--------
+
+A whole sign-off run of the ECO configuration on the committed state gave:
 
 ::
 
-   PASS  frozen       7 of 7 items passed, 58 s
-           note: clock_tree: frozen.except allows 18 changes
-   PASS  equiv        6 of 6 items passed, 92 s
-   PASS  slack        42 of 42 items passed, 379 s
-   PASS  ir           2 of 2 items passed, 560 s
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for rx_pma_eco: run once with --record, and commit it
-   SIGNOFF FAIL rx_pma_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 83 s
+           note: clock_tree: frozen.except allows 21 changes
+   PASS  slack        42 of 42 items passed, 55 s
+   PASS  mutants      2 of 2 items passed, 1398 s
+   SIGNOFF PASS rx_pma_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-Every check but ``record`` passed, and ``record`` failed only because the
-figures of a first run of a configuration have no row to be held to yet. The
-stand-in's scan shift (87 chains, longest 238), four-state runs of its RTL and
-netlist, cell mix, pin order and flat timing ran on the same layout. Flat
-timing failed on the top's scan ports in func mode exactly as the base did
-then (setup -251.0 ps, hold -257.1 ps), with the read loop at +95.4 ps and
-40.5 ps of skew across the hierarchy.
+======================  ==============  ==============
+figure                  base            ECO
+======================  ==============  ==============
+cells_added                             282
+cells_moved                             0
+cells_resized                           0
+nets_rerouted                           1,172
+setup, SS               +92.0 ps        +28.5 ps
+hold, FF                +10.3 ps        +8.9 ps
+clock skew, top         15.1 ps         17.4 ps
+static IR drop, VDD     1.88%           1.88%
+power, workload         185.9 mW        186.0 mW
+read loop, SS           +178.1 ps       +20.8 ps
+======================  ==============  ==============
 
-RTL patch
----------
+The base's figures come from its last whole sign-off run on the same
+layouts, and the ECO's from the run above. The read loop is taken from the
+final timing reports of the base's flow and of the stage. The worst setup
+path is still the crossbar's map error, now with 28.5 ps to spare::
 
-The patch's first draft decoded the group bits from a copy of the mode. Its
-synthesis estimated the path from that copy through the group conditions to
-each sequencer's counter at -64.9 ps, and the ECO stage left it at -324 ps
-after repair. The committed patch keeps the group bits themselves in
-registers, and its synthesis meets the clock by 73 ps in the estimate. On it
-the router's update reported::
+   setup/func/SS 0.028451 ns (at least 0), u_crossbar/map_error[3] to
+     u_read_control.g_sequencer[0].u_sequencer.deskew_restart$_DFF_P_/D
 
-   [INFO ECO-0020] Of 11919 inputs of registers, blocks and output ports 123 get another signal.
-     227 gates of the new netlist come, 0 signals are mended by a few gates, 67 inputs of gates move.
-   [INFO ECO-0023] Of 24546 cells 128 go and 326 come; 32 pins of cells that stay change nets;
-     614 nets have other pins.
+The group logic adds two gate levels between ``lane_ready`` and
+``read_enable``, and the read loop keeps 20.8 ps of its 178.1 ps. The run was
+made in a separate checkout of the committed files, where ``lock`` had nothing
+to compare, and with the bench as it stood at commit 7748835. The bench of
+commit 2af6144, run alone on the same patch, passes its 16 runs as well.
 
-Right after the update the worst setup slack at the slow corner was -412 ps.
-The repair of new cells (slews, then setup, then hold with routing between)
-brought it to -96 ps, with the flow's barred cells barred from repair too.
-What is left starts at ``map_error`` of the crossbar, which reaches ``read_control`` 786 ps into the cycle through the base's chain
-of buffers across the die, and then passes the per-group OR and the
-sequencer's next state, about 400 ps where the base's path had 250 ps. The
-stage then failed on its cell bound:
+Own checks
+----------
 
-::
+The project's own checks of the ECO revision were run on the same layout, by
+their commands in ``eco/eco.mk``:
 
-   eco: cells: 489 added, 0 removed, 0 moved, 0 resized
-   eco: final: setup -96.3 ps, hold 10.2 ps
-   eco: FAIL 489 cells added or moved, over 300
+==========================  ==================================================
+check                       result
+==========================  ==================================================
+scan shift                  87 chains shift, longest 232 flip-flops
+four-state, RTL             no control output unknown after reset
+four-state, netlist         no control output unknown after reset
+pin order                   passes
+cell mix                    SLVT 3.3% overall, 2.2% in the top
+sum of IR drops             slice 0.30% plus top 1.88% = 2.17%, within 3.0%
+flat timing                 setup +14.7 ps at SS, hold +8.3 ps at FF, read loop
+                            +16.6 ps, skew 80.4 ps across the hierarchy, port
+                            paths +20.8 ps setup and +11.5 ps hold
+==========================  ==================================================
 
-A first run had put ``u_read_control.stall_flags[0]`` on the branch that
-clocks the crossbar's clock pin, which the update took for a net of the same
-clock, 180 ps ahead of the registers' leaves, and the top's clock skew rose
-to 195 ps. The stage now hangs every new flip-flop on the nearest register
-leaf of its clock.
+Not run
+-------
 
-With the bound lifted in a scratch run, the layout passed the sign-off's
-``frozen``, ``equiv``, ``structure``, ``crossings``, ``design`` and ``size``
-checks, and the project's scan shift (87 chains, longest 238), four-state,
-cell mix and pin-order checks. The sign-off's timing on it gave::
-
-   FAIL  slack        41 of 42 items passed, 112 s
-           fail setup/func/SS: -0.081583 ns (at least 0), u_crossbar/map_error[0] to
-           u_read_control.g_sequencer[4].u_sequencer.count[5]$_DFF_P_/D; 84 of 6563 endpoints miss
-
-=========================  ==============  ================  ==================
-figure                     base            stand-in ECO      ECO of the patch
-=========================  ==============  ================  ==================
-cells_added                                88                489
-cells_moved                                0                 0
-cells_resized                              0                 0
-cells_removed                              0                 0
-base cells left unloaded                   22                128
-nets_rerouted                              372               2,311
-flip-flops added                           18                21
-longest top chain          212             229               232
-setup, SS, func            +48.8 ps        +48.9 ps          -81.6 ps
-hold, FF                   +6.6 ps         +6.7 ps           +9.9 ps
-clock skew, top            16.2 ps         17.9 ps           19.2 ps
-read loop, SS              +93.7 ps        +93.7 ps          +19.6 ps
-static IR drop, top        1.99%           1.99%             1.99%
-power, workload            188.6 mW        188.6 mW          not run
-=========================  ==============  ================  ==================
-
-Setup, hold, skew and IR are the sign-off's figures (the base's fifth run,
-the stand-in's whole run, and a run of ``slack``, ``clocks`` and ``ir`` on
-the patch's layout). The read-loop figures come from the final reports of the
-flow and the stage, and the cell counts from the sign-off's ``frozen``
-check.
-
-Open
-----
-
-The ECO of ``eco/rtl.patch`` misses the clock by 82 ps at the slow corner and
-adds 489 cells against the specification's 300, so it has no whole sign-off
-run yet. Both come from the patch's logic as the layout sees it. Of the 326
-cells that the netlist update brings, about 60 are inverters by which it
-takes signals of the other polarity, and repair adds the rest, 129 of them
-buffers. The late ``map_error`` paths need the map error's group condition taken from a
-register, or restructured, before the stage can close. The stage and its
-sign-off configuration ran clean on the stand-in.
+The ECO revision's hand-off views and their read-back were not made again on
+this layout.
