@@ -535,8 +535,8 @@ gives the same outputs as the base revision in every cycle for the same
 inputs. The only difference is a read of STALL, which returns flag 0 in bit 0
 where the base revision returns 0.
 
-The group mask adds one gate level to the read loop, which the budget of
-*Deskew read loop* holds.
+The group conditions add two gate levels to the read loop, which the budget
+of *Deskew read loop* holds.
 
 Floorplan
 ---------
