@@ -37,7 +37,7 @@ plus-arguments, as the sign-off names them.
        crossing handshake, and a read clears only the bits that it returned,
        a set in the same cycle winning. The base revision's ERROR and MAP
        flags follow the same rule.
-     - ``+test=errors +seed=7`` and ``+test=skew_limit +seed=8`` (every sticky flag tracked against its events, reads while errors recur); the stall flags come with the functional change, which is not built yet
+     - ``+test=errors +seed=7`` and ``+test=skew_limit +seed=8`` (every sticky flag tracked against its events, reads while errors recur); in the ECO revision the same runs and ``+test=groups +seed=3`` track STALL, with a set meeting its clear
    * - DR-3
      - serious
      - The read loop from ``u_pair_0`` to ``u_pair_3`` leaves -56 ps with
@@ -147,9 +147,10 @@ plus-arguments, as the sign-off names them.
      - Independent port groups need a start sequencer each, which the
        functional change could not add within 300 cells.
      - The base has eight start sequencers, one per SerDes lane, kept apart
-       in synthesis, each with a group mask that selects all lanes. The
-       change only sets the masks by mode and adds the stall flags.
-     - not built yet: the base holds the eight sequencers; Murphi model ``deskew_messages_split``
+       in synthesis, each with a group mask that selects all lanes. The ECO
+       revision builds each lane's group conditions from pairs and quads that
+       all lanes share, and adds the stall flags. Its stage adds 282 cells.
+     - ECO revision's sign-off (``signoff/rx_pma_eco.toml``, *Runs*, ECO on the routed top); ``+test=groups +seed=3`` and ``+test=breakout +seed=2`` of the ECO revision; Murphi models ``deskew_messages_split`` and ``read_loop_split``
    * - R2-4
      - serious
      - With a gearbox start at 256 bits, one start phase peaks at 352 bits

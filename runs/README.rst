@@ -110,7 +110,7 @@ the stage did not produce the figure.
      - 2,099
    * - :doc:`crossbar_routing`, frozen RTL at 50%
      - reorder_crossbar
-     - this record's commit
+     - 82da931
      - global route, failed
      - -
      - -
@@ -121,7 +121,7 @@ the stage did not produce the figure.
      - 2,954
    * - :doc:`crossbar_routing`, attempt 1, lanes in rows
      - reorder_crossbar
-     - this record's commit
+     - 82da931
      - global route, failed
      - -
      - -
@@ -132,7 +132,7 @@ the stage did not produce the figure.
      - 2,954
    * - :doc:`crossbar_routing`, attempt 2, bits in rows
      - reorder_crossbar
-     - this record's commit
+     - 82da931
      - global route
      - -
      - -
@@ -143,7 +143,7 @@ the stage did not produce the figure.
      - 2,954
    * - :doc:`crossbar_routing`, attempt 3, factored selects
      - reorder_crossbar
-     - this record's commit
+     - 82da931
      - detailed route
      - +26.5
      - 0
@@ -152,3 +152,36 @@ the stage did not produce the figure.
      - 0
      - -
      - 2,967
+   * - :doc:`top_cells`, before
+     - rx_pma
+     - 47a00d6
+     - final report
+     - +30.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 18,121
+     - 2,099
+   * - :doc:`top_cells`, crossbar clocked later
+     - rx_pma
+     - 4afbc8f
+     - final report
+     - +12.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 14,630
+     - -
+   * - :doc:`eco`, committed patch
+     - rx_pma_eco
+     - cad1204
+     - sign-off, PASS
+     - +28.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 282 added
+     - -
