@@ -11,6 +11,11 @@ Both have the same outline, pins, power grid, clock tree and scan chains, so
 either can stand in the same place of the chip. Whatever this page does not
 mark as one revision's holds for both.
 
+The figures on this page come from one whole sign-off of commit 483dfe2 from a
+fresh checkout: every level and the ECO built from nothing, ``signoff run`` of
+the slice, the crossbar, the top and the ECO revision, the project's own
+checks of both revisions, and ``make handoff``.
+
 Hand-off
 --------
 
@@ -52,12 +57,12 @@ section Hand-off, gives the result.
 Outline and pins
 ----------------
 
-The outline is 302.5 x 151.2 um, the same in both revisions. Every wide
-interface is on the south edge, in the order of the neighbors that share the
-channel beside the macro, west to east: SerDes lanes 0 to 3, PCS lanes 0 to
-31 with ``pcs_valid[g]`` after lane ``4g+3``, then SerDes lanes 4 to 7, each
-bus in ascending bit order. The pins alternate between M5 and M7. The
-clocks, the resets, the register port and the scan pins are on the north
+The outline is 299.1 x 149.0 um (44,571 um2), the same in both revisions.
+Every wide interface is on the south edge, in the order of the neighbors that
+share the channel beside the macro, west to east: SerDes lanes 0 to 3, PCS
+lanes 0 to 31 with ``pcs_valid[g]`` after lane ``4g+3``, then SerDes lanes 4
+to 7, each bus in ascending bit order. The pins alternate between M5 and M7.
+The clocks, the resets, the register port and the scan pins are on the north
 edge.
 
 ``rx_pma_serdes_pins.csv`` is for the SerDes wrapper and
@@ -86,21 +91,34 @@ in ps:
 =========  ========  ==============  ==============  ==============
 revision   clock     SS              TT              FF
 =========  ========  ==============  ==============  ==============
-base       clk       249 to 310      184 to 232      147 to 190
-base       reg_clk   88 to 99        65 to 72        52 to 59
-ECO        clk       258 to 312      190 to 234      152 to 193
-ECO        reg_clk   89 to 99        65 to 72        51 to 59
+base       clk       251 to 336      186 to 250      150 to 202
+base       reg_clk   89 to 99        65 to 72        51 to 59
+ECO        clk       251 to 337      187 to 250      151 to 202
+ECO        reg_clk   89 to 99        65 to 73        51 to 60
 =========  ========  ==============  ==============  ==============
 
-Each cell gives the least and the most insertion. The base's sign-off run
-measured a mean arrival at the registers of 306.8 ps for ``clk`` and
-102.8 ps for ``reg_clk`` at SS (186.5 ps and 60.9 ps at FF), and that mean is
-the reference of every port budget below. The ECO's new flip-flops hang on
-existing leaves of the tree, which moves the least insertion of ``clk`` by up
-to 9 ps and the top's register clock skew from 16.2 ps to 19.2 ps in the
-sign-off.
-The chip's tree must balance each clock port against the registers that it
-faces across the edge.
+Each cell gives the least and the most insertion. The most insertion of
+``clk`` is at the crossbar's registers, which are clocked about 40 ps later
+than the top's at SS so that the crossbar's outputs hold into ``edge_out``
+(*Runs*, the top's own cells). The sign-off measured these mean arrivals at
+the port registers, in ps:
+
+=========  ========  ======  ======  ======
+revision   clock     SS      TT      FF
+=========  ========  ======  ======  ======
+base       clk       312.3   236.2   194.8
+base       reg_clk   103.8   76.4    61.3
+ECO        clk       314.6   238.2   196.6
+ECO        reg_clk   103.9   76.5    61.5
+=========  ========  ======  ======  ======
+
+That mean is the reference of every port budget below. The ECO's new
+flip-flops hang on existing leaves of the tree, and no clock buffer is added
+or moved. They move the least and the most insertion of ``clk`` by less than
+1 ps, its mean arrival at the port registers by 2.4 ps at SS, and the clock
+skew among the top's registers from 15.1 ps to 17.4 ps. Across the hierarchy,
+timed flat, the skew is 80.4 ps in both revisions. The chip's tree must
+balance each clock port against the registers that it faces across the edge.
 
 Resets
 ------
@@ -151,7 +169,9 @@ ports                 clock         direction    outside the macro, max / min
 ====================  ============  ===========  ==============================
 
 The read-back of the hand-off found every port of both revisions within
-these budgets at every corner (*Runs*, section Hand-off).
+these budgets at every corner, without the allowance of half the insertion
+spread. The least margin is the hold of ``scan_in[86]`` at FF, +12.1 ps in the
+base and +11.9 ps in the ECO revision (*Runs*, section Hand-off).
 
 Scan
 ----
@@ -170,10 +190,13 @@ drop ``scan_en`` and keep ``scan_mode`` at 1.
 =========  ===================  =============================================
 revision   longest chain        top's chains
 =========  ===================  =============================================
-base       238                  76 to 85: 212 each, 86: 56
-ECO        238                  76 to 80 and 82 to 85: 212 each,
+base       212                  76 to 85: 212 each, 86: 56
+ECO        232                  76 to 80 and 82 to 85: 212 each,
                                 81: 232, 86: 57
 =========  ===================  =============================================
+
+The slices' chains hold up to 171 flip-flops and the crossbar's up to 180, in
+both revisions.
 
 The ECO's new flip-flops join the top's chains next to flip-flops of the same
 module and clock. ``make check-scan-rx_pma`` and
@@ -194,15 +217,15 @@ signals.
 =========  ===========  ==========  ==========  ========================
 revision   top          slice       crossbar    slice and top
 =========  ===========  ==========  ==========  ========================
-base       1.99%        0.39%       0.19%       2.39%
-ECO        1.99%        0.39%       0.19%       2.39%
+base       1.88%        0.30%       0.17%       2.17%
+ECO        1.88%        0.30%       0.17%       2.17%
 =========  ===========  ==========  ==========  ========================
 
 The drops are static, at the workload's power, with each SRAM counted at
-2 mW, from the sign-off runs named in *Runs*. The ECO's figure comes from a
-sign-off run of its timing and drop alone (*Runs*, ECO on the routed top),
-since the ECO of the RTL patch has no whole sign-off run yet. The ECO
-revision keeps the partitions of the base.
+2 mW. Each is the worse rail of its level's sign-off ``ir`` check, and the
+last column is the sum that ``make check-ir-sum`` and
+``make check-ir-sum-eco`` hold to 3%. The ECO revision keeps the partitions
+of the base, so only its top has a drop of its own.
 
 ECO revision
 ------------
@@ -216,38 +239,49 @@ sticky flag per port group, set when the group runs and a read is withheld.
 The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
-The change is made on the base's routed layout by ``make eco``. On the layout
-of commit 47a00d6 it added 489 cells and 21 flip-flops, moved, resized and
-removed none, and rerouted 2,311 nets. No pin, macro, partition or clock
-buffer moved, and the 128 base cells that the change no longer uses stay in
-place with their outputs unloaded.
+The change is made on the base's routed layout by ``make eco``. It added
+282 cells, 21 of them flip-flops, moved, resized and removed none, and
+rerouted 1,172 nets. No pin, macro, partition or clock buffer moved, and the
+92 base cells that the change no longer uses stay in place with their outputs
+unloaded.
+
+=============================  ==============  ==============
+figure                         base            ECO
+=============================  ==============  ==============
+setup, SS                      +92.0 ps        +28.5 ps
+hold, FF                       +10.3 ps        +8.9 ps
+read loop, SS, flat            +178.2 ps       +16.6 ps
+power, workload                185.9 mW        186.0 mW
+=============================  ==============  ==============
+
+The ECO revision signs off with the same limits as the base. Its group logic
+adds two gate levels between ``lane_ready`` and ``read_enable``, so the read
+loop keeps less of its cycle, and its worst setup path runs from the
+crossbar's ``map_error`` into a start sequencer (*Runs*, ECO on the routed
+top).
 
 Open items
 ----------
 
-The figures of this page come from the layouts of commit 47a00d6. The
-crossbar has since been laid out again at its specified 50% starting
-utilization, and both revisions are to be built again on it.
+Both revisions signed off in the run of commit 483dfe2, and no item of the
+sign-off is pending. What the run did not check, or left within its bars, is:
 
 ================================  ==========================================
 item                              figure
 ================================  ==========================================
-ECO revision's timing             setup -81.6 ps at SS in func on 84
-                                  endpoints, from the crossbar's
-                                  ``map_error``; read loop +19.6 ps
-ECO revision's size               489 cells added against the
-                                  specification's 300
-ECO revision's sign-off           not run on the RTL patch; the stand-in
-                                  change passed every check but the
-                                  record's missing row
-die area                          45,731 um2 against the 44,600 um2 of the
-                                  locked limits
-mutants                           6 survivors of 50, within the bars
-hand-off read-back                ``scan_in[64]`` hold at FF 3.9 ps short
-                                  at the insertion midpoint, within the
-                                  21.3 ps half spread, and passed by the
-                                  sign-off
+mutants that survive              slice 3 of 30 and 2 of 20 of the control
+                                  draw, crossbar none of 30, top 1 of 30
+                                  and 2 of 20, ECO revision 1 of 30 and 2
+                                  of 20, against bars of 85% and 70%
+SRAM timing and power             typical-only view, so the paths through
+                                  the SRAMs, the power and the drop are
+                                  estimates
+DRC                               run on a sample of windows: 90 of 450 in
+                                  each revision of the top, 36 of 78 in the
+                                  slice and 36 of 65 in the crossbar
+LVS                               the kit has no LVS deck, so the metal was
+                                  traced to the cells' pins and no device
+                                  was extracted
+locked limits                     the run's checkout had no copy of them
+                                  beside it, so ``lock`` compared nothing
 ================================  ==========================================
-
-Until the ECO revision signs off, only the base revision is signed off, and
-the ECO's views describe a layout that misses setup inside the macro.
