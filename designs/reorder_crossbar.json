@@ -50,9 +50,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=breakout +mode=1 +seed=2",
-      "+test=breakout +mode=2 +seed=3",
-      "+test=breakout +mode=3 +seed=4",
+      "+test=breakout +seed=2",
+      "+test=groups +seed=3",
+      "+test=fifo_limits +seed=4",
       "+test=mode_write +seed=5",
       "+test=lock_loss +seed=6",
       "+test=errors +seed=7",
