@@ -397,7 +397,7 @@ has served it.
 
 Seen at the ports, ``pcs_valid`` is 0 from the second core edge after
 ``rst_n`` falls, and the first SerDes word taken after the reset is the one at
-the third core edge after ``rst_n`` rises. A restart of a running group takes
+the fourth core edge after ``rst_n`` rises. A restart of a running group takes
 ``pcs_valid`` of that group low within 16 cycles of its cause.
 
 Two losses are accepted. A register reset that falls between the core's
