@@ -185,3 +185,47 @@ the stage did not produce the figure.
      - 0
      - 282 added
      - -
+   * - :doc:`release`
+     - lane_pair
+     - b35eca2
+     - sign-off from a fresh clone, PASS
+     - +25.5
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 16,332
+     - 2,407
+   * - :doc:`release`
+     - reorder_crossbar
+     - b35eca2
+     - sign-off from a fresh clone, PASS
+     - +33.8
+     - 0
+     - +8.2
+     - 121
+     - 0
+     - 24,230
+     - 3,347
+   * - :doc:`release`
+     - rx_pma
+     - b35eca2
+     - sign-off from a fresh clone, PASS
+     - +92.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,730
+     - 1,863
+   * - :doc:`release`
+     - rx_pma_eco
+     - b35eca2
+     - sign-off from a fresh clone, PASS
+     - +28.5
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 16,012
+     - -

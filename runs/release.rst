@@ -1,0 +1,47 @@
+Release run
+===========
+
+Release 1.0 was signed off by a whole run from a fresh clone with an empty
+build folder, at commit b35eca2: ``make THREADS=7 signoff``, which
+rebuilds every level and the ECO and runs ``signoff run`` on the slice, the
+crossbar, the top and the ECO revision and the project's own checks of both
+revisions, then ``make THREADS=7 handoff``. It took 49 minutes.
+
+::
+
+   SIGNOFF PASS lane_pair: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rx_pma_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   own checks: all pass
+   ECO checks: all pass
+
+==========================  ==================  ==================
+figure                      base                ECO
+==========================  ==================  ==================
+setup at SS, top            +92.0 ps            +28.5 ps
+hold at FF, top             +10.3 ps            +8.9 ps
+placed cells, top           15,730              16,012
+cells added by the ECO                          282, none moved
+IR drop, top                1.88%               1.88%
+power, workload             185.9 mW            186.0 mW
+flat setup, hold            +23.2 ps, +8.3 ps   +14.7 ps, +8.3 ps
+flat read loop              +178.2 ps           +16.6 ps
+clock skew, flat            80.4 ps             80.4 ps
+longest scan chain          212                 232
+==========================  ==================  ==================
+
+The slice gave +25.5 ps of setup and +10.6 ps of hold with 0.30% of drop, and
+the crossbar +33.8 ps, +8.2 ps and 0.17%. Both revisions' own checks passed:
+scan shift of every chain, the four-state runs, flat timing, cell mix (SLVT
+3.3%), pin order and the IR sum (2.17%). The hand-off read-back of both
+revisions passed.
+
+The same commit content built the same layouts, bit for bit, as the
+development build at ``THREADS=7``, and an earlier whole run at commit 483dfe2
+gave the same verdicts and figures, before the bench's last runs were added.
+
+Not run or not judged: the clone had no locked limits beside it, so ``lock``
+compared nothing there; ``signoff run --only lock`` of each configuration in
+the development checkout passed. The sign-off's DRC covers a sample of
+windows, and its LVS traces the metal to the cells' pins.
