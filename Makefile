@@ -27,9 +27,9 @@ SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # thresholds: the first gives flip-flops, taps and fill
 VT := LVT RVT SLVT
 
-# Cells that neither synthesis nor repair may use. The platform bars the
-# smallest sizes to ease routing; DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DH* DL*
+# Cells that neither synthesis nor repair may use, and the delay cells kept
+# for hold repair
+include flow/cells.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -72,13 +72,13 @@ SYNTH_DEPS_rx_pma := $(ABSTRACTS)
 FLOORPLAN_DEPS_rx_pma := $(ABSTRACTS)
 
 define synth_rules
-SETTINGS_synth-$(1) := $(VT) | $(DONT_USE) | $(SYNTH_BLACKBOXES_$(1)) | $(SYNTH_KEEP_MODULES_$(1)) | $(SYNTH_MACRO_LIBS_$(1))
+SETTINGS_synth-$(1) := $(VT) | $(SYNTH_DONT_USE) | $(SYNTH_BLACKBOXES_$(1)) | $(SYNTH_KEEP_MODULES_$(1)) | $(SYNTH_MACRO_LIBS_$(1))
 
 $(BUILD)/$(1)/synth.v: $(call hashes,$(RTL) constraints/$(1).sdc $(SYNTH_TCL) tools/tools.mk) $(call setting,synth-$(1)) $(SYNTH_DEPS_$(1))
 	@echo "== synthesis of $(1)"
 	@mkdir -p $(BUILD)/$(1)/synth
 	LEVEL=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	SYNTH_VT="$(VT)" SYNTH_DONT_USE="$(DONT_USE)" SDC_FILE=constraints/$(1).sdc \
+	SYNTH_VT="$(VT)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_FILE=constraints/$(1).sdc \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_$(1))" \
 	SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS_$(1)) $(BOX_LIBS_$(1))" SYNTH_MACRO_LEFS="$(SYNTH_MACRO_LEFS_$(1)) $(BOX_LEFS_$(1))" \
 	$(SYNTH_CMD) $(BUILD)/$(1)/synth/run.json $(SYNTH_TCL) 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
@@ -100,9 +100,20 @@ logs = $(call flow_dir,$(1))/logs/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT) \
 	WORK_HOME=$(PROJECT)/$(call flow_dir,$(1)) OPENROAD_EXE=$(PNR_EXE) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VIEW_DIR=$(VIEW_DIR)
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+	PNR_PARTS="$(PNR_PARTS)" VIEW_DIR=$(VIEW_DIR)
 
-FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
+# Setup repair after placement, on ideal clocks. The top leaves it out: before
+# its tree the top times its partitions' outputs from the ideal clock edge,
+# so that each reads later by the partition's insertion delay (225 ps at SS)
+# than once the tree stands, and the repair buffered paths that then meet
+# with a hundred picoseconds and more to spare. Its repair after the clock
+# tree times the built tree.
+PLACE_SETUP_REPAIR_lane_pair := 1
+PLACE_SETUP_REPAIR_reorder_crossbar := 1
+PLACE_SETUP_REPAIR_rx_pma := 0
+
+FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl flow/cells.mk flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
 
 # Outlines follow the synthesized area of both partitions, and one partition
@@ -118,7 +129,7 @@ $(BUILD)/sizes.done: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/synth.v) \
 $(SIZES): $(BUILD)/sizes.done ;
 
 define layout_rules
-SETTINGS_layout-$(1) := $(DONT_USE) | $(THREADS) | $(PNR_EXE)
+SETTINGS_layout-$(1) := $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(THREADS) | $(PNR_EXE) | $(PLACE_SETUP_REPAIR_$(1))
 
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/sizes.mk $(call hashes,flow/$(1)/config.mk flow/pins/$(1).csv constraints/$(1).sdc $(FLOORPLAN_FILES) tools/tools.mk) $(call setting,layout-$(1)) $(FLOORPLAN_DEPS_$(1))
@@ -133,8 +144,9 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/sizes.mk $(cal
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/floorplan.done $(call hashes,$(PLACE_FILES))
 	@echo "== placement of $(1)"
 	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(call orfs,$(1)) do-3_6_place_repair_timing
-	cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb
+	$(if $(filter 0,$(PLACE_SETUP_REPAIR_$(1))),cp $(call results,$(1))/3_5_place_dp.odb $(call results,$(1))/3_place.odb,\
+	  $(call orfs,$(1)) do-3_6_place_repair_timing && \
+	  cp $(call results,$(1))/3_6_place_repair_timing.odb $(call results,$(1))/3_place.odb)
 	touch $$@
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.done

@@ -29,7 +29,7 @@ $(ECO)/synth.v: $(ECO)/rtl.done $(call hashes,constraints/rx_pma.sdc $(SYNTH_TCL
 	rm -rf $(ECO)/synth
 	mkdir -p $(ECO)/synth
 	cd $(ECO) && LEVEL=rx_pma SYNTH_OUT=synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	SYNTH_VT="$(VT)" SYNTH_DONT_USE="$(DONT_USE)" SDC_FILE=$(PROJECT)/constraints/rx_pma.sdc \
+	SYNTH_VT="$(VT)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SDC_FILE=$(PROJECT)/constraints/rx_pma.sdc \
 	SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_rx_pma)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES_rx_pma) $(ECO_KEEP_MODULES)" \
 	SYNTH_MACRO_LIBS="$(abspath $(BOX_LIBS_rx_pma))" SYNTH_MACRO_LEFS="$(abspath $(BOX_LEFS_rx_pma))" \
 	$(SYNTH_CMD) synth/run.json $(PROJECT)/$(SYNTH_TCL) 2>&1 | tee synth/synth.log
@@ -49,7 +49,8 @@ ECO_REPORTS := $(ECO_FLOW)/reports/asap7/rx_pma/eco
 eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/rx_pma/config.mk PROJECT_DIR=$(PROJECT) \
 	WORK_HOME=$(abspath $(ECO_FLOW)) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VIEW_DIR=$(VIEW_DIR)
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+	PNR_PARTS="$(PNR_PARTS)" VIEW_DIR=$(VIEW_DIR)
 ECO_TCL := tools/eco.tcl
 
 # Repair of the new logic, where it misses, aims at the base's routed margins
@@ -59,7 +60,7 @@ ECO_HOLD_MARGIN := 5
 
 # The specification's bound on cells added or moved in the top
 ECO_MOST_CELLS := 300
-SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS)
+SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS)
 ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) flow/route.mk flow/upper_layers_rc.tcl \
   flow/final_report.tcl scripts/gds_pins.py
 
@@ -79,7 +80,8 @@ $(ECO)/layout.done: $(ECO)/scan.v $(call hashes,$(ECO_FILES)) $(call setting,eco
 	EXTRA_LIBS_slow="$(call corner_libs,rx_pma,slow)" EXTRA_LIBS_fast="$(call corner_libs,rx_pma,fast)" \
 	BASE_RESULTS=$(ECO_BASE) ECO_NETLIST=$(ECO)/scan.v RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
 	FLOW_SDC=constraints/rx_pma.sdc MODE=flow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_MOST_CELLS=$(ECO_MOST_CELLS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_CMD) -threads $(THREADS) $(ECO_TCL) 2>&1 | tee $(ECO)/eco.log
+	ECO_MOST_CELLS=$(ECO_MOST_CELLS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" PNR_PARTS="$(PNR_PARTS)" \
+	$(PNR_CMD) -threads $(THREADS) $(ECO_TCL) 2>&1 | tee $(ECO)/eco.log
 	for stage in 5_route 6_1_fill; do cp $(ECO_BASE)/$$stage.sdc $(ECO_RESULTS)/$$stage.sdc; done
 	$(eco_orfs) do-6_final.sdc do-6_report
 	$(eco_orfs) do-gds

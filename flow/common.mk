@@ -34,6 +34,10 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# One buffer at each port, the cell of release 1.0: the tool's default, the
+# smallest usable buffer, is a delay cell now that hold repair may use them.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_SL
 export REMOVE_ABC_BUFFERS = 0
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl

@@ -3,7 +3,7 @@
 # The platform estimates clock wires at 51 ohm/um, but the tree runs on M5,
 # which has 19.
 set_wire_rc -clock -layer M5
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_DIR)/flow/dont_use.tcl
 
 # Take the SRAMs' clock pins off the clock, so that the tree builder does not
 # give them a macro tree of their own. The hook after the tree hangs them on

@@ -1,4 +1,24 @@
-# Cells that repair may not use
+# Cells that repair may use, and the router's settings of the design
 
-# The floorplan's and the post-placement repair read no list of their own.
+# The barred cells; the delay cells serve hold repair alone. The floorplan's
+# and the post-placement repair read no list of their own, and the stages
+# after them source this file again.
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  set_hold_only [get_lib_cells $::env(HOLD_CELLS)]
+}
+
+# Parts of the router's sign-off aim that the tool settings turn off or on
+if {[info exists ::env(PNR_PARTS)] && $::env(PNR_PARTS) ne ""} {
+  set_signoff_parts {*}$::env(PNR_PARTS)
+}
+
+# Options that the level adds to every timing repair of the stock flow before
+# routing (after the clock tree and after global route)
+if {[info exists ::env(REPAIR_TIMING_ARGS)] && $::env(REPAIR_TIMING_ARGS) ne ""
+    && [info commands stock_repair_timing_helper] eq ""} {
+  rename repair_timing_helper stock_repair_timing_helper
+  proc repair_timing_helper {args} {
+    stock_repair_timing_helper {*}$args {*}$::env(REPAIR_TIMING_ARGS)
+  }
+}

@@ -4,3 +4,6 @@
 # for detailed routing.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(GRT_LAYER_ADJUSTMENT)
+
+# cells that repair may use
+source $::env(PROJECT_DIR)/flow/dont_use.tcl

@@ -30,7 +30,7 @@ export SRAM_CLOCK_CHAIN_LENGTHS = 4 5 6 7 8 9
 export SRAM_CLOCK_LAST_CELLS = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SRAM_CLOCK_MAX_SLEW = 45
 
-# Repair aims past zero at both corners. Hold keeps 15 ps in hand, because a
+# Repair aims past zero at both corners. Hold keeps 10 ps in hand, because a
 # partition's hold reads 4 to 6 ps worse in flat timing than alone.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10

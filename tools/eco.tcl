@@ -49,8 +49,15 @@ note "base: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_
 report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/base_hold.txt
 report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/base_setup.txt
 
-# Bar from repair the cells that the flow bars.
+# Bar from repair the cells that the flow bars, and keep the delay cells for
+# hold repair.
 set_dont_use $::env(DONT_USE_CELLS)
+if {$::env(HOLD_CELLS) ne ""} {
+  set_hold_only [get_lib_cells $::env(HOLD_CELLS)]
+}
+if {$::env(PNR_PARTS) ne ""} {
+  set_signoff_parts {*}$::env(PNR_PARTS)
+}
 
 # Record the base's cells, and lock every one but the fill.
 set base_cells [dict create]
@@ -72,76 +79,27 @@ note "base: [dict size $base_cells] cells, $fill of them fill"
 # where nothing changed.
 remove_fillers
 
-# Note each logic cell's drivers, to wire up again any that the new netlist drops.
-set drivers [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
-      continue
-    }
-    set driver {}
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [list inst [[$other getInst] getName] [[$other getMTerm] getName]]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set driver [list port [$bterm getName]]
-      }
-    }
-    dict set drivers [$inst getName] [[$iterm getMTerm] getName] $driver
-  }
-}
-
 # Take on the ECO's netlist. Cells and wires that still serve stay.
 follow_edits
 set changed_nets [update_netlist $::env(ECO_NETLIST)]
 note "netlist: $changed_nets nets change their pins"
 
-# Put back in place the base's cells that the new netlist has no use for, their
-# inputs on the nets that feed them and their outputs unloaded, so that no
-# cell of the base goes.
-set replaced {}
+# The base's cells that the new netlist has no use for go, and no other cell
+# moves for it. Their names are the [frozen] exception of the ECO's sign-off
+# settings, so that the check names any other removed cell.
+set unused {}
 dict for {name entry} $base_cells {
   lassign $entry master_name location status type
-  if {$type eq "CORE_SPACER" || [$block findInst $name] ne "NULL"} {
-    continue
-  }
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setOrient [dict get $orients $name]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus LOCKED
-  lappend replaced $name
-}
-proc driver_net {block driver} {
-  lassign $driver kind owner pin
-  if {$kind eq "port"} {
-    return [[$block findBTerm $owner] getNet]
-  }
-  set iterm [[$block findInst $owner] findITerm $pin]
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create $block "eco_unloaded_${owner}_$pin"]
-  }
-  return [$iterm getNet]
-}
-foreach name $replaced {
-  set inst [$block findInst $name]
-  if {![dict exists $drivers $name]} {
-    continue
-  }
-  dict for {pin driver} [dict get $drivers $name] {
-    if {[llength $driver]} {
-      [$inst findITerm $pin] connect [driver_net $block $driver]
-    }
+  if {$type ne "CORE_SPACER" && [$block findInst $name] eq "NULL"} {
+    lappend unused $name
   }
 }
-global_connect
-note "netlist: [llength $replaced] cells of the base stay in place unloaded"
+set listing [open $reports/removed_cells.txt w]
+foreach name [lsort $unused] {
+  puts $listing $name
+}
+close $listing
+note "netlist: [llength $unused] cells of the base that the new logic no longer uses are removed"
 
 # Put new loads of an input port behind the port's own buffer, as the base
 # has every input. The update ties them to the port's net.
@@ -325,12 +283,15 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 note "after the edit: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 if {$setup < 0 || $hold < 0} {
+  # Slack up to the margin is worth more area here than the tool's default
+  # price gives it, which ends repair a few picoseconds past zero.
+  set_opt_config -area_per_period 10
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
   set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
   note "sized: setup [format %.1f [worst_slack -max]] ps"
   repair_design
   set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
-  if {[worst_slack -max] < 0} {
+  if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
   }

@@ -9,8 +9,17 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# The cells that repair may use, as in the stages before: the stock
+# detailed-route stage sets no bar of its own.
+source $::env(PROJECT_DIR)/flow/dont_use.tcl
+
 # The router's own repair times the routed wires as extracted, at both
 # corners, and routes the nets it changes again. Routing detours cost the
 # crossbar's output ports up to 30 ps over the global route's estimate.
+set hold_args {}
+if {[info exists ::env(ROUTED_HOLD_ARGS)]} {
+  set hold_args $::env(ROUTED_HOLD_ARGS)
+}
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -hold_args $hold_args \
   -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"

@@ -24,5 +24,14 @@ EQUIV_WALL_S := 1200
 # that the tree spends none on timing.
 PNR_CTS_ARGS := -max_skew 25
 
+# Parts of the router's sign-off aim (set_signoff_parts), applied at every
+# layout stage. Its noise cures buffer each net into or over a hardened block
+# for edges sharper than any limit asks, against neighbours that might throw
+# them: at the top of release 1.0 that took 1,857 buffers on 1,827 nets after
+# global route alone, and its long-wire cuts took more at placement. No limit
+# of the specification asks for them; the repairs of slew, capacitance,
+# fanout and timing stay and mend what misses without them.
+PNR_PARTS := -noise_cures 0
+
 # The router's repair on extracted wires, after detailed routing
 PNR_POST_ROUTE_TCL := tools/post_route.tcl

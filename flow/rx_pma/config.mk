@@ -46,17 +46,64 @@ export SCAN_CHAINS = clk 76 85 reg_clk 86 86
 # placement
 export PLACE_DENSITY = 0.55
 
+# Timed global placement prices its nets with a virtual repair and keeps the
+# buffers of that repair. At the top it placed them while the cells still sat
+# heaped, on the long nets between partitions, and left 905 of them in a
+# layout whose setup then held 100 ps and more to spare on those paths. Here
+# the repair stays virtual: repair_design and the repair after the clock tree
+# buffer what a limit or a path needs.
+export GPL_KEEP_OVERFLOW = 0
+
 # clock tree: the crossbar clocked later than the tree gives, in ps late at
-# the slow corner, by a chain of CROSSBAR_CLOCK_CELLS at its clock pin
+# the slow corner, by a chain of CROSSBAR_CLOCK_CELLS at its clock pin. The
+# crossbar's outputs reach the edge_out registers beside it with little more
+# than its clock-to-output; 20 ps holds them with a handful of delay cells,
+# where 40 ps spent twice the skew and no lag needed about one delay cell a bit
+# (runs/top_cells.rst).
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/rx_pma/cts_post.tcl
-export CROSSBAR_CLOCK_DELAY = 40
+export CROSSBAR_CLOCK_DELAY = 20
 export CROSSBAR_CLOCK_CHAIN_LENGTHS = 1 2 3
 export CROSSBAR_CLOCK_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CROSSBAR_CLOCK_MAX_SLEW = 45
 
 # Repair before routing keeps no hold margin. The estimated wires read the
-# port registers' clocks 8 to 27 ps later at FF than the routed layout does,
-# so a margin there padded about a thousand paths that needed none once
-# routed. A margin just under zero ends that padding, and the repair after
-# detailed routing keeps its own margin on the extracted layout.
+# port registers' clocks later at FF than the routed layout does, so a margin
+# there pads paths that need nothing once routed. A margin just under zero
+# ends that padding, and the repair after detailed routing keeps its own
+# margin on the extracted layout.
 export HOLD_SLACK_MARGIN = -0.5
+
+# Every repair of the top pads only the ends that miss its hold margin, and
+# setup repair changes only the cells of failing paths. By default the tool
+# pads ends that meet the margin too and, for one failing end, resizes and
+# buffers the whole design: at the top that doubled the hold buffers at each
+# stage, and one scan output that missed before the tree took 458 buffers on
+# paths that met.
+export REPAIR_TIMING_ARGS = -few_cells -hold_missed_only
+export ROUTED_HOLD_ARGS = -hold_missed_only
+
+# With only failing paths repaired, the repairs before routing aim 100 ps
+# past zero at SS, so that the top keeps release 1.0's setup at SS (+92.0 ps):
+# the paths from the slices' lock outputs to the read control's sequencers
+# and the scan outputs, about a hundred ends, get the cells; the rest of the
+# design is left as placed.
+export SETUP_SLACK_MARGIN = 100
+
+# Room for the planned ECO (flow/rx_pma/cts_post.tcl): the paths from the
+# slices into the read control's sequencers keep this much setup at SS after
+# the clock tree. The ECO's group logic takes about 240 ps of it; at 300 ps
+# the ECO missed setup, at 340 ps it met it with 292 cells added, and at
+# 400 ps with 269 (runs/top_cells.rst).
+export READ_CONTROL_SETUP_MARGIN = 400
+
+# The repair after detailed routing keeps 11 ps of hold at the top, so that
+# its hold at FF stays at release 1.0's figure (+10.3 ps), which the earlier
+# padding had left; the partitions keep 5 ps.
+export ROUTED_HOLD_MARGIN = 11
+
+# Port buffers in the regular threshold. At the top they are a fifth of the
+# cells: in the fast threshold, which the partitions' ports take, they put
+# 28.3% of the top's placed cells in SLVT before repair, over the design's
+# bound of 28%. The top's port paths keep tens of picoseconds of setup to
+# spare, and the slower buffer gives the SerDes inputs some hold delay.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R

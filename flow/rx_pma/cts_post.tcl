@@ -43,6 +43,12 @@ proc crossbar_unchain {tree_net crossbar_pin cells} {
   }
 }
 
+if {$::env(CROSSBAR_CLOCK_DELAY) <= 0} {
+  puts "clock: the crossbar is clocked as the tree gives"
+  source $::env(PROJECT_DIR)/flow/cts_post.tcl
+  return
+}
+
 estimate_parasitics -placement
 set tree_arrival [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]
 set target [expr {$tree_arrival + $::env(CROSSBAR_CLOCK_DELAY)}]
@@ -76,3 +82,39 @@ puts "clock: the crossbar behind $length of $master at\
   [format %.1f [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]] ps"
 
 source $::env(PROJECT_DIR)/flow/cts_post.tcl
+
+# Room for the planned ECO. Its group logic lengthens the paths from the
+# slices' lock and marker outputs into the read control's sequencers by about
+# 240 ps at SS, and an ECO may add cells but not move or resize the base's.
+# Repair sizes and buffers these paths alone, every other cell and the
+# partitions held, until they keep READ_CONTROL_SETUP_MARGIN ps of setup.
+if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_read_control.g_sequencer*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend ends [sta::find_pin [$inst getName]/D]
+    }
+  }
+  set cone [dict create]
+  foreach cell [get_fanin -to $ends -only_cells -flat] {
+    dict set cone [get_full_name $cell] 1
+  }
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cone [$inst getName]] || [[$inst getMaster] getType] eq "BLOCK"} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "clock: [llength $ends] sequencer ends, [expr {[llength [$block getInsts]] - $held}] cells in their fan-in repaired for the ECO"
+  set_opt_config -area_per_period 30
+  repair_timing -setup -setup_margin $::env(READ_CONTROL_SETUP_MARGIN) -skip_gate_cloning -verbose
+  set_opt_config -area_per_period 1.2
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1
+}
