@@ -13,8 +13,92 @@ gds = "build/eco/final/rx_pma.gds"
 [frozen]
 start = "build/rx_pma/final/rx_pma.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_read_control.group_bits*", "u_read_control.stall_flags*", "u_register_port.u_config_crossing.snapshot_stall*", "u_register_port.u_config_crossing.clear_stall_held*", "u_register_port.u_register_file.clear_stall_word*"]
-reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved"
+except = [
+  "u_read_control.group_bits*",
+  "u_read_control.stall_flags*",
+  "u_register_port.u_config_crossing.snapshot_stall*",
+  "u_register_port.u_config_crossing.clear_stall_held*",
+  "u_register_port.u_register_file.clear_stall_word*",
+  # removed cells: written by eco/flow/frozen_except.py from the ECO's removed_cells.txt
+  "_07926_",
+  "_07927_",
+  "_08061_",
+  "_08065_",
+  "_08066_",
+  "_08067_",
+  "_08074_",
+  "_08075_",
+  "_08080_",
+  "_08081_",
+  "_08082_",
+  "_08085_",
+  "_08086_",
+  "_08087_",
+  "_08090_",
+  "_08091_",
+  "_08092_",
+  "_08095_",
+  "_08096_",
+  "_08097_",
+  "_08100_",
+  "_08101_",
+  "_08102_",
+  "_08105_",
+  "_08487_",
+  "_08488_",
+  "_08492_",
+  "_08493_",
+  "_08494_",
+  "_08495_",
+  "_08496_",
+  "_08497_",
+  "_08498_",
+  "_08499_",
+  "_08500_",
+  "_08501_",
+  "_08502_",
+  "_08503_",
+  "_08504_",
+  "_08518_",
+  "_08546_",
+  "_08592_",
+  "_08610_",
+  "_08628_",
+  "_08631_",
+  "_08632_",
+  "_08635_",
+  "_08638_",
+  "_08639_",
+  "_08641_",
+  "_08644_",
+  "_08645_",
+  "_08648_",
+  "_08651_",
+  "_08652_",
+  "_08653_",
+  "_08654_",
+  "_08656_",
+  "_08658_",
+  "_08660_",
+  "_08661_",
+  "_08662_",
+  "_08664_",
+  "_08666_",
+  "_08667_",
+  "_08668_",
+  "_08669_",
+  "_08672_",
+  "hold7297",
+  "rebuffer7148",
+  "remap7201",
+  "remap7202",
+  "remap7203",
+  "remap7204",
+  "remap7205",
+  "remap7206",
+  # end of the removed cells
+]
+reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes without moving any other cell"
 
 [[macro]]
 name = "fakeregfile_128x64"
