@@ -23,6 +23,7 @@ except = [
   "_07926_",
   "_07927_",
   "_08061_",
+  "_08062_",
   "_08065_",
   "_08066_",
   "_08067_",
@@ -44,12 +45,9 @@ except = [
   "_08101_",
   "_08102_",
   "_08105_",
-  "_08487_",
-  "_08488_",
+  "_08435_",
   "_08492_",
-  "_08493_",
   "_08494_",
-  "_08495_",
   "_08496_",
   "_08497_",
   "_08498_",
@@ -63,6 +61,7 @@ except = [
   "_08546_",
   "_08592_",
   "_08610_",
+  "_08626_",
   "_08628_",
   "_08631_",
   "_08632_",
@@ -70,6 +69,7 @@ except = [
   "_08638_",
   "_08639_",
   "_08641_",
+  "_08642_",
   "_08644_",
   "_08645_",
   "_08648_",
@@ -88,14 +88,20 @@ except = [
   "_08668_",
   "_08669_",
   "_08672_",
-  "hold7297",
-  "rebuffer7148",
-  "remap7201",
-  "remap7202",
-  "remap7203",
-  "remap7204",
-  "remap7205",
-  "remap7206",
+  "hold7226",
+  "load_slew7115",
+  "remap7070",
+  "remap7072",
+  "remap7073",
+  "remap7076",
+  "remap7078",
+  "remap7079",
+  "remap7080",
+  "remap7081",
+  "remap7091",
+  "remap7094",
+  "remap7095",
+  "remap7096",
   # end of the removed cells
 ]
 reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes without moving any other cell"

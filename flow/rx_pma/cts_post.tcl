@@ -106,12 +106,34 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
       incr held
     }
   }
+  # Nets stay open to buffering only where a cell of the cone drives or
+  # loads them.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set open 0
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        set open 1
+        break
+      }
+    }
+    if {!$open} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
   puts "clock: [llength $ends] sequencer ends, [expr {[llength [$block getInsts]] - $held}] cells in their fan-in repaired for the ECO"
   set_opt_config -area_per_period 30
   repair_timing -setup -setup_margin $::env(READ_CONTROL_SETUP_MARGIN) -skip_gate_cloning -verbose
   set_opt_config -area_per_period 1.2
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   detailed_placement
   check_placement -verbose
