@@ -150,6 +150,7 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path, help="sign-off run folders, one for each level")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--commit", required=True, help="commit whose layouts the runs signed off")
     args = parser.parse_args()
 
     # Read each run's verdict and figures.
@@ -185,6 +186,8 @@ def main():
         "tree and clock-to-output delay. Shift mode and the typical corner are left",
         "out here. The record is written by ``scripts/path_excerpt.py`` from the runs'",
         "folders, so it can be made again on later runs.",
+        "",
+        f"The runs below signed off the layouts of commit {args.commit}.",
         "",
     ]
     for report, figures, folder, setup_rows, hold_rows in sections:
