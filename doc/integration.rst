@@ -11,10 +11,11 @@ Both have the same outline, pins, power grid, clock tree and scan chains, so
 either can stand in the same place of the chip. Whatever this page does not
 mark as one revision's holds for both.
 
-The figures on this page come from one whole sign-off of commit 483dfe2 from a
-fresh checkout: every level and the ECO built from nothing, ``signoff run`` of
-the slice, the crossbar, the top and the ECO revision, the project's own
-checks of both revisions, and ``make handoff``.
+The figures on this page are those of release 1.1. They come from one whole
+sign-off of commit 208a294 from a fresh checkout beside the locked limits:
+every level and the ECO built from nothing, ``signoff run`` of the slice, the
+crossbar, the top and the ECO revision, the project's own checks of both
+revisions, and ``make handoff``.
 
 Hand-off
 --------
@@ -91,14 +92,14 @@ in ps:
 =========  ========  ==============  ==============  ==============
 revision   clock     SS              TT              FF
 =========  ========  ==============  ==============  ==============
-base       clk       251 to 336      186 to 250      150 to 202
-base       reg_clk   89 to 99        65 to 72        51 to 59
-ECO        clk       251 to 337      187 to 250      151 to 202
-ECO        reg_clk   89 to 99        65 to 73        51 to 60
+base       clk       253 to 335      190 to 251      153 to 207
+base       reg_clk   67 to 84        50 to 60        39 to 47
+ECO        clk       253 to 335      189 to 251      153 to 207
+ECO        reg_clk   68 to 84        50 to 60        39 to 47
 =========  ========  ==============  ==============  ==============
 
 Each cell gives the least and the most insertion. The most insertion of
-``clk`` is at the crossbar's registers, which are clocked about 40 ps later
+``clk`` is at the crossbar's registers, which are clocked about 20 ps later
 than the top's at SS so that the crossbar's outputs hold into ``edge_out``
 (*Runs*, the top's own cells). The sign-off measured these mean arrivals at
 the port registers, in ps:
@@ -106,18 +107,17 @@ the port registers, in ps:
 =========  ========  ======  ======  ======
 revision   clock     SS      TT      FF
 =========  ========  ======  ======  ======
-base       clk       312.3   236.2   194.8
-base       reg_clk   103.8   76.4    61.3
-ECO        clk       314.6   238.2   196.6
-ECO        reg_clk   103.9   76.5    61.5
+base       clk       315.4   239.1   197.0
+base       reg_clk   82.2    60.2    48.3
+ECO        clk       315.9   239.5   197.4
+ECO        reg_clk   82.4    60.4    48.4
 =========  ========  ======  ======  ======
 
 That mean is the reference of every port budget below. The ECO's new
 flip-flops hang on existing leaves of the tree, and no clock buffer is added
-or moved. They move the least and the most insertion of ``clk`` by less than
-1 ps, its mean arrival at the port registers by 2.4 ps at SS, and the clock
-skew among the top's registers from 15.1 ps to 17.4 ps. Across the hierarchy,
-timed flat, the skew is 80.4 ps in both revisions. The chip's tree must
+or moved. They move the mean arrival of ``clk`` at the port registers by
+0.5 ps at SS, and the clock skew among the top's registers from 20.5 ps to
+20.7 ps. Across the hierarchy, timed flat, the skew is 72.8 ps in the base and 73.2 ps in the ECO revision. The chip's tree must
 balance each clock port against the registers that it faces across the edge.
 
 Resets
@@ -170,8 +170,8 @@ ports                 clock         direction    outside the macro, max / min
 
 The read-back of the hand-off found every port of both revisions within
 these budgets at every corner, without the allowance of half the insertion
-spread. The least margin is the hold of ``scan_in[86]`` at FF, +12.1 ps in the
-base and +11.9 ps in the ECO revision (*Runs*, section Hand-off).
+spread. The least margin is the hold of ``serdes_valid[2]`` at FF, +8.2 ps in
+both revisions (*Runs*, section Hand-off).
 
 Scan
 ----
@@ -217,8 +217,8 @@ signals.
 =========  ===========  ==========  ==========  ========================
 revision   top          slice       crossbar    slice and top
 =========  ===========  ==========  ==========  ========================
-base       1.88%        0.30%       0.17%       2.17%
-ECO        1.88%        0.30%       0.17%       2.17%
+base       1.87%        0.30%       0.16%       2.17%
+ECO        1.87%        0.30%       0.16%       2.17%
 =========  ===========  ==========  ==========  ========================
 
 The drops are static, at the workload's power, with each SRAM counted at
@@ -226,6 +226,12 @@ The drops are static, at the workload's power, with each SRAM counted at
 last column is the sum that ``make check-ir-sum`` and
 ``make check-ir-sum-eco`` hold to 3%. The ECO revision keeps the partitions
 of the base, so only its top has a drop of its own.
+
+At the sign-off's workload (1x800G traffic at 1.0625 GHz, TT) the base
+revision draws 182.5 mW and the ECO revision 182.6 mW. The sixteen SRAMs take
+126.2 mW of it, each slice 40.2 mW, the crossbar 13.0 mW and the top's own
+cells 8.9 mW, of which 1.9 mW in its clock tree. Release 1.0 drew 185.9 mW,
+with 11.8 mW in the top's own cells (*Release notes*).
 
 ECO revision
 ------------
@@ -240,37 +246,35 @@ The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
 The change is made on the base's routed layout by ``make eco``. It added
-282 cells, 21 of them flip-flops, moved, resized and removed none, and
-rerouted 1,172 nets. No pin, macro, partition or clock buffer moved, and the
-92 base cells that the change no longer uses stay in place with their outputs
-unloaded.
+237 cells, 21 of them flip-flops, removed the 82 base cells that the change no
+longer uses, moved and resized none, and rerouted 759 nets. No pin, macro,
+partition or clock buffer moved.
 
 =============================  ==============  ==============
 figure                         base            ECO
 =============================  ==============  ==============
-setup, SS                      +92.0 ps        +28.5 ps
-hold, FF                       +10.3 ps        +8.9 ps
-read loop, SS, flat            +178.2 ps       +16.6 ps
-power, workload                185.9 mW        186.0 mW
+setup, SS                      +131.2 ps       +42.6 ps
+hold, FF                       +10.6 ps        +9.8 ps
+read loop, SS, flat            +170.2 ps       +104.7 ps
+power, workload                182.5 mW        182.6 mW
 =============================  ==============  ==============
 
 The ECO revision signs off with the same limits as the base. Its group logic
 adds two gate levels between ``lane_ready`` and ``read_enable``, so the read
-loop keeps less of its cycle, and its worst setup path runs from the
-crossbar's ``map_error`` into a start sequencer (*Runs*, ECO on the routed
-top).
+loop keeps less of its cycle, and its worst setup path runs from a slice's
+output into a start sequencer (*Runs*, ECO on the routed top).
 
 Open items
 ----------
 
-Both revisions signed off in the run of commit 483dfe2, and no item of the
+Both revisions signed off in the run of commit 208a294, and no item of the
 sign-off is pending. What the run did not check, or left within its bars, is:
 
 ================================  ==========================================
 item                              figure
 ================================  ==========================================
-mutants that survive              slice 3 of 30 and 2 of 20 of the control
-                                  draw, crossbar none of 30, top 1 of 30
+mutants that survive              slice 2 of 30 and 1 of 20 of the control
+                                  draw, crossbar none of 30, top none of 30
                                   and 2 of 20, ECO revision 1 of 30 and 2
                                   of 20, against bars of 85% and 70%
 SRAM timing and power             typical-only view, so the paths through
@@ -282,6 +286,4 @@ DRC                               run on a sample of windows: 90 of 450 in
 LVS                               the kit has no LVS deck, so the metal was
                                   traced to the cells' pins and no device
                                   was extracted
-locked limits                     the run's checkout had no copy of them
-                                  beside it, so ``lock`` compared nothing
 ================================  ==========================================

@@ -571,25 +571,25 @@ outline                299.1 x 149.0 um
 =====================  =================
 
 The planned sizes were estimates. The table gives the placed cells of each
-level as built, from the layouts of the whole sign-off run of commit 483dfe2,
-the slice at P = 25 and the crossbar at 50% starting utilization. The top
-counts its own cells only.
+level as built in release 1.1, from the layouts of the whole sign-off run of
+commit 208a294, the slice at P = 25 and the crossbar at 50% starting
+utilization. The top counts its own cells only.
 
 ==============  =========  ==========  ==================
 level           planned    as built    copies
 ==============  =========  ==========  ==================
-slice           21,000     16,332      4
-crossbar        24,000     24,230      1
-top             10,000     15,730      1
-**total**       118,000    105,288
+slice           21,000     16,173      4
+crossbar        24,000     24,527      1
+top             10,000     8,828       1
+**total**       118,000    98,047
 ==============  =========  ==========  ==================
 
-The total is 11% under the plan. The slice is smaller because each step of
+The total is 17% under the plan. The slice is smaller because each step of
 ``P`` costs about 200 cells rather than the planned 1,400, so even the largest
-``P`` leaves it about 4,700 cells short. The crossbar is within 1% of its
-estimate. The top is larger because every one of its ports gets a buffer
-(2,012 cells) and its port registers need hold buffers (3,878), as *Runs*, the
-top's own cells, explains.
+``P`` leaves it about 4,800 cells short. The crossbar is within 3% of its
+estimate. The top is within its estimate: every one of its ports gets a
+buffer (2,077 cells), and each SerDes input one delay cell for hold, as
+*Runs*, the top's own cells, explains.
 
 In a slice the four SRAMs stand in two mirrored columns of two at the north
 corner nearest the crossbar, with their pins facing a shared channel for the

@@ -229,3 +229,69 @@ the stage did not produce the figure.
      - 0
      - 16,012
      - -
+   * - :doc:`top_cells`, T2, noise cures off and delay cells
+     - rx_pma
+     - 37249f1 and changes
+     - detailed route, flow's final report
+     - +96.7
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 10,189
+     - -
+   * - :doc:`top_cells`, T32, repairs of failing paths and missing ends
+     - rx_pma
+     - 37249f1 and changes
+     - detailed route, flow's final report
+     - +112.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,803
+     - -
+   * - :doc:`release`, release 1.1
+     - lane_pair
+     - 208a294
+     - sign-off from a fresh clone, PASS
+     - +26.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 16,173
+     - 2,383
+   * - :doc:`release`, release 1.1
+     - reorder_crossbar
+     - 208a294
+     - sign-off from a fresh clone, PASS
+     - +32.1
+     - 0
+     - +8.7
+     - 85
+     - 0
+     - 24,527
+     - 3,337
+   * - :doc:`release`, release 1.1
+     - rx_pma
+     - 208a294
+     - sign-off from a fresh clone, PASS
+     - +131.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,828
+     - 1,293
+   * - :doc:`release`, release 1.1
+     - rx_pma_eco
+     - 208a294
+     - sign-off from a fresh clone, PASS
+     - +42.6
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 8,983
+     - -

@@ -150,3 +150,56 @@ Not run
 
 The ECO revision's hand-off views and their read-back were not made again on
 this layout.
+
+On the base of release 1.1
+--------------------------
+
+Release 1.1 rebuilt the base's top with fewer cells (*Runs*, the top's own
+cells), and ``make eco`` ran again on its routed database, unchanged but for
+two points of ``tools/eco.tcl``:
+
+- The base cells that the ECO's logic no longer uses are removed, where the
+  stage put them back in place unloaded before (92 of them in release 1.0).
+  The sign-off's ``frozen`` check lets a cell go when its exceptions name it,
+  and no other cell moves for it. The stage lists them in its reports, and
+  ``eco/flow/frozen_except.py`` writes that list into the ECO's settings;
+  any other removed cell fails the check.
+- Its repair prices slack up to its margin at 10% of area for 1% of period,
+  where the tool's default ended it a few picoseconds past zero, and its
+  buffering pass runs whenever setup is short of the margin, not only when it
+  misses.
+
+On the first base of release 1.1, before the room on the read control's
+paths was kept, the ECO missed setup by 131.3 ps in its own timing, through
+the slices' ``lock`` outputs into the start sequencers: that base's repairs
+no longer resize the whole design, and the weak gates left on those paths
+could not be resized by the ECO. The base now keeps 400 ps of setup on them
+after its clock tree.
+
+The sign-off runs of the ECO revision, release 1.0 on commit b35eca2 and
+release 1.1 on the layouts of commit ef88a32, both passing:
+
+==========================  ==============  ==============
+figure                      release 1.0     release 1.1
+==========================  ==============  ==============
+cells_added                 282             237
+cells_removed               0               82
+cells_moved                 0               0
+cells_resized               0               0
+nets_rerouted               1,172           759
+setup at SS                 +28.5 ps        +42.6 ps
+hold at FF                  +8.9 ps         +9.8 ps
+flat read loop at SS        +16.6 ps        +104.7 ps
+==========================  ==============  ==============
+
+The stage's own log of release 1.1::
+
+   eco: netlist: 82 cells of the base that the new logic no longer uses are removed
+   eco: after the edit: setup -349.9 ps, hold 9.8 ps
+   eco: sized: setup 8.2 ps
+   eco: cells: 237 added, 82 removed, 0 moved, 0 resized
+   eco: final: setup 12.4 ps, hold 9.8 ps
+   eco: passes: 237 cells added or moved, at most 300
+
+The ECO now leaves 63 cells of room under the bound of 300, where release 1.0
+left 18.

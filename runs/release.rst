@@ -1,6 +1,65 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+Release 1.1 was signed off by a whole run from a fresh clone beside the
+locked limits, with an empty build folder, at commit 208a294: ``make
+THREADS=7 signoff``, which rebuilds every level and the ECO and runs
+``signoff run`` on the slice, the crossbar, the top and the ECO revision and
+the project's own checks of both revisions, then ``make THREADS=7 handoff``.
+It took 49 minutes.
+
+::
+
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rx_pma_eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own checks: all pass
+   ECO checks: all pass
+
+Both revisions' own checks passed: scan shift of every chain (longest 212 in
+the base top and 232 in the ECO's), the four-state runs, flat timing, cell mix
+(SLVT 5.0% overall, 5.1% with the ECO revision), pin order and the IR sum
+(2.17%). ``lock`` compared the locked limits, tests and model in every
+configuration, and ``record`` the figures against ``runs/signoff.csv``. The
+hand-off read-back of both revisions passed, with the least margin +8.2 ps,
+the hold of ``serdes_valid[2]`` at FF.
+
+Its layouts are those of the development build of commit ef88a32, bit for
+bit: the final DEF of every level and of the ECO revision has the same
+checksum in both builds, and the ECO removed the same 82 cells that the ECO's
+settings name. The figures of ``runs/signoff.csv`` come from the sign-off
+runs of that development build, each of which passed, and the release run's
+``record`` check compared its figures against them.
+
+==========================  ==================  ==================
+figure                      base                ECO
+==========================  ==================  ==================
+setup at SS, top            +131.2 ps           +42.6 ps
+hold at FF, top             +10.6 ps            +9.8 ps
+placed cells, top           8,828               8,983
+cells added by the ECO                          237, 82 removed, none moved
+IR drop, top                1.87%               1.87%
+power, workload             182.5 mW            182.6 mW
+flat setup, hold            +23.8 ps, +8.7 ps   +12.4 ps, +8.7 ps
+flat read loop              +170.2 ps           +104.7 ps
+clock skew, flat            72.8 ps             73.2 ps
+read-loop endpoint skew     28.9 ps             29.3 ps
+longest scan chain          212                 232
+==========================  ==================  ==================
+
+The slice gave +26.0 ps of setup and +9.4 ps of hold with 0.30% of drop, and
+the crossbar +32.1 ps, +8.7 ps and 0.16%.
+
+Not run or not judged: the sign-off's DRC covers a sample of windows, and its
+LVS traces the metal to the cells' pins.
+
+Release 1.0
+-----------
+
 Release 1.0 was signed off by a whole run from a fresh clone with an empty
 build folder, at commit b35eca2: ``make THREADS=7 signoff``, which
 rebuilds every level and the ECO and runs ``signoff run`` on the slice, the

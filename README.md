@@ -19,12 +19,16 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.0, commit b35eca2.** Both revisions are built, signed off
-and handed off from committed files. A whole sign-off from a fresh clone with
-an empty build folder (`make signoff`, then `make handoff`) gave SIGNOFF PASS
-for the slice, the crossbar, the top and the ECO revision, and the project's
-own checks passed for both revisions (*Runs*, release run). Every figure
-below comes from that run unless the row names another.
+**Release 1.1, commit 208a294.** Release 1.1 recovers the top's own
+cells and their power; the RTL, bench, model, outline, pins and port budgets
+are those of release 1.0. A whole sign-off from a fresh clone beside the
+locked files, with an empty build folder (`make signoff`, then `make
+handoff`), gave SIGNOFF PASS for the slice, the crossbar, the top and the ECO
+revision, with `lock` comparing in each, and the project's own checks of both
+revisions and the hand-off read-back passed (*Runs*, release run). Every
+figure below comes from that run unless the row names another; the run
+rebuilt the layouts of commit ef88a32, whose figures `runs/signoff.csv`
+records.
 
 | configuration | revision | verdict |
 |---|---|---|
@@ -33,9 +37,7 @@ below comes from that run unless the row names another.
 | `signoff/rx_pma.toml` | base | SIGNOFF PASS |
 | `signoff/rx_pma_eco.toml` | ECO | SIGNOFF PASS |
 
-The release run's clone had no copy of the locked limits beside it, so its
-`lock` check had nothing to compare. `signoff run --only lock` of each
-configuration in the development checkout, at the same content, passed.
+Release 1.0 stands at commit b35eca2 and builds from it (*Release notes*).
 
 The base revision's RTL was frozen at commit 565a5bd. One change followed the
 freeze: the crossbar's selects were factored, because its global route at the
@@ -47,25 +49,26 @@ the base's routed top by `make eco`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 0.941 ns (1.0625 GHz) | setup slack at SS: slice +25.5 ps, crossbar +33.8 ps, top +92.0 ps, ECO +28.5 ps | sign-off `slack` |
-| hold, SS and FF | not negative | slice +10.6 ps, crossbar +8.2 ps, top +10.3 ps, ECO +8.9 ps | sign-off `slack` |
+| core clock | 0.941 ns (1.0625 GHz) | setup slack at SS: slice +26.0 ps, crossbar +32.1 ps, top +131.2 ps, ECO +42.6 ps | sign-off `slack` |
+| hold, SS and FF | not negative | slice +9.4 ps, crossbar +8.7 ps, top +10.6 ps, ECO +9.8 ps | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC | sign-off `sdc` |
 | port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns | held in both revisions | sign-off `sdc`, `clocks`; hand-off read-back |
 | throughput, 1x800G | at least 850 Gb/s | 850.16 Gb/s | bench `+test=workload` |
 | latency beyond FIFO residency | at most 14 cycles | at most 13 cycles | bench `+test=cadence` |
 | skew 100 ns | absorbed | 118 words (111 ns) run clean | bench `+test=skew_limit` |
-| clock skew across the hierarchy | at most 100 ps | 80.4 ps flat, both revisions | `make check-flat-timing` |
-| skew between read-loop endpoints | at most 50 ps | 29.8 ps base, 29.6 ps ECO, flat | `make check-flat-timing` |
-| read loop across slices | one cycle | +178.2 ps base, +16.6 ps ECO, flat | `make check-flat-timing` |
-| SLVT | at most 28% of cells | 3.3% overall, both revisions | `make check-cell-mix` |
+| clock skew across the hierarchy | at most 100 ps | 72.8 ps base, 73.2 ps ECO, flat (80.4 ps in release 1.0) | `make check-flat-timing` |
+| skew between read-loop endpoints | at most 50 ps | 28.9 ps base, 29.3 ps ECO, flat | `make check-flat-timing` |
+| read loop across slices | one cycle | +170.2 ps base, +104.7 ps ECO, flat (+178.2 ps and +16.6 ps in release 1.0) | `make check-flat-timing` |
+| SLVT | at most 28% of cells | 5.0% overall, 5.1% with the ECO revision | `make check-cell-mix` |
 | starting utilization | slice 53%, crossbar 50% | slice 53.3%, crossbar 49.8% | floorplan check |
 | die area | at most 44,600 um2 | 299.1 x 149.0 um, 44,571 um2 | sign-off `goals` |
 | top channels | at most 12 um | 11.88 um widest | floorplan check |
-| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.30%, crossbar 0.17%, top 1.88% in both revisions; slice plus top 2.17% | sign-off `ir`, `make check-ir-sum` |
+| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.30%, crossbar 0.16%, top 1.87% in both revisions; slice plus top 2.17% | sign-off `ir`, `make check-ir-sum` |
 | scan | chains of at most 256 | 87 chains, all shift; longest 212 in the base top, 232 in the ECO's, 171 in a slice, 180 in the crossbar | `make check-scan-rx_pma`, `make check-scan-rx_pma_eco` |
-| ECO size | at most 300 cells added or moved in the top, none in a partition | 282 added, 0 moved, 0 resized | sign-off `frozen` of the ECO |
+| ECO size | at most 300 cells added or moved in the top, none in a partition | 237 added, 0 moved, 0 resized, 82 unused base cells removed | sign-off `frozen` of the ECO |
 | ECO in 1x800G | cycle for cycle as the base | identical | bench, both revisions |
-| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 16,332, crossbar 24,230, top 15,730 own | sign-off `placement` |
+| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 16,173, crossbar 24,527, top 8,828 own (15,730 in release 1.0) | sign-off `placement` |
+| power, workload | recorded | 182.5 mW, of which the top's own 8.9 mW (11.8 mW in release 1.0) | sign-off `power` |
 
 Timing and power that rest on the SRAM's typical-only view are estimates.
 
@@ -74,28 +77,30 @@ Timing and power that rest on the SRAM's typical-only view are estimates.
 Nothing of the sign-off is open, and `signoff/pending` is empty. These
 limits and weaknesses remain, each within its bar:
 
-- Margins that are thin: the ECO stage adds 282 of its 300 cells, the ECO's
-  flat read loop has +16.6 ps, and the top's planned 40 ps lag of the
-  crossbar's clock spends 80.4 of the 100 ps of clock skew across the
-  hierarchy.
-- Mutants that survive: slice 2 of 30 and 1 of 20 of the control draw,
-  top 0 of 30 and 2 of 20, ECO revision 0 of 30 and 1 of 20, crossbar 0 of 30
-  (*Testbench*, `tb/README.rst`, section Mutants). Four of them cannot be
-  caught at the ports under the specification, and one needs a marker timed
-  into the three windows after a slip, which no run makes. The bench cannot
-  see the exact cycle in which a STALL set meets its clear.
-- The top's cells: 15,730 placed against the estimate of 10,000, of which
-  about 3,900 are hold buffers, most of them at `edge_in` (*Runs*, the top's
-  own cells). The slice places 16,332 against 21,000, because P = 25 is the
+- Margins traded in release 1.1, each named in *Runs*, the top's own cells:
+  the slice's hold at FF is +9.4 ps against +10.6 ps, and the crossbar's
+  setup at SS +32.1 ps against +33.8 ps, after their rebuild with the delay
+  cells. The top's own clock power rose from 1.91 mW to 1.94 mW.
+- The crossbar's clock is planned 20 ps late (40 ps in release 1.0), which
+  spends part of the 72.8 ps of clock skew across the hierarchy, timed flat (80.4 ps in release 1.0) of the clock skew across the hierarchy.
+- The slices' trees set the insertion delay (225 ps at SS), whose derates
+  cost each SerDes input about 19 ps of hold at FF; each bit takes one delay
+  cell for it.
+- Mutants that survive: slice 2 of 30 and 1 of 20 of the control draw, crossbar 0 of 30, top 0 of 30 and 2 of 20, ECO revision 1 of 30 and 2 of 20 (*Testbench*, `tb/README.rst`, section
+  Mutants). Some of them cannot be caught at the ports under the
+  specification. The bench cannot see the exact cycle in which a STALL set
+  meets its clear.
+- The slice places 16,173 cells against 21,000, because P = 25 is the
   largest marker search.
-- The ECO leaves 92 base cells that its logic no longer uses in place,
-  unloaded, so that no base cell moves.
 - Timing, power and drop through the SRAMs rest on their typical-only view and
   are estimates. The sign-off's DRC ran on a sample of windows, and the kit has
   no LVS deck beyond tracing the metal to the cells' pins.
 - The planted faults of the bench (`tests/cases/bench_faults/`,
   `tb/run_faults.sh`) are run by hand, not as `[[fault]]` entries of the
   sign-off.
+- An edit of the top's `flow/rx_pma/config.mk` reruns the partitions' layouts
+  too, since the outlines of all levels are sized in one step; the layouts
+  come out the same.
 
 ## Using the repository
 
