@@ -81,13 +81,18 @@ limits and weaknesses remain, each within its bar:
   the slice's hold at FF is +9.4 ps against +10.6 ps, and the crossbar's
   setup at SS +32.1 ps against +33.8 ps, after their rebuild with the delay
   cells. The top's own clock power rose from 1.91 mW to 1.94 mW.
-- The crossbar's clock is planned 20 ps late (40 ps in release 1.0), which
-  spends part of the 72.8 ps of clock skew across the hierarchy, timed flat (80.4 ps in release 1.0) of the clock skew across the hierarchy.
+- The crossbar's clock is planned 20 ps late (40 ps in release 1.0), part of
+  the 72.8 ps of clock skew across the hierarchy, timed flat, against a limit
+  of 100 ps (80.4 ps in release 1.0).
+- The flat read loop of the base keeps +170.2 ps against +178.2 ps in
+  release 1.0, and the ECO's flat setup +12.4 ps against +14.7 ps (*Runs*, the
+  top's own cells, section Margins).
 - The slices' trees set the insertion delay (225 ps at SS), whose derates
   cost each SerDes input about 19 ps of hold at FF; each bit takes one delay
   cell for it.
-- Mutants that survive: slice 2 of 30 and 1 of 20 of the control draw, crossbar 0 of 30, top 0 of 30 and 2 of 20, ECO revision 1 of 30 and 2 of 20 (*Testbench*, `tb/README.rst`, section
-  Mutants). Some of them cannot be caught at the ports under the
+- Mutants that survive: slice 2 of 30 and 1 of 20 of the control draw,
+  crossbar 0 of 30, top 0 of 30 and 2 of 20, ECO revision 1 of 30 and 2 of
+  20 (*Testbench*, `tb/README.rst`, section Mutants). Some of them cannot be caught at the ports under the
   specification. The bench cannot see the exact cycle in which a STALL set
   meets its clear.
 - The slice places 16,173 cells against 21,000, because P = 25 is the
