@@ -12,7 +12,7 @@
 # before routing held short paths with such chains; only the repair after
 # detailed routing, whose stage set no bar, sized 2,185 of the top's hold
 # buffers into delay cells in release 1.0. Synthesis may not use them, and the
-# layout flow reserves them for hold repair (set_hold_only), so that no setup
+# layout flow reserves them for hold repair, so that no setup
 # or slew repair takes them for buffers.
 HOLD_CELLS := HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
 

@@ -4,14 +4,9 @@
 # and the post-placement repair read no list of their own, and the stages
 # after them source this file again.
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-  set_hold_only [get_lib_cells $::env(HOLD_CELLS)]
-}
 
-# Parts of the router's sign-off aim that the tool settings turn off or on
-if {[info exists ::env(PNR_PARTS)] && $::env(PNR_PARTS) ne ""} {
-  set_signoff_parts {*}$::env(PNR_PARTS)
-}
+# the router's own settings of the design
+source $::env(PNR_SETTINGS_TCL)
 
 # Options that the level adds to every timing repair of the stock flow before
 # routing (after the clock tree and after global route)

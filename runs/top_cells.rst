@@ -6,7 +6,7 @@ about 10,000. Release 1.1 places 8,828, with the same outline, pins,
 pin order, port budgets and function. This record gives each class of cells
 with its cause, each change with the trial that judged it, and what remains.
 
-Counts come from ``scripts/cell_classes.py``, which sorts the cells of a
+Counts come from ``scripts/cell_classes.py`` (``make cell-classes-rx_pma``), which sorts the cells of a
 level's last stage database by the stage that added them and by the names
 that each repair gives its cells. Taps, end caps, fill and decap cells are not
 placed cells and are not counted. Release 1.0 is counted again here with that

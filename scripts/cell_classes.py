@@ -97,7 +97,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--vt", nargs="+", default=["LVT", "RVT", "SLVT"])
     parser.add_argument("--extra-lef", action="append", default=[])
-    parser.add_argument("--pnr", default="laypnr")
+    parser.add_argument("--pnr", required=True, help="the router's command")
     parser.add_argument("--lister", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "list_cells.tcl"))
     parser.add_argument("--keep", help="folder for the stage listings")
     args = parser.parse_args()

@@ -33,5 +33,19 @@ PNR_CTS_ARGS := -max_skew 25
 # fanout and timing stay and mend what misses without them.
 PNR_PARTS := -noise_cures 0
 
-# The router's repair on extracted wires, after detailed routing
+# The router's repair on extracted wires, after detailed routing, and its
+# repair with coupling counted, which the ECO stage calls too
 PNR_POST_ROUTE_TCL := tools/post_route.tcl
+PNR_COUPLED_REPAIR_TCL := tools/coupled_repair.tcl
+
+# The router's own settings, sourced with the cell bars at every layout stage
+PNR_SETTINGS_TCL := tools/pnr_settings.tcl
+
+# Every repair of the top pads only the ends that miss its hold margin, and
+# setup repair changes only the cells of failing paths. By default the router
+# pads ends that meet the margin too and, for one failing end, resizes and
+# buffers the whole design: at the top that doubled the hold buffers at each
+# stage, and one scan output that missed before the tree took 458 buffers on
+# paths that met. The partitions keep the defaults.
+PNR_REPAIR_TIMING_ARGS_rx_pma := -few_cells -hold_missed_only
+PNR_ROUTED_HOLD_ARGS_rx_pma := -hold_missed_only

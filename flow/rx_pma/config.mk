@@ -46,6 +46,14 @@ export SCAN_CHAINS = clk 76 85 reg_clk 86 86
 # placement
 export PLACE_DENSITY = 0.55
 
+# Spare groups: this share goes to the north channel along the cells of the
+# register port and the read control, which a metal change is most likely to
+# touch, and the rest over the south strip and the channels. Spare scan
+# flip-flops of each clock stand beside them.
+export SPARE_NORTH_SHARE = 0.6
+export SPARE_NORTH_MODULES = u_register_port u_read_control
+export SPARE_FLOPS = clk 4 reg_clk 4
+
 # Timed global placement prices its nets with a virtual repair and keeps the
 # buffers of that repair. At the top it placed them while the cells still sat
 # heaped, on the long nets between partitions, and left 905 of them in a
@@ -72,15 +80,6 @@ export CROSSBAR_CLOCK_MAX_SLEW = 45
 # ends that padding, and the repair after detailed routing keeps its own
 # margin on the extracted layout.
 export HOLD_SLACK_MARGIN = -0.5
-
-# Every repair of the top pads only the ends that miss its hold margin, and
-# setup repair changes only the cells of failing paths. By default the tool
-# pads ends that meet the margin too and, for one failing end, resizes and
-# buffers the whole design: at the top that doubled the hold buffers at each
-# stage, and one scan output that missed before the tree took 458 buffers on
-# paths that met.
-export REPAIR_TIMING_ARGS = -few_cells -hold_missed_only
-export ROUTED_HOLD_ARGS = -hold_missed_only
 
 # With only failing paths repaired, the repairs before routing aim 100 ps
 # past zero at SS, so that the top keeps release 1.0's setup at SS (+92.0 ps):

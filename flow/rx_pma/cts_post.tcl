@@ -99,18 +99,22 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
   foreach cell [get_fanin -to $ends -only_cells -flat] {
     dict set cone [get_full_name $cell] 1
   }
-  set held 0
+  # Cells held already, the spares among them, stay held after the repair.
+  set held {}
+  set kept 0
   foreach inst [$block getInsts] {
-    if {![dict exists $cone [$inst getName]] || [[$inst getMaster] getType] eq "BLOCK"} {
+    if {[$inst isDoNotTouch]} {
+      incr kept
+    } elseif {![dict exists $cone [$inst getName]] || [[$inst getMaster] getType] eq "BLOCK"} {
       $inst setDoNotTouch 1
-      incr held
+      lappend held $inst
     }
   }
   # Nets stay open to buffering only where a cell of the cone drives or
   # loads them.
   set held_nets {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
       continue
     }
     set open 0
@@ -125,11 +129,11 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
       lappend held_nets $net
     }
   }
-  puts "clock: [llength $ends] sequencer ends, [expr {[llength [$block getInsts]] - $held}] cells in their fan-in repaired for the ECO"
-  set_opt_config -area_per_period 30
+  puts "clock: [llength $ends] sequencer ends, [expr {[llength [$block getInsts]] - [llength $held] - $kept}] cells in their fan-in repaired for the ECO"
+  eco_room_repair_begin
   repair_timing -setup -setup_margin $::env(READ_CONTROL_SETUP_MARGIN) -skip_gate_cloning -verbose
-  set_opt_config -area_per_period 1.2
-  foreach inst [$block getInsts] {
+  eco_room_repair_end
+  foreach inst $held {
     $inst setDoNotTouch 0
   }
   foreach net $held_nets {
