@@ -17,6 +17,7 @@
     "build/eco/rtl/edge_out.sv",
     "build/eco/rtl/start_sequencer.sv",
     "build/eco/rtl/read_control.sv",
+    "build/eco/rtl/revision_tie.sv",
     "build/eco/rtl/register_file.sv",
     "build/eco/rtl/config_crossing.sv",
     "build/eco/rtl/register_port.sv",

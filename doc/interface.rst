@@ -77,17 +77,18 @@ follows. ``reg_rdata`` is 0 when ``reg_ack`` is low.
 Registers
 ~~~~~~~~~
 
-============  ======  ===================  ======  ===================================================
-address       name    bits                 access  function
-============  ======  ===================  ======  ===================================================
-``0x00``      MODE    1:0                  RW      breakout mode, 0 = 1x800G, 1 = 2x400G, 2 = 4x200G, 3 = 8x100G; reset 0
-``0x01``      SPACE   15:0                 RW      marker spacing ``S`` in words; a write below 256 stores 256; reset 16384
-``0x02``      LOCK    31:0                 RO      lock of physical PCS lane ``i`` in bit ``i``
-``0x03``      GROUP   7:0                  RO      bit ``s`` is 1 while the start sequencer of SerDes lane ``s`` is in RUNNING
-``0x04``      ERROR   31:0                 RC      sticky errors of SerDes lane ``s``: bit ``s`` gearbox overflow, ``8+s`` FIFO overflow, ``16+s`` pair error, ``24+s`` loss of lock in RUNNING
-``0x05``      MAP     7:0                  RC      sticky lane map error of the block of logical lanes ``4b`` to ``4b+3``
-``0x06``      STALL   7:0                  RC      ECO revision only: sticky stall flag of port group ``g`` in bit ``g``; reset 0
-============  ======  ===================  ======  ===================================================
+============  ========  ===================  ======  ===================================================
+address       name      bits                 access  function
+============  ========  ===================  ======  ===================================================
+``0x00``      MODE      1:0                  RW      breakout mode, 0 = 1x800G, 1 = 2x400G, 2 = 4x200G, 3 = 8x100G; reset 0
+``0x01``      SPACE     15:0                 RW      marker spacing ``S`` in words; a write below 256 stores 256; reset 16384
+``0x02``      LOCK      31:0                 RO      lock of physical PCS lane ``i`` in bit ``i``
+``0x03``      GROUP     7:0                  RO      bit ``s`` is 1 while the start sequencer of SerDes lane ``s`` is in RUNNING
+``0x04``      ERROR     31:0                 RC      sticky errors of SerDes lane ``s``: bit ``s`` gearbox overflow, ``8+s`` FIFO overflow, ``16+s`` pair error, ``24+s`` loss of lock in RUNNING
+``0x05``      MAP       7:0                  RC      sticky lane map error of the block of logical lanes ``4b`` to ``4b+3``
+``0x06``      STALL     7:0                  RC      ECO revision only: sticky stall flag of port group ``g`` in bit ``g``; reset 0
+``0x07``      REVISION  7:0                  RO      bits 7:4 the base layers, bits 3:0 the metal step; see below
+============  ========  ===================  ======  ===================================================
 
 Unused bits and other addresses read 0, and writes to them and to read-only
 registers are ignored and acknowledged.
@@ -119,6 +120,28 @@ the start reports a FIFO that ran dry. A mode write leaves the bits as they
 are, so a bit set before it keeps the group number of the old mode. The
 bits are cleared by ``rst_n`` and not by ``reg_rst_n``. *Receive PMA lane
 demux and breakout gearbox*, section Revisions, gives the exact rule.
+
+REVISION tells software which build of the block it talks to. Bits 7:4 name
+the base layers (0 for the base revision's layout, 1 for the ECO revision's)
+and bits 3:0 the metal step on those layers. REVISION is read-only like every
+register without a write function: a write to ``0x07`` is ignored and
+acknowledged, and its ``reg_rdata`` is 0 as for every write.
+
+=====================  =======================  =================
+build                  REVISION at ``0x07``     STALL at ``0x06``
+=====================  =======================  =================
+base revision (A0)     ``0x00``                 0
+base, metal step 1     ``0x01``                 0
+(A1)
+ECO revision (B0)      ``0x10``                 stall flags
+=====================  =======================  =================
+
+The base revision has no REVISION logic, and ``0x07`` reads 0 there as every
+unused address does. REVISION does not depend on any reset, mode or core
+state, so every read of ``0x07`` returns the build's value, the first access
+after either reset included. In the ECO revision each of the eight bits is
+driven by a tie cell of its own, so that a later metal step can change any bit
+by metal alone.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~

@@ -449,8 +449,11 @@ FIFOs. It splits the read enable by port group and adds eight sticky stall
 flags. Only ``read_control`` and the register port change, with the wires
 between them in the top. No port of ``rx_pma`` and no partition, pin or macro
 changes, and the clock tree stays as it is. Whatever this section does not
-state is the same in both revisions. The register that the ECO revision adds
-is STALL in *Receive PMA interface*, section Registers.
+state is the same in both revisions. The registers that the ECO revision adds
+are STALL and REVISION in *Receive PMA interface*, section Registers. A third
+build, metal step A1 of the base revision, is made from the base's routed
+layout by spare cells and metal alone, and differs from the base only in
+REVISION (section Builds and REVISION).
 
 Port groups
 ~~~~~~~~~~~
@@ -538,6 +541,30 @@ where the base revision returns 0.
 The group conditions add two gate levels to the read loop, which the budget
 of *Deskew read loop* holds.
 
+Builds and REVISION
+~~~~~~~~~~~~~~~~~~~
+
+Three builds of the block exist, and a read of REVISION at ``0x07`` tells them
+apart (*Receive PMA interface*, section Registers):
+
+==================  ===================================================  ==========
+build               made from                                            REVISION
+==================  ===================================================  ==========
+A0, base revision   the base flow, with its spare cells                  ``0x00``
+A1, metal step 1    A0's routed top, spare cells and metal alone         ``0x01``
+B0, ECO revision    A0's routed top, by the functional ECO               ``0x10``
+==================  ===================================================  ==========
+
+A1 keeps A0's cells where they are, adds, removes, moves and resizes none,
+and changes only the wires of the nets whose pins change, so that A0's base
+layers serve it. Its logic reads ``0x07`` with all eight address bits and
+``reg_write`` low, as the read case decodes every address, and ORs the result
+into bit 0 of the read data ahead of the ``reg_rdata`` register. Reset, the
+clearing of ``reg_rdata`` when the request drops, and a write to ``0x07``
+therefore give 0 as in A0. The ECO revision decodes ``0x07`` in its read case
+and takes each of the eight bits from a tie cell of its own. Apart from
+REVISION, A1 behaves as A0 in every cycle.
+
 Floorplan
 ---------
 
@@ -617,6 +644,64 @@ SRAM to crossbar input                            300  470   141
 
 An input's delay is its source and top share. An output's delay is its top and
 sink share, less the 30 ps of uncertainty that the timer adds again.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries spare gates, so that a later change can be made in metal
+alone. They are placed by the layout flow right after global placement, so
+that make rebuilds them with the level, and they change no pin, outline,
+macro or starting utilization.
+
+A group holds one each of INVx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1 and BUFx2,
+all in RVT for low leakage, with every input tied to the group's own TIELOx1.
+A level holds one group for every 600 cells that it has after global
+placement, rounded up, where macros, taps and fill are not counted. Seven
+cells for every 600 come to about 1.2% of the level's cells. The gates, the
+tie cells and their nets are marked dont_touch, so that no repair sizes,
+buffers or removes them, and detailed placement legalizes them as any other
+cell.
+
+The top's north channel also holds four spare scan flip-flops on ``clk`` and
+four on ``reg_clk``, of the master that the scan swap uses (SDFHx1). Their D,
+SI and SE inputs are tied low, each flip-flop on its own TIELOx1, and their
+clock pins are on the clock nets before the tree is built, so that the tree
+builder puts them on its leaves and a change that needs a register leaves the
+tree as it is. They are not marked dont_touch, because a held cell on a clock
+net stops the tree builder. They are on no scan chain, because the chains are
+stitched before the spares are placed.
+
+==========================  ==================================================  ======================
+cell                        instance                                            tie net
+==========================  ==================================================  ======================
+gates of group N            ``spare_gN_`` and ``inv``, ``nand2``, ``nor2``,     ``spare_gN_low``
+                            ``aoi22``, ``oai22`` or ``buf``
+tie cell of group N         ``spare_gN_tie``                                    ``spare_gN_low``
+flip-flop N of clock C      ``spare_ff_C_N``                                    ``spare_ff_C_N_low``
+its tie cell                ``spare_ff_C_N_tie``                                ``spare_ff_C_N_low``
+==========================  ==================================================  ======================
+
+In a partition the groups are spread evenly over the rows clear of the SRAMs
+and their halos. The finest grid over the free rows that has an occupied
+square for each group is laid, the squares are taken evenly in serpentine
+order, and each group goes to the free site nearest the middle of its square.
+In the top, 60% of the groups, rounded, stand in the north channel over the
+span of the register port's and the read control's cells (from the tenth to
+the ninetieth percentile of their x positions after global placement), with
+the spare flip-flops between them. The rest are spread in the same way over
+the south strip and the channels between the partitions.
+
+The floorplan check holds each placed level to this rule. It takes the count
+after global placement from the placement step's report, which must lie
+within 10% of the floorplan's and the placed level's counts, and the groups
+must be numbered from 0 up to exactly the number that the rule gives. Every
+group must be complete, every spare input must be on its own tie cell,
+every spare cell must lie in the core clear of the macros' keep-outs, and the
+cells of a group must lie within 10 um of each other. In a partition, every
+square of a 3 x 3 grid over the core whose area is at least a quarter free
+must hold a group. In the top, the north channel must hold more groups than
+the south strip and more than the channels, the south strip must hold some,
+and each spare flip-flop must be in the north channel on its own clock.
 
 Power
 -----

@@ -280,7 +280,7 @@
  
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -20,13 +20,19 @@
+@@ -20,13 +20,21 @@
    output logic [15:0]             spacing_word,
    output logic                    clear_error_word,
    output logic                    clear_map_word,
@@ -294,14 +294,24 @@
 +  input  logic [SERDES_LANES-1:0] snapshot_stall
  );
  
-+  // Define the stall register's address here and not in the package,
++  // Define the stall and revision registers here and not in the package,
 +  // because the partitions read the package and are not rebuilt.
 +  localparam logic [7:0] ADDR_STALL = 8'h06;
++  localparam logic [7:0] ADDR_REVISION = 8'h07;
++  localparam logic [7:0] REVISION = 8'h10;
 +
    typedef enum logic [1:0] {
      ACCESS_IDLE,
      ACCESS_WAIT,
-@@ -116,9 +122,11 @@
+@@ -47,6 +55,7 @@
+   logic        spacing_clk;
+   logic [15:0] spacing_floor;
+   logic [31:0] read_data;
++  logic [7:0]  revision;
+ 
+   // acknowledge synchronizer
+   bit_sync u_acknowledge_sync (
+@@ -116,9 +125,11 @@
      if (!port_rst_n) begin
        clear_error_word <= 1'b0;
        clear_map_word <= 1'b0;
@@ -313,12 +323,32 @@
      end
    end
  
-@@ -187,6 +195,9 @@
+@@ -164,6 +175,16 @@
+     end
+   end
+ 
++  // Take each REVISION bit from a tie cell of its own, so that a later metal
++  // step can change any bit by metal alone.
++  for (genvar b = 0; b < 8; b++) begin : g_revision
++    revision_tie #(
++      .VALUE(REVISION[b])
++    ) u_tie (
++      .value(revision[b])
++    );
++  end
++
+   // read data
+   always_comb begin
+     read_data = '0;
+@@ -187,6 +208,12 @@
          ADDR_MAP: begin
            read_data[SERDES_LANES-1:0] = snapshot_map;
          end
 +        ADDR_STALL: begin
 +          read_data[SERDES_LANES-1:0] = snapshot_stall;
++        end
++        ADDR_REVISION: begin
++          read_data[7:0] = revision;
 +        end
          default: begin
            read_data = '0;
@@ -396,6 +426,27 @@
    );
  
  endmodule
+--- a/rtl/revision_tie.sv
++++ b/rtl/revision_tie.sv
+@@ -0,0 +1,18 @@
++// Revision tie
++module revision_tie #(
++  parameter logic VALUE = 1'b0
++) (
++  output logic value
++);
++
++  if (VALUE) begin : g_high
++    TIEHIx1_ASAP7_75t_R u_cell (
++      .H(value)
++    );
++  end else begin : g_low
++    TIELOx1_ASAP7_75t_R u_cell (
++      .L(value)
++    );
++  end
++
++endmodule
 --- a/rtl/rx_pma.sv
 +++ b/rtl/rx_pma.sv
 @@ -54,6 +54,7 @@

@@ -63,7 +63,16 @@ else
     echo "four state: RTL patched with $patch"
   fi
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$project/design.json" \
-    | sed "s|^|$sources/|" >> "$files"
+    | sed "s|^|$sources/|" > "$out/design_files.f"
+
+  # Add the modules that a patch brings in a file of their own.
+  for source in "$sources"/rtl/*.sv; do
+    if ! grep -qxF "$source" "$out/design_files.f"; then
+      echo "four state: $source added by the patch"
+      sed -i "1a $source" "$out/design_files.f"
+    fi
+  done
+  cat "$out/design_files.f" >> "$files"
   gate=""
 fi
 echo "$project/scripts/four_state_tb.sv" >> "$files"

@@ -1,4 +1,4 @@
 # Simulator commands of the project's own checks
 
-# SIM_RUN takes --top BENCH --files LIST [--gate] [--seed N].
+# SIM_RUN takes --top BENCH --files LIST [--gate] [--seed N] [+PLUSARG ...].
 SIM_RUN := $(CURDIR)/tools/run_sim.sh
