@@ -31,9 +31,17 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement hooks
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Spare cells: one group for every SPARE_GROUP_CELLS cells that the level
+# holds after global placement, rounded up. The spares are RVT, the low
+# leakage flavour, because a metal change that takes them lands on paths with
+# ample slack.
+export SPARE_GROUP_CELLS = 600
+export SPARE_VT = R
 
 # One buffer at each port, the cell of release 1.0: the tool's default, the
 # smallest usable buffer, is a delay cell now that hold repair may use them.

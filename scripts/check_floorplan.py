@@ -3,6 +3,8 @@
 
 import argparse
 import collections
+import math
+import pathlib
 import re
 import sys
 
@@ -97,9 +99,10 @@ def main():
     parser.add_argument("--pins", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--extra-lef", action="append", default=[])
+    parser.add_argument("--spares-report", help="the count that placed the spares, from the placement step")
     args = parser.parse_args()
 
-    config = settings(args.config)
+    config = level_settings(args.config)
     sizes = cell_sizes(args.platform)
     for lef in args.extra_lef:
         sizes.update(read_lef_sizes(lef))
@@ -182,6 +185,7 @@ def main():
                 intruders += 1
                 break
     check(intruders == 0, f"no cell in the {halo} um keep-out round the macros ({intruders} found)")
+    keepouts = [(box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo) for box in boxes.values()]
 
     # pins on their edges, layers and order
     x0, y0, x1, y1 = placed.die
@@ -235,6 +239,9 @@ def main():
     # scan chains
     check_chains(placed, config, check)
 
+    # spare cells
+    check_spares(placed, start, config, core, keepouts, boxes, args.spares_report, check)
+
     if faults:
         print(f"{args.level}: {len(faults)} floorplan checks failed")
         return 1
@@ -244,6 +251,18 @@ def main():
 
 MACRO_SIZES = {"fakeregfile_128x64": (8.36, 33.6)}
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+
+
+def level_settings(path):
+    """A level's settings, after those of the files that it includes from the project"""
+    project = pathlib.Path(path).resolve().parents[2]
+    values = {}
+    for line in open(path):
+        match = re.match(r"^\s*include\s+\$\(PROJECT_DIR\)/(\S+)\s*$", line)
+        if match and "$" not in match.group(1) and (project / match.group(1)).is_file():
+            values.update(settings(project / match.group(1)))
+    values.update(settings(path))
+    return values
 
 
 def read_lef_sizes(path):
@@ -260,20 +279,39 @@ def read_lef_sizes(path):
     return found
 
 
-def check_chains(layout, config, check):
-    """Trace each chain from scan_in[k] to scan_out[k] through SI pins."""
-    loads = collections.defaultdict(list)
-    driver = {}
-    for net, members in layout.nets.items():
-        for inst, pin in members:
-            loads[net].append((inst, pin))
-            master = layout.components.get(inst, ("",))[0] if inst != "PIN" else "PIN"
-            if pin in ("QN", "Q", "Y", "GCLK", "H", "L") or (inst == "PIN" and pin.startswith("scan_in")):
-                driver[net] = (inst, pin)
+def pin_nets(layout):
     net_of = {}
     for net, members in layout.nets.items():
         for inst, pin in members:
             net_of[(inst, pin)] = net
+    return net_of
+
+
+def clock_port(layout, net_of, flop):
+    """The port that clocks a flip-flop, through buffers, inverters and clock gates"""
+    net = net_of.get((flop, "CLK"))
+    for _ in range(40):
+        if net is None:
+            return None
+        members = layout.nets[net]
+        ports = [pin for inst, pin in members if inst == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [inst for inst, pin in members if pin in ("Y", "GCLK")]
+        if not drivers:
+            return None
+        inst = drivers[0]
+        net = net_of.get((inst, "CLK" if layout.components[inst][0].startswith("ICG") else "A"))
+    return None
+
+
+def check_chains(layout, config, check):
+    """Trace each chain from scan_in[k] to scan_out[k] through SI pins."""
+    loads = collections.defaultdict(list)
+    for net, members in layout.nets.items():
+        for inst, pin in members:
+            loads[net].append((inst, pin))
+    net_of = pin_nets(layout)
 
     def next_stops(net, seen):
         """SI pins and scan outputs on a net, through buffers"""
@@ -291,24 +329,10 @@ def check_chains(layout, config, check):
                 stops += next_stops(net_of.get((inst, "Y")), seen)
         return stops
 
-    def clock_port(flop):
-        """The port that clocks a flip-flop, through buffers, inverters and clock gates"""
-        net = net_of.get((flop, "CLK"))
-        for _ in range(40):
-            if net is None:
-                return None
-            members = layout.nets[net]
-            ports = [pin for inst, pin in members if inst == "PIN"]
-            if ports:
-                return ports[0]
-            drivers = [inst for inst, pin in members if pin in ("Y", "GCLK")]
-            if not drivers:
-                return None
-            inst = drivers[0]
-            net = net_of.get((inst, "CLK" if layout.components[inst][0].startswith("ICG") else "A"))
-        return None
-
-    scan_flops = {name for name, entry in layout.components.items() if entry[0].startswith("SDFH")}
+    scan_flops = {name for name, entry in layout.components.items()
+                  if entry[0].startswith("SDFH") and not name.startswith("spare_")}
+    spare_flops = {name for name, entry in layout.components.items()
+                   if entry[0].startswith("SDFH") and name.startswith("spare_")}
     plain_flops = {name for name, entry in layout.components.items()
                    if re.match(r"(DFF|ASYNC)", entry[0])}
     words = config["SCAN_CHAINS"].split()
@@ -332,11 +356,136 @@ def check_chains(layout, config, check):
                 net = net_of.get((flop, "QN"))
             ok = ends == [f"scan_out[{chain}]"] and 0 < len(flops) <= 256
             check(ok, f"chain {chain} on {port}: scan_in[{chain}] through {len(flops)} flip-flops to {ends or 'nothing'}")
-            others = [flop for flop in flops if clock_port(flop) != port]
+            others = [flop for flop in flops if clock_port(layout, net_of, flop) != port]
             check(not others, f"chain {chain} holds only flip-flops clocked from {port} ({len(others)} others)")
             chained.update(flops)
     check(chained == scan_flops, f"every scan flip-flop is on a chain ({len(scan_flops - chained)} left off)")
     check(not (chained & plain_flops), "no synchronizer flip-flop is on a chain")
+    check(not (chained & spare_flops), "no spare flip-flop is on a chain")
+
+
+SPARE_GATES = {"inv": ("INVx2", "A"), "nand2": ("NAND2x1", "A B"), "nor2": ("NOR2x1", "A B"),
+               "aoi22": ("AOI22x1", "A1 A2 B1 B2"), "oai22": ("OAI22x1", "A1 A2 B1 B2"), "buf": ("BUFx2", "A")}
+SPARE_FLOP_INPUTS = "D SI SE"
+
+
+def level_cells(layout):
+    """Standard cells of a level, spares, taps and fill left out"""
+    return sum(1 for name, (master, *_) in layout.components.items()
+               if master not in MACRO_SIZES and not name.startswith("spare_")
+               and not master.startswith(("TAPCELL", "FILLER", "DECAP")))
+
+
+def check_spares(layout, start, config, core, keepouts, boxes, report, check):
+    """Spare groups and flip-flops: number, ties, sites and clocks"""
+    per_group = int(config.get("SPARE_GROUP_CELLS", "0"))
+    check(per_group > 0, f"the level's settings give a spare group per SPARE_GROUP_CELLS cells ({per_group or 'none'})")
+    if per_group <= 0:
+        return
+    spares = {name: entry for name, entry in layout.components.items() if name.startswith("spare_")}
+    net_of = pin_nets(layout)
+
+    # Number: the rule counts the cells after global placement, which the
+    # placement step reports. That count must lie near the floorplan's and
+    # the placed level's, so that the report is this layout's.
+    counted = None
+    try:
+        counted = int(re.search(r"^cells (\d+)$", open(report).read(), re.M).group(1))
+    except (TypeError, OSError, AttributeError):
+        pass
+    check(counted is not None, f"the placement step reports the cells that it counted for the spares ({report})")
+    if counted is None:
+        return
+    counts = sorted((level_cells(start), level_cells(layout)))
+    check(0.9 * counts[0] <= counted <= 1.1 * counts[1],
+          f"the {counted} cells counted for the spares lie within 10% of the floorplan's and the placed level's "
+          f"({counts[0]} and {counts[1]})")
+    wanted = math.ceil(counted / per_group)
+    groups = sorted({int(match.group(1)) for name in spares for match in [re.match(r"spare_g(\d+)_", name)] if match})
+    check(groups == list(range(wanted)),
+          f"{len(groups)} spare groups numbered from 0, one for every {per_group} of {counted} cells, rounded up: {wanted}")
+    kinds = dict(SPARE_GATES, tie=("TIELOx1", ""))
+    for kind, (master, _) in kinds.items():
+        found = [number for number in groups
+                 if spares.get(f"spare_g{number}_{kind}", ("",))[0].startswith(f"{master}_ASAP7_75t_")]
+        check(len(found) == len(groups), f"every spare group holds its {master} ({len(groups) - len(found)} missing)")
+
+    # flip-flops of each clock, top only
+    words = config.get("SPARE_FLOPS", "").split()
+    flops = {}
+    for clock, count in zip(words[0::2], words[1::2]):
+        for number in range(int(count)):
+            flops[f"spare_ff_{clock}_{number}"] = clock
+    known = {f"spare_g{number}_{kind}" for number in groups for kind in kinds}
+    known |= set(flops) | {f"{name}_tie" for name in flops}
+    check(set(spares) <= known, f"every spare cell has a name of the scheme ({len(set(spares) - known)} others)")
+
+    # ties: every input on the tie cell of its own group or flip-flop
+    untied = []
+    for number in groups:
+        for kind, (_, pins) in SPARE_GATES.items():
+            if f"spare_g{number}_{kind}" not in spares:
+                continue
+            for pin in pins.split():
+                net = net_of.get((f"spare_g{number}_{kind}", pin))
+                if net is None or (f"spare_g{number}_tie", "L") not in layout.nets[net]:
+                    untied.append(f"spare_g{number}_{kind}/{pin}")
+    for name in set(flops) & set(spares):
+        for pin in SPARE_FLOP_INPUTS.split():
+            net = net_of.get((name, pin))
+            if net is None or (f"{name}_tie", "L") not in layout.nets[net]:
+                untied.append(f"{name}/{pin}")
+    check(not untied, f"every input of a spare cell is on its own tie cell ({len(untied)} not: {untied[:3]})")
+
+    # sites: inside the core and clear of the macros' keep-outs
+    astray = []
+    for name, (master, x, y, *_) in spares.items():
+        inside = core[0] - 1e-3 <= x and x <= core[2] and core[1] - 1e-3 <= y and y + 0.27 <= core[3] + 1e-3
+        point = (x + 0.01, y + 0.01, x + 0.02, y + 0.02)
+        if not inside or any(box_overlap(point, keepout) for keepout in keepouts):
+            astray.append(name)
+    check(not astray, f"every spare cell lies in the core, clear of the macros and their keep-outs ({len(astray)} not: {astray[:3]})")
+    spread = []
+    for number in groups:
+        places = [spares[f"spare_g{number}_{kind}"][1:3] for kind in kinds if f"spare_g{number}_{kind}" in spares]
+        xs, ys = [place[0] for place in places], [place[1] for place in places]
+        if max(xs) - min(xs) > 10.0 or max(ys) - min(ys) > 10.0:
+            spread.append(number)
+    check(not spread, f"the cells of each spare group lie within 10 um of each other ({len(spread)} groups not)")
+
+    # Each group counts where its tie cell stands.
+    sites = [spares[f"spare_g{number}_tie"][1:3] for number in groups if f"spare_g{number}_tie" in spares]
+    if "PARTITION_ORDER" in config:
+        north = max(box[3] for box in boxes.values())
+        south = min(box[1] for box in boxes.values())
+        share = collections.Counter("north" if y >= north else "south" if y + 0.27 <= south else "channels"
+                                    for x, y in sites)
+        check(share["north"] > max(share["south"], share["channels"]) and share["south"] > 0,
+              f"the north channel holds the most spare groups and the south strip some "
+              f"(north {share['north']}, south {share['south']}, channels {share['channels']})")
+        for name, clock in flops.items():
+            master, x, y, *_ = spares.get(name, ("", 0.0, 0.0))
+            check(master.startswith("SDFH") and clock_port(layout, net_of, name) == clock and y >= north,
+                  f"spare flip-flop {name} is a scan flip-flop on {clock} in the north channel")
+    else:
+        # every square of a 3 x 3 grid over the core whose rows are at least a
+        # quarter free holds a group
+        width = (core[2] - core[0]) / 3
+        height = (core[3] - core[1]) / 3
+        empty = []
+        for column in range(3):
+            for row in range(3):
+                square = (core[0] + column * width, core[1] + row * height,
+                          core[0] + (column + 1) * width, core[1] + (row + 1) * height)
+                points = [(square[0] + (i + 0.5) * width / 10, square[1] + (j + 0.5) * height / 10)
+                          for i in range(10) for j in range(10)]
+                free = sum(1 for px, py in points
+                           if not any(box_overlap((px, py, px, py), keepout) for keepout in keepouts))
+                held = sum(1 for x, y in sites if square[0] <= x < square[2] and square[1] <= y < square[3])
+                if free >= 25 and not held:
+                    empty.append(f"{column},{row}")
+        check(not empty, f"spare groups in every square of a 3 x 3 grid over the core that is a quarter free "
+                         f"({len(empty)} empty: {' '.join(empty)})")
 
 
 if __name__ == "__main__":

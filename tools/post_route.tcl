@@ -23,3 +23,22 @@ if {[info exists ::env(ROUTED_HOLD_ARGS)]} {
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -hold_args $hold_args \
   -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+
+# Repair what still misses with the coupling capacitance counted, at the long
+# nets of those paths, and route the changed nets again. The router's own
+# repair times every coupling once, and its noise cures stay off.
+source $::env(PROJECT_DIR)/tools/coupled_repair.tcl
+set ::coupled_log [open $::env(REPORTS_DIR)/5_2_coupled_repair.txt w]
+set coupled_spef $::env(RESULTS_DIR)/5_2_coupled.spef
+follow_edits
+set coupled_changes [repair_coupled_setup $coupled_spef $::env(COUPLED_SETUP_MARGIN) \
+  $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
+global_route -end_incremental
+file delete $coupled_spef
+note_coupled "nets: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
+
+# Time the layout once more with every coupling counted once.
+read_plain_parasitics
+note_coupled [format "coupling counted once: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+close $::coupled_log

@@ -1,0 +1,21 @@
+# Setup repair with coupling counted
+
+# The level is timed with its extracted coupling capacitance counted twice at
+# the slow corner and not at all at the fast one, as the crosstalk bound
+# counts it, and the late paths that miss this margin in ps are repaired at
+# their long nets, in a few rounds.
+export COUPLING_SETUP_FACTOR = 2
+export COUPLING_HOLD_FACTOR = 0
+export COUPLED_SETUP_MARGIN = 5
+export COUPLED_REPAIR_ROUNDS = 4
+
+# Lengths in um from which a net counts as a long hop and, if most of it lies
+# below the lift layer, is moved up to the lift layer and above.
+export COUPLED_HOP_LENGTH = 20
+export COUPLED_LIFT_LENGTH = 40
+export COUPLED_LIFT_LAYER = M4
+
+# A driver of a long hop that is weaker than this drive is sized up. The
+# repeater is the cell put behind a delay cell or at a net's middle.
+export COUPLED_DRIVE = 3
+export COUPLED_REPEATER = BUFx4f_ASAP7_75t_R
