@@ -53,6 +53,21 @@ router's netlist update brings 221 cells, and 255 without it.
 revision's list of sources names the frozen RTL's files only. If that list
 gains the file, the include must go in the same change.
 
+The patch also adds REVISION at ``0x07``, reading ``0x10``. Each bit comes
+from ``revision_tie``, a kept wrapper around one tie cell, so that a later
+metal step can change any bit. The wrapper's file is in the ECO revision's
+list of sources, because the sign-off models the kit's cells only for listed
+files.
+
+The stage keeps every spare cell of the base: the ECO's netlist names them
+with their ties (``eco/flow/scan_netlist.py``), the stage fails if the update
+removes one, and ``eco/flow/frozen_except.py`` refuses a removed or moved
+spare. Where sizing the new cells leaves setup short, the stage unlocks the
+base cells on the late paths for one repair that swaps them for faster cells
+of the same footprint, so that none of them counts as added or moved.
+After an ECO on a changed base, run ``make eco-frozen-except`` and commit the
+ECO's settings.
+
 ``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl`` and applies the patch
 there. It runs again when the content of ``rtl/`` or of the patch changes, and
 the ECO's synthesis, layout and checks start from that copy. To change the
@@ -93,3 +108,63 @@ flags, Yosys's ``equiv_make``, ``equiv_simple -seq 5`` and ``equiv_induct -seq
 output and register that the frozen one has (280 points). The sequencers'
 ``restart``, ``map_lost`` and ``state_next`` are left out of the matching by
 name, because their meaning changed, and the registers behind them are proved.
+
+Metal step A1
+=============
+
+A1 is metal step 1 of the base revision. It reads ``0x01`` at REVISION
+(*Receive PMA interface*, section Registers) and is otherwise the base
+revision in every cycle. ``metal.patch`` adds the REVISION case to the read
+data of ``register_file.sv``, and ``make metal-rtl`` applies it to a copy of
+``rtl/`` in ``build/metal/rtl``, as the ECO's patch is applied. That copy is
+what A1's bench, synthesis and proofs read (``designs/rx_pma_a1.json``).
+
+The layout is made on the base's routed top, taken as made, by ``make
+metal``. The stage connects spare cells of the top and routes the nets whose
+pins change, and adds, removes, moves and resizes no cell. Synthesis merges
+the read data of bit 0 with the load condition of ``reg_rdata[0]``: the gate
+that drives the register's D pin takes the read data in two shares, each in a
+term with the load net, and no net carries the read data alone. The stage
+traces that gate and ORs the match of ``0x07``, qualified by ``reg_write``
+low, into the share that only the load terms take. Because the load net
+already holds ``reg_write`` low and the load, this is ``read_data | match``
+in the load branch, and reset, the clear when the request drops and the hold
+stay those of the base. The eight address nets are taken behind their port
+buffers and ``reg_write`` low from the inverter by which the read case takes
+it. Ten spare gates do it:
+
+==========================  ======  ====================================================================
+net                         gate    function
+==========================  ======  ====================================================================
+``a1_zero_3_4``             NOR2    ``~a3 & ~a4``
+``a1_zero_5_6``             NOR2    ``~a5 & ~a6``
+``a1_zero_7``               INV     ``~a7``
+``a1_not_match_0_1``        NAND2   ``~(a0 & a1)``
+``a1_not_match_2_4``        NAND2   ``~(a2 & zero_3_4)``
+``a1_not_match_5_7``        NAND2   ``~(zero_5_6 & zero_7)``
+``a1_match_0_4``            NOR2    ``a0 & a1 & a2 & ~a3 & ~a4``
+``a1_not_write_low_match``  NAND2   ``~(match_0_4 & ~reg_write)``
+``a1_not_share``            INV     the share of the read data, inverted
+``a1_share_a1``             OAI22   the new share, ``~(~share & (not_write_low_match + not_match_5_7))``
+==========================  ======  ====================================================================
+
+A NAND2 can stand in for an OAI22 and a NOR2 for an INV, with their other
+inputs left on the tie cell. Two other forms stand behind the first: the same
+with a spare inverter on the buffered ``reg_write``, and D itself loaded as
+``D | (load & match)`` from the load net. Each gate is taken from the free
+spare nearest its inputs. The changed nets are routed on M2 and M3 only
+(``METAL_LAYERS`` in ``metal.mk``), but for a tapped net whose wires already
+reach higher, which the router would otherwise route anew. The router may
+still push a neighbouring net aside or lift a wire, so the stage tries up to
+``METAL_ATTEMPTS`` assignments of each form, bars the spare group nearest each
+net that changed too high or moved, and takes the first try that changes
+nothing above M3 and moves no other net, or else the best.
+``scripts/layer_changes.py`` compares the base's DEF with A1's layer by layer,
+and the layers that it finds unchanged are frozen in A1's sign-off settings
+(``signoff/rx_pma_a1.toml``). What the stage did on the present base is in
+*Metal step A1 on the routed top* in ``runs/``.
+
+A1's netlist for the proof, ``build/metal/synth.v``, is the patched RTL
+synthesized as the base top is. ``make metal-checks`` runs the project's own
+checks on A1's layout, and ``make test-layer-changes`` shows that the layer
+comparison finds a moved wire and via and fails on a DEF that ends early.

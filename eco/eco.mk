@@ -19,8 +19,9 @@ $(ECO)/rtl.done: $(call hashes,$(RTL) $(ECO_PATCH))
 
 # Keep the group conditions as a module of their own, so that synthesis maps
 # the sequencers' logic behind them as it did in the base and the netlist
-# update keeps those cells.
-ECO_KEEP_MODULES := port_groups
+# update keeps those cells. Keep each REVISION tie too, so that every bit
+# keeps a tie cell of its own for a later metal step.
+ECO_KEEP_MODULES := port_groups revision_tie
 
 # Synthesis runs in the ECO's folder, so that the script reads the patched
 # copy in place of rtl/.
@@ -50,7 +51,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/rx_pma/config.mk PROJECT_DIR=$(PROJECT) \
 	WORK_HOME=$(abspath $(ECO_FLOW)) FLOW_VARIANT=eco OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
-	PNR_PARTS="$(PNR_PARTS)" VIEW_DIR=$(VIEW_DIR)
+	PNR_PARTS="$(PNR_PARTS)" PNR_SETTINGS_TCL=$(PROJECT)/$(PNR_SETTINGS_TCL) VIEW_DIR=$(VIEW_DIR)
 ECO_TCL := tools/eco.tcl
 
 # Repair of the new logic, where it misses, aims at the base's routed margins
@@ -58,11 +59,14 @@ ECO_TCL := tools/eco.tcl
 ECO_SETUP_MARGIN := 12
 ECO_HOLD_MARGIN := 5
 
+# The repair with coupling counted takes the route stage's settings.
+include flow/coupling.mk
+
 # The specification's bound on cells added or moved in the top
 ECO_MOST_CELLS := 300
 SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS)
-ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) flow/route.mk flow/upper_layers_rc.tcl \
-  flow/final_report.tcl scripts/gds_pins.py
+ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) $(PNR_COUPLED_REPAIR_TCL) flow/route.mk \
+  flow/coupling.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/gds_pins.py
 
 # The ECO's netlist with scan flip-flops in the base's chains
 $(ECO)/scan.v: $(ECO)/synth.v $(BUILD)/rx_pma/final.done $(call hashes,eco/flow/scan_netlist.py scripts/scan_shift.py)
@@ -117,7 +121,7 @@ eco-views: $(ECO)/views/rx_pma.lef
 # The project's own checks, on the ECO's files in place of the base top's.
 # Outputs go to build/checks under names that end in _eco.
 ECO_CHECKS := check-scan-rx_pma_eco check-four-state-eco check-four-state-netlist-eco check-flat-timing-eco \
-  check-cell-mix-eco check-pin-order-rx_pma_eco check-ir-sum-eco
+  check-crosstalk-eco check-cell-mix-eco check-pin-order-rx_pma_eco check-ir-sum-eco
 
 .PHONY: eco-checks $(ECO_CHECKS)
 eco-checks:
@@ -164,6 +168,9 @@ check-flat-timing-eco: $(foreach level,$(CHECK_PARTITIONS),$(FLAT)/final/$(level
 	  || { grep "^flat timing:" $(ECO_FLAT)/run.log; exit 1; }
 	@grep "^flat timing:" $(ECO_FLAT)/run.log
 
+# crosstalk bound on the ECO's routed top
+$(eval $(call crosstalk_revision,eco,$(ECO)/layout.done,$(ECO_RESULTS)))
+
 # The cell mix reads a build folder of the base's partitions and the ECO's top.
 ECO_MIX := $(CHECKS)/cell_mix_eco
 check-cell-mix-eco: $(ECO)/layout.done $(foreach level,$(CHECK_PARTITIONS),build/$(level)/placed.def) $(CHECK_ABSTRACTS)
@@ -188,3 +195,23 @@ check-ir-sum-eco:
 	$(foreach level,$(CHECK_PARTITIONS),ln -s $(abspath build/signoff/$(level)) $(ECO_IR)/$(level) &&) true
 	ln -s $(abspath build/signoff/rx_pma_eco) $(ECO_IR)/rx_pma
 	python3 scripts/ir_sum.py --reports $(ECO_IR)
+
+# The exception writer must refuse a removed spare cell.
+.PHONY: test-frozen-except
+test-frozen-except:
+	@echo "== frozen exceptions from a removal list that names a spare, which must fail"
+	@mkdir -p $(BUILD)/frozen_except_bad
+	cp tests/cases/frozen_except_bad/settings.toml $(BUILD)/frozen_except_bad/settings.toml
+	@if python3 eco/flow/frozen_except.py $(BUILD)/frozen_except_bad/settings.toml \
+	  tests/cases/frozen_except_bad/removed_cells.txt > $(BUILD)/frozen_except_bad/run.log 2>&1; then \
+	  echo "frozen except: wrote a removed spare as an exception"; exit 1; \
+	fi
+	@grep -q "removed 1 spare cells" $(BUILD)/frozen_except_bad/run.log || { cat $(BUILD)/frozen_except_bad/run.log; exit 1; }
+	@echo "frozen except: refused the removed spare, as it must: $$(cat $(BUILD)/frozen_except_bad/run.log)"
+
+# Write the ECO's removed and moved base cells into its [frozen] exceptions.
+# Commit the settings after an ECO on a changed base.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO)/layout.done
+	python3 eco/flow/frozen_except.py signoff/rx_pma_eco.toml $(ECO_REPORTS)/removed_cells.txt \
+	  --moved $(ECO_REPORTS)/moved_cells.txt

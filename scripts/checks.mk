@@ -12,7 +12,7 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_ABSTRACTS := build/lane_pair/abstract/lane_pair.lef build/reorder_crossbar/abstract/reorder_crossbar.lef
 
 OWN_CHECKS := check-scan-lane_pair check-scan-reorder_crossbar check-scan-rx_pma \
-  check-four-state check-four-state-netlist check-flat-timing check-cell-mix \
+  check-four-state check-four-state-netlist check-flat-timing check-crosstalk check-cell-mix \
   check-pin-order-lane_pair check-pin-order-reorder_crossbar check-pin-order-rx_pma check-ir-sum
 
 # Run every check, and report each that fails.
@@ -93,6 +93,56 @@ check-flat-timing: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)
 	$(PNR_CMD) scripts/flat_timing.tcl > $(FLAT)/run.log 2>&1 || { grep "^flat timing:" $(FLAT)/run.log; exit 1; }
 	@grep "^flat timing:" $(FLAT)/run.log
 
+# ---------------------------------------------------------------- crosstalk
+
+# Flat timing again, with the extracted coupling capacitance counted twice
+# for setup at the slow corner and not at all for hold at the fast corner.
+# The router's noise cures are off, so nothing else bounds crosstalk.
+XTALK := $(CHECKS)/crosstalk
+XTALK_SETUP_FACTOR := 2
+XTALK_HOLD_FACTOR := 0
+
+xtalk_env = OUT=$(1) PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) NETLISTS="$(2)" PARASITICS="$(3)" \
+	COUPLING_SETUP=$(XTALK_SETUP_FACTOR) COUPLING_HOLD=$(XTALK_HOLD_FACTOR) \
+	SRAM_LEF=$(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+
+# Run both modes of one revision: output folder, netlists, parasitics. The
+# constraints read the mode when they are read, so each mode is a session.
+xtalk_run = mkdir -p $(1); status=0; \
+	for mode in func shift; do \
+	  $(call xtalk_env,$(1),$(2),$(3)) MODE=$$mode SDC_FILE=constraints/rx_pma.sdc \
+	  $(PNR_CMD) scripts/crosstalk.tcl > $(1)/$$mode.log 2>&1 || status=1; \
+	  grep "^crosstalk:" $(1)/$$mode.log || tail -5 $(1)/$$mode.log; \
+	done; \
+	exit $$status
+
+.PHONY: check-crosstalk
+check-crosstalk: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)
+	@echo "== crosstalk bound on flat timing, $(FLAT_STAGE) levels"
+	@$(call xtalk_run,$(XTALK)/base,$(call flat_list,$(FLAT_LEVELS),v),$(call flat_list,$(FLAT_LEVELS),spef))
+
+# Another revision of the routed top beside the base's partitions: its name,
+# the file that its layout stage writes last, and its flow results.
+xtalk_list = $(foreach level,$(CHECK_PARTITIONS),$(level) $(FLAT)/final/$(level).$(2)) rx_pma $(1)/rx_pma.$(2)
+
+define crosstalk_revision
+$(XTALK)/$(1)/rx_pma.spef: $(2) scripts/level_parasitics.tcl
+	@echo "== final netlist and parasitics of the $(1) revision's rx_pma"
+	@mkdir -p $$(@D)
+	LEVEL=rx_pma OUT=$$(@D) STAGE=final PLATFORM_DIR=$$(CHECK_PLATFORM) VT="$$(VT)" \
+	EXTRA_LEFS="$$(EXTRA_LEFS_rx_pma)" EXTRA_LIBS="$$(EXTRA_LIBS_rx_pma)" \
+	DB=$(3)/6_final.odb SDC_FILE=constraints/rx_pma.sdc \
+	$$(PNR_CMD) -threads $$(THREADS) scripts/level_parasitics.tcl > $$(@D)/rx_pma.log 2>&1 || { tail -20 $$(@D)/rx_pma.log; exit 1; }
+
+.PHONY: check-crosstalk-$(1)
+check-crosstalk-$(1): $(foreach level,$(CHECK_PARTITIONS),$(FLAT)/final/$(level).spef) $(XTALK)/$(1)/rx_pma.spef
+	@echo "== crosstalk bound on flat timing, $(1) revision"
+	@$$(call xtalk_run,$(XTALK)/$(1)/run,$$(call xtalk_list,$(XTALK)/$(1),v),$$(call xtalk_list,$(XTALK)/$(1),spef))
+endef
+
+# the metal-only revision A1, on the routed base top
+$(eval $(call crosstalk_revision,metal,build/metal/final/rx_pma.def,build/metal/flow/results/asap7/rx_pma/metal))
+
 # ---------------------------------------------------------------- floorplan targets
 
 .PHONY: check-cell-mix check-pin-order-lane_pair check-pin-order-reorder_crossbar check-pin-order-rx_pma
@@ -120,6 +170,58 @@ check-ir-sum:
 	@echo "== static IR drop of the levels added up"
 	python3 scripts/ir_sum.py --reports build/signoff
 
+# ---------------------------------------------------------------- power trace
+
+# The top's clock and register power by class, on the layout, parasitics and
+# activity of the sign-off's power check in POWER_BUILD. POWER_BEFORE names an
+# earlier build folder to compare with.
+POWER_BUILD ?= build
+POWER_BEFORE ?=
+POWER_LABEL ?= $(POWER_BUILD)
+POWER_BEFORE_LABEL ?= $(POWER_BEFORE)
+POWER_TRACE := $(CHECKS)/power_trace
+TIMER := openroad -exit -no_splash -no_init
+
+power_trace_run = @echo "== clock and register power of rx_pma in $(1)"; \
+	mkdir -p $(2); \
+	SIGNOFF=$(1)/signoff/rx_pma OUT=$(2) PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) \
+	CLOCK_PORTS="clk reg_clk" $(TIMER) scripts/power_trace.tcl 2>&1 | tee $(2)/run.log | grep "^power trace:"; \
+	grep -q "^power trace: wrote" $(2)/run.log
+
+.PHONY: power-trace
+power-trace:
+	$(call power_trace_run,$(POWER_BUILD),$(POWER_TRACE)/after)
+	$(if $(POWER_BEFORE),$(call power_trace_run,$(POWER_BEFORE),$(POWER_TRACE)/before))
+	python3 scripts/power_trace.py $(POWER_TRACE)/after/power_trace.tsv $(POWER_BUILD)/signoff/rx_pma/report.json \
+	  --label "$(POWER_LABEL)" $(if $(POWER_BEFORE),--before $(POWER_TRACE)/before/power_trace.tsv $(POWER_BEFORE)/signoff/rx_pma/report.json --before-label "$(POWER_BEFORE_LABEL)") \
+	  > $(POWER_TRACE)/summary.txt || { cat $(POWER_TRACE)/summary.txt; exit 1; }
+	@cat $(POWER_TRACE)/summary.txt
+
+# The trace must fail where its inputs are missing and where its groups do not
+# add up to the sign-off's figures.
+POWER_BAD := tests/cases/power_trace_bad
+
+.PHONY: test-power-trace
+test-power-trace:
+	@mkdir -p $(POWER_TRACE)/bad
+	@echo "== the power trace on bad inputs, each of which it must fail"
+	@failed=0; \
+	if SIGNOFF=$(POWER_BAD) OUT=$(POWER_TRACE)/bad PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) \
+	  CLOCK_PORTS="clk reg_clk" $(TIMER) scripts/power_trace.tcl > $(POWER_TRACE)/bad/missing.log 2>&1 \
+	  || ! grep -q "FAIL missing input" $(POWER_TRACE)/bad/missing.log; then \
+	  echo "power_trace_missing: missed its bad input"; failed=$$((failed + 1)); \
+	else \
+	  echo "power_trace_missing: failed the bad input, as it must: $$(grep -m1 FAIL $(POWER_TRACE)/bad/missing.log)"; \
+	fi; \
+	if python3 scripts/power_trace.py $(POWER_BAD)/power_trace.tsv $(POWER_BAD)/report.json > $(POWER_TRACE)/bad/groups.log 2>&1 \
+	  || ! grep -q "FAIL .* group" $(POWER_TRACE)/bad/groups.log; then \
+	  echo "power_trace_groups: missed its bad input"; failed=$$((failed + 1)); \
+	else \
+	  echo "power_trace_groups: failed the bad input, as it must: $$(grep -m1 FAIL $(POWER_TRACE)/bad/groups.log)"; \
+	fi; \
+	echo "$$((2 - failed)) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # ---------------------------------------------------------------- failing cases
 
 # Each check must fail on its bad input in tests/cases.
@@ -130,6 +232,8 @@ test-own-checks: build/lane_pair/placed.def $(foreach level,$(CHECK_LEVELS),$(FL
 	@mkdir -p $(BAD)
 	@echo "== the project's own checks on bad inputs, each of which they must fail"
 	python3 tests/cases/scan_bad/cut_chain.py build/lane_pair/place/lane_pair.v $(BAD)/scan_cut.v
+	@mkdir -p $(BAD)/grounded
+	python3 tests/cases/crosstalk_bad/ground_couplings.py $(FLAT_LEVELS)/rx_pma.spef $(BAD)/grounded/rx_pma.spef
 	@failed=0; \
 	expect_fail() { \
 	  name=$$1; pattern=$$2; shift 2; \
@@ -148,10 +252,23 @@ test-own-checks: build/lane_pair/placed.def $(foreach level,$(CHECK_LEVELS),$(FL
 	  SDC_FILE=tests/cases/flat_timing_bad/late_ready.sdc $(PNR_CMD) scripts/flat_timing.tcl; \
 	expect_fail flat_timing_ideal "FAIL (setup|hold) fails" env $(call flat_env,$(BAD)/flat_ideal,$(call flat_list,$(FLAT_LEVELS),spef)) \
 	  SDC_FILE=tests/cases/flat_timing_bad/ideal_ports.sdc $(PNR_CMD) scripts/flat_timing.tcl; \
+	expect_fail crosstalk_grounded "FAIL no coupling capacitance" env MODE=func \
+	  $(call xtalk_env,$(BAD)/crosstalk_grounded,$(call flat_list,$(FLAT_LEVELS),v),$(subst $(FLAT_LEVELS)/rx_pma.spef,$(BAD)/grounded/rx_pma.spef,$(call flat_list,$(FLAT_LEVELS),spef))) \
+	  SDC_FILE=constraints/rx_pma.sdc $(PNR_CMD) scripts/crosstalk.tcl; \
+	expect_fail crosstalk_late "FAIL the read loop fails" env MODE=func \
+	  $(call xtalk_env,$(BAD)/crosstalk_late,$(call flat_list,$(FLAT_LEVELS),v),$(call flat_list,$(FLAT_LEVELS),spef)) \
+	  SDC_FILE=tests/cases/flat_timing_bad/late_ready.sdc $(PNR_CMD) scripts/crosstalk.tcl; \
 	expect_fail cell_mix "FAIL over 28%" python3 scripts/cell_mix.py --build tests/cases/slvt_bad --platform $(CHECK_PLATFORM) \
 	  --lef tests/cases/slvt_bad/partitions.lef; \
 	expect_fail pin_order "FAIL .*order" python3 scripts/pin_order.py bad --def tests/cases/pin_order_bad/layout.def \
 	  --pins tests/cases/pin_order_bad/pins.csv; \
 	expect_fail ir_sum "FAIL over 3.0%" python3 scripts/ir_sum.py --reports tests/cases/ir_bad; \
-	echo "$$((8 - failed)) passed, $$failed failed"; \
+	echo "$$((10 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The top's placed cells by class, from its stage databases
+.PHONY: cell-classes-rx_pma
+cell-classes-rx_pma: build/rx_pma/final.done
+	@mkdir -p $(CHECKS)
+	python3 scripts/cell_classes.py rx_pma $(call results,rx_pma) --platform $(PLATFORM_DIR) --pnr $(PNR_EXE) \
+	  $(addprefix --extra-lef ,$(EXTRA_LEFS_rx_pma)) --keep $(CHECKS)/cell_classes | tee $(CHECKS)/cell_classes.txt

@@ -20,88 +20,61 @@ except = [
   "u_register_port.u_config_crossing.clear_stall_held*",
   "u_register_port.u_register_file.clear_stall_word*",
   # removed cells: written by eco/flow/frozen_except.py from the ECO's removed_cells.txt
-  "_07926_",
-  "_07927_",
-  "_08061_",
-  "_08062_",
-  "_08065_",
-  "_08066_",
-  "_08067_",
-  "_08074_",
-  "_08075_",
-  "_08080_",
-  "_08081_",
+  "_07937_",
+  "_07938_",
+  "_08064_",
+  "_08069_",
   "_08082_",
-  "_08085_",
-  "_08086_",
-  "_08087_",
-  "_08090_",
-  "_08091_",
-  "_08092_",
-  "_08095_",
+  "_08089_",
   "_08096_",
   "_08097_",
   "_08100_",
   "_08101_",
   "_08102_",
+  "_08103_",
   "_08105_",
-  "_08435_",
-  "_08492_",
-  "_08494_",
-  "_08496_",
-  "_08497_",
-  "_08498_",
-  "_08499_",
-  "_08500_",
-  "_08501_",
-  "_08502_",
-  "_08503_",
-  "_08504_",
-  "_08518_",
-  "_08546_",
-  "_08592_",
-  "_08610_",
-  "_08626_",
-  "_08628_",
-  "_08631_",
-  "_08632_",
-  "_08635_",
-  "_08638_",
-  "_08639_",
-  "_08641_",
-  "_08642_",
-  "_08644_",
-  "_08645_",
-  "_08648_",
-  "_08651_",
-  "_08652_",
-  "_08653_",
-  "_08654_",
-  "_08656_",
-  "_08658_",
-  "_08660_",
-  "_08661_",
+  "_08106_",
+  "_08107_",
+  "_08108_",
+  "_08110_",
+  "_08111_",
+  "_08112_",
+  "_08113_",
+  "_08115_",
+  "_08116_",
+  "_08117_",
+  "_08118_",
+  "_08120_",
+  "_08121_",
+  "_08122_",
+  "_08123_",
+  "_08125_",
+  "_08126_",
+  "_08361_",
+  "_08362_",
+  "_08434_",
+  "_08449_",
+  "_08527_",
+  "_08528_",
+  "_08529_",
+  "_08530_",
+  "_08531_",
+  "_08532_",
+  "_08533_",
+  "_08534_",
   "_08662_",
-  "_08664_",
-  "_08666_",
-  "_08667_",
-  "_08668_",
-  "_08669_",
-  "_08672_",
-  "hold7226",
-  "load_slew7115",
-  "remap7070",
-  "remap7072",
-  "remap7073",
-  "remap7076",
-  "remap7078",
-  "remap7079",
-  "remap7080",
-  "remap7081",
-  "remap7091",
-  "remap7094",
-  "remap7095",
-  "remap7096",
+  "_08663_",
+  "_08677_",
+  "_08678_",
+  "_08680_",
+  "_08693_",
+  "_08694_",
+  "_08696_",
+  "load_slew7023",
+  "remap6984",
+  "remap6985",
+  "remap6986",
+  "remap6987",
   # end of the removed cells
 ]
 reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes without moving any other cell"

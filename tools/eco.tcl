@@ -65,7 +65,7 @@ set orients [dict create]
 set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  dict set base_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getPlacementStatus] [$master getType]]
+  dict set base_cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getPlacementStatus] [$master getType] [$inst isDoNotTouch]]
   dict set orients [$inst getName] [$inst getOrient]
   if {[$master getType] eq "CORE_SPACER"} {
     incr fill
@@ -94,6 +94,23 @@ dict for {name entry} $base_cells {
     lappend unused $name
   }
 }
+# The base's spare cells stay for later metal steps. The new netlist names
+# every one of them, so an update that removes one is an error.
+set spares 0
+set lost_spares {}
+dict for {name entry} $base_cells {
+  if {[string match spare_* $name]} {
+    incr spares
+    if {[$block findInst $name] eq "NULL"} {
+      lappend lost_spares $name
+    }
+  }
+}
+if {[llength $lost_spares] > 0} {
+  error "eco: the netlist update removed [llength $lost_spares] spare cells: [lrange [lsort $lost_spares] 0 4]"
+}
+note "spares: all $spares spare cells of the base kept"
+
 set listing [open $reports/removed_cells.txt w]
 foreach name [lsort $unused] {
   puts $listing $name
@@ -232,8 +249,9 @@ foreach inst [$block getInsts] {
   if {![dict exists $base_cells [$inst getName]]} {
     continue
   }
+  # Pass over the spare flip-flops, whose scan enable is their own held tie.
   set enable [$inst findITerm SE]
-  if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
+  if {$enable ne "NULL" && [$enable getNet] ne "NULL" && ![[$enable getNet] isDoNotTouch]} {
     lappend enables [list [$enable getNet] {*}[$inst getLocation]]
   }
 }
@@ -289,6 +307,54 @@ if {$setup < 0 || $hold < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning
   set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
   note "sized: setup [format %.1f [worst_slack -max]] ps"
+
+  # Swap the base's own cells on the paths that still miss for faster ones of
+  # the same footprint, so that none of them moves and none counts against
+  # the bound. The ECO's group logic lands behind base gates that the base
+  # never needed fast, and their delay is what sizing the new cells cannot
+  # recover.
+  if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+    set released {}
+    foreach cell [get_fanin -to $ends -only_cells -flat] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || ![$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {!$clock_cell} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+        lappend released $inst
+      }
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -match_cell_footprint -skip_buffering \
+      -skip_gate_cloning -skip_pin_swap -skip_cell_moves
+    foreach inst $released {
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus LOCKED
+    }
+    set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
+    set swapped 0
+    foreach inst $released {
+      if {[[$inst getMaster] getName] ne [lindex [dict get $base_cells [$inst getName]] 0]} {
+        incr swapped
+      }
+    }
+    note "base cells: $swapped of [llength $released] on [llength $ends] late ends swapped in place: setup [format %.1f [worst_slack -max]] ps"
+  }
   repair_design
   set edit [follow_edits -detailed -extract_args "-ext_model_file $rules"]
   if {[worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
@@ -301,6 +367,18 @@ if {$setup < 0 || $hold < 0} {
   }
   note "repaired: $edit"
 }
+
+# Repair what misses with coupling counted, as the levels' route stage does.
+# Nets are lifted and spaced and new drivers sized before any cell is added,
+# since every repeater counts against the bound, and the base's cells stay
+# held.
+source [file join [file dirname [info script]] coupled_repair.tcl]
+set ::coupled_log $summary
+set coupled_spef $results/coupled.spef
+set coupled_changes [repair_coupled_setup $coupled_spef $::env(COUPLED_SETUP_MARGIN) \
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
+file delete $coupled_spef
+note "coupled repair: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
 global_route -end_incremental
 
 # Fill the gaps again, and give the base's cells back their status.
@@ -309,7 +387,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $base_cells $name]} {
     $inst setPlacementStatus [lindex [dict get $base_cells $name] 2]
-    $inst setDoNotTouch 0
+    $inst setDoNotTouch [lindex [dict get $base_cells $name] 4]
   }
 }
 
@@ -356,6 +434,11 @@ dict for {name entry} $base_cells {
 }
 note "cells: [llength $added] added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized"
 note "fill: $fill_changed fill cells differ from the base's"
+set listing [open $reports/moved_cells.txt w]
+foreach name [lsort $moved] {
+  puts $listing $name
+}
+close $listing
 set listing [open $reports/eco_cells.txt w]
 foreach {kind names} [list added $added removed $removed moved $moved resized $resized] {
   foreach name $names {

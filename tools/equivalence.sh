@@ -49,6 +49,14 @@ body = re.sub(r"\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", 
 open(target, "w").write(text.split(f"module {top}", 1)[0] + f"module {top}" + head + body)
 EOF
 
+# clocks of the level, from its constraints
+clocks=$(sed -n 's/^create_clock .*\[get_ports \([A-Za-z_0-9]*\)\].*/\1/p' "constraints/$level.sdc")
+if [ -z "$clocks" ]; then
+  echo "equivalence: constraints/$level.sdc creates no clock"
+  exit 1
+fi
+clock_list=$(printf "'%s', " $clocks | sed 's/, $//')
+
 echo "equivalence: job"
 {
   echo "input_paths:"
@@ -62,7 +70,12 @@ echo "equivalence: job"
   echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
-  echo "clock: ['clk']"
+  echo "clock: [$clock_list]"
+  # With several clocks the checker's control rule stops the proof, so it
+  # is turned off. Glitches and crossings are then left to the sign-off.
+  if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
+    echo "control_rule: off"
+  fi
   echo "constants: {scan_en: 0}"
   echo "hints: ['in/stages']"
   echo "threads: $threads"

@@ -14,6 +14,7 @@ FLOP = re.compile(r"^(\s*)DFFHQNx(\d)_ASAP7_75t_(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);
 TIE = re.compile(r"^\s*TIELOx1_ASAP7_75t_\w+\s+\S+\s*\(\s*\.L\(\s*(scan_out\[\d+\])\s*\)\s*\);\n", re.M)
 GATE = re.compile(r"^(\s*\w+_ASAP7_75t_\w+\s+)(_\d+_)\s", re.M)
 CLOCK_THROUGH = {"ICG": "CLK", "BUF": "A"}
+SPARE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(spare_\w+)\s*\((.*?)\);", re.S | re.M)
 
 
 def base_chains(path, top):
@@ -53,6 +54,41 @@ def base_chains(path, top):
 
 def pins_of(connections):
     return {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections)}
+
+
+def ports_and_drivers(body):
+    """Port names of a module, and the cell that drives each net through Y or GCLK"""
+    ports = set()
+    for kind, names in re.findall(r"^\s*(input|output)\s*(?:\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+        ports.update(name.strip() for name in names.split(","))
+    drivers = {}
+    for master, connections in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\S+)\s*\((.*?)\);", body, re.S | re.M):
+        pins = pins_of(connections)
+        for pin in ("GCLK", "Y"):
+            if pin in pins:
+                drivers[pins[pin]] = (master, pins)
+    return ports, drivers
+
+
+def base_spares(path, top):
+    """Spare cells of the base, each spare flip-flop on its clock port"""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(rf"^module\s+{top}\s*\(.*?^endmodule", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"scan netlist: FAIL {path} has no module {top}")
+    body = match.group(0)
+    ports, drivers = ports_and_drivers(body)
+    spares = []
+    for master, name, connections in SPARE.findall(body):
+        pins = pins_of(connections)
+        if "CLK" in pins:
+            port = clock_port(pins["CLK"], drivers, ports)
+            if port is None:
+                raise SystemExit(f"scan netlist: FAIL no clock port found behind the spare {name}")
+            pins["CLK"] = port
+        spares.append((master, name, pins))
+    return spares
 
 
 def clock_port(net, drivers, ports):
@@ -100,15 +136,7 @@ def main():
         print(f"scan netlist: FAIL {args.synth} has no module {args.top}")
         return 1
     body = match.group(0)
-    ports = set()
-    for kind, names in re.findall(r"^\s*(input|output)\s*(?:\[\d+:\d+\])?\s*([^;]+);", body, re.M):
-        ports.update(name.strip() for name in names.split(","))
-    drivers = {}
-    for master, connections in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\S+)\s*\((.*?)\);", body, re.S | re.M):
-        pins = pins_of(connections)
-        for pin in ("GCLK", "Y"):
-            if pin in pins:
-                drivers[pins[pin]] = (master, pins)
+    ports, drivers = ports_and_drivers(body)
     flops = {}
     for flop in FLOP.finditer(body):
         name = flop.group(4).lstrip("\\").strip()
@@ -195,6 +223,19 @@ def main():
     if tied != set(last):
         print(f"scan netlist: FAIL scan outputs without a tie cell to replace: {sorted(set(last) - tied)}")
         return 1
+
+    # Carry the base's spare cells over unchanged, so that the netlist update
+    # keeps them where they stand.
+    spares = base_spares(args.base, args.top)
+    declared = set(re.findall(r"^\s*wire\s*(?:\[\d+:\d+\])?\s*(\S+)\s*;", new_body, re.M)) | ports
+    wires = sorted({net for _, _, pins in spares for net in pins.values() if net and net not in declared})
+    lines = ["", "  // spare cells of the base"]
+    lines += [f"  wire {net};" for net in wires]
+    for master, name, pins in spares:
+        connections = ", ".join(f".{pin}({net})" for pin, net in pins.items())
+        lines.append(f"  {master} {name} ({connections});")
+    if spares:
+        new_body = re.sub(r"\nendmodule\s*$", "\n".join(lines) + "\nendmodule", new_body)
     with open(args.out, "w") as handle:
         handle.write(text.replace(body, new_body))
 
@@ -206,7 +247,8 @@ def main():
         for name in removed:
             handle.write(f"removed {name}\n")
     print(f"scan netlist: {len(flops)} scan flip-flops, {len(added)} new, {len(removed)} removed, "
-          f"longest chain {max(len(names) for names in kept.values())}, written to {args.out}")
+          f"longest chain {max(len(names) for names in kept.values())}, {len(spares)} spare cells of the base, "
+          f"written to {args.out}")
     return 0
 
 
