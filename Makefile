@@ -101,7 +101,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk PROJECT_DIR=$(PROJECT) \
 	WORK_HOME=$(PROJECT)/$(call flow_dir,$(1)) OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
-	PNR_PARTS="$(PNR_PARTS)" VIEW_DIR=$(VIEW_DIR)
+	PNR_PARTS="$(PNR_PARTS)" PNR_SETTINGS_TCL=$(PROJECT)/$(PNR_SETTINGS_TCL) VIEW_DIR=$(VIEW_DIR) \
+	REPAIR_TIMING_ARGS="$(PNR_REPAIR_TIMING_ARGS_$(1))" ROUTED_HOLD_ARGS="$(PNR_ROUTED_HOLD_ARGS_$(1))"
 
 # Setup repair after placement, on ideal clocks. The top leaves it out: before
 # its tree the top times its partitions' outputs from the ideal clock edge,
@@ -113,8 +114,8 @@ PLACE_SETUP_REPAIR_lane_pair := 1
 PLACE_SETUP_REPAIR_reorder_crossbar := 1
 PLACE_SETUP_REPAIR_rx_pma := 0
 
-FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl flow/cells.mk flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
-PLACE_FILES = flow/scan_stitch.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
+FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl $(PNR_SETTINGS_TCL) flow/cells.mk flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/spares.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
 
 # Outlines follow the synthesized area of both partitions, and one partition
 # height holds the top to its aspect ratio. Each sizes.mk changes only when
@@ -129,7 +130,7 @@ $(BUILD)/sizes.done: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/synth.v) \
 $(SIZES): $(BUILD)/sizes.done ;
 
 define layout_rules
-SETTINGS_layout-$(1) := $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(THREADS) | $(PNR_EXE) | $(PLACE_SETUP_REPAIR_$(1))
+SETTINGS_layout-$(1) := $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(THREADS) | $(PNR_EXE) | $(PLACE_SETUP_REPAIR_$(1)) | $(PNR_REPAIR_TIMING_ARGS_$(1)) | $(PNR_ROUTED_HOLD_ARGS_$(1))
 
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/sizes.mk $(call hashes,flow/$(1)/config.mk flow/pins/$(1).csv constraints/$(1).sdc $(FLOORPLAN_FILES) tools/tools.mk) $(call setting,layout-$(1)) $(FLOORPLAN_DEPS_$(1))
@@ -157,6 +158,7 @@ $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/place.done
 	cp $(BUILD)/$(1)/place/$(1).def $$@
 	python3 scripts/check_floorplan.py $(1) --placed $$@ --floorplan $(BUILD)/$(1)/floorplan.def \
 	  --config flow/$(1)/config.mk --pins flow/pins/$(1).csv --platform $(PLATFORM_DIR) \
+	  --spares-report $(call reports,$(1))/spares.txt \
 	  $(addprefix --extra-lef ,$(EXTRA_LEFS_$(1))) | tee $(BUILD)/$(1)/check_floorplan.log
 
 .PHONY: floorplan-$(1) place-$(1)
@@ -188,7 +190,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
 CTS_FILES_rx_pma = flow/rx_pma/cts_post.tcl
 GRT_FILES = flow/route.mk flow/grt_pre.tcl
-ROUTE_FILES = flow/route.mk $(PNR_POST_ROUTE_TCL)
+ROUTE_FILES = flow/route.mk flow/coupling.mk $(PNR_POST_ROUTE_TCL) $(PNR_COUPLED_REPAIR_TCL)
 FINAL_FILES = flow/route.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/route_summary.py scripts/gds_pins.py
 
 # corners of the final reports and the partitions' views
@@ -263,23 +265,29 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # ---------------------------------------------------------------- ECO
 
 include eco/eco.mk
+include eco/metal.mk
+
+# ---------------------------------------------------------------- bench
+
+include tb/bench.mk
 
 # ---------------------------------------------------------------- hand-off
 
-# For each revision of the top: GDS, abstract, Liberty of each corner, netlist,
-# parasitics of each corner, the constraints of each mode written out plain,
-# the team's pin-order file, and the pin-order files of the south edge for the
-# SerDes wrapper and the RS-FEC neighbor. The kit has one set of RC rules for
-# every corner, so the three parasitics files are one extraction. The views are
-# then read back against each other.
+# For each build of the top (base, ECO revision and metal step A1): GDS,
+# abstract, Liberty of each corner, netlist, parasitics of each corner, the
+# constraints of each mode written out plain, the team's pin-order file, and
+# the pin-order files of the south edge for the SerDes wrapper and the RS-FEC
+# neighbor. The kit has one set of RC rules for every corner, so the three
+# parasitics files are one extraction. The views are then read back against
+# each other.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := flow/write_sdc.tcl flow/pins/rx_pma.csv scripts/check_handoff.py
 HANDOFF_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# revision, its results, final and views folders
+# build, its results, final and views folders
 define handoff_rules
 $(HANDOFF)/$(1).done: $(4)/rx_pma.lef $(call hashes,$(HANDOFF_FILES))
-	@echo "== hand-off views of the $(1) revision"
+	@echo "== hand-off views of the $(1) build"
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(3)/rx_pma.gds $(3)/rx_pma.v $(4)/rx_pma.lef $(HANDOFF)/$(1)/
@@ -298,10 +306,11 @@ $(HANDOFF)/$(1).done: $(4)/rx_pma.lef $(call hashes,$(HANDOFF_FILES))
 endef
 $(eval $(call handoff_rules,base,$(call results,rx_pma),$(BUILD)/rx_pma/final,$(BUILD)/rx_pma/views))
 $(eval $(call handoff_rules,eco,$(ECO_RESULTS),$(ECO)/final,$(ECO)/views))
+$(eval $(call handoff_rules,a1,$(METAL_RESULTS),$(METAL)/final,$(METAL)/views))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/base.done $(HANDOFF)/eco.done
-	@echo "== hand-off views of both revisions in $(HANDOFF)"
+handoff: $(HANDOFF)/base.done $(HANDOFF)/eco.done $(HANDOFF)/a1.done
+	@echo "== hand-off views of every build in $(HANDOFF)"
 
 # The read-back must fail on a hand-off whose views disagree.
 HANDOFF_BAD := $(BUILD)/handoff_bad
@@ -324,7 +333,7 @@ test-handoff-check:
 
 # Each level's routed layout without its power grid and fill, and the
 # crossbar's congestion after global routing, for the documents
-PICTURES := $(foreach level,$(LEVELS),doc/images/$(level).png) doc/images/crossbar_congestion.png
+PICTURES := $(foreach level,$(LEVELS),doc/images/$(level).png) doc/images/crossbar_congestion.png doc/images/rx_pma_spares.png
 CROSSBAR_DIE = $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/reorder_crossbar/final/reorder_crossbar.def)
 
 .PHONY: pictures
@@ -334,31 +343,40 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 	done
 	python3 scripts/congestion_map.py $(call reports,reorder_crossbar)/congestion.rpt \
 	  --die $(CROSSBAR_DIE) -o doc/images/crossbar_congestion.png
+	python3 scripts/spares_map.py $(BUILD)/rx_pma/final/rx_pma.def $(addprefix --lef ,$(ABSTRACTS)) \
+	  -o doc/images/rx_pma_spares.png
 
 # ---------------------------------------------------------------- sign-off
 
-# Every level and the ECO again from nothing, partitions first, then the top,
-# then the ECO on the top's routed database. Then the sign-off of each, one at
-# a time as each takes up to 36 GB, and the project's own checks of both
-# revisions. An ECO that fails leaves the base's sign-off to run, and fails
-# its own.
-SIGNOFF_CONFIGS := lane_pair reorder_crossbar rx_pma rx_pma_eco
+# Every level, the ECO and A1 again from nothing, partitions first, then the
+# top, then the ECO and the metal step on the top's routed database. Then the
+# sign-off of each, one at a time as each takes up to 36 GB, and the project's
+# own checks of every build. An ECO or metal step that fails leaves the base's
+# sign-off to run, and fails its own.
+SIGNOFF_CONFIGS := lane_pair reorder_crossbar rx_pma rx_pma_eco rx_pma_a1
+
+# Options of each sign-off run (--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-layouts
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(BUILD)/sizes.done $(BUILD)/sizes.txt
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(METAL) $(BUILD)/sizes.done $(BUILD)/sizes.txt
 	$(MAKE) --no-print-directory signoff-layouts
 	status=0; \
 	echo "== ECO on the routed top"; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	echo "== metal step A1 on the routed top"; \
+	$(MAKE) --no-print-directory metal || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== sign-off of $$config"; \
-	  signoff run signoff/$$config.toml || status=1; \
+	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	echo "== own checks"; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "== own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	echo "== own checks of A1"; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
 	exit $$status
 
 signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
@@ -379,7 +397,8 @@ equivalence-$(1): $(BUILD)/$(1)/equivalence.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
-# The floorplan check must fail on a layout that breaks its rules.
+# The floorplan check must fail on a layout that breaks its rules, and on
+# spare cells that are missing, untied or astray.
 .PHONY: test-floorplan-check
 test-floorplan-check:
 	@echo "== floorplan check on a bad layout, which it must fail"
@@ -390,6 +409,21 @@ test-floorplan-check:
 	else \
 	  echo "floorplan check: failed the bad layout, as it must"; \
 	fi
+	@echo "== floorplan check on bad spare cells, which it must fail on each fault"
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py spares_bad --placed tests/cases/spares_bad/layout.def \
+	  --floorplan tests/cases/spares_bad/layout.def --config tests/cases/spares_bad/config.mk \
+	  --pins tests/cases/spares_bad/pins.csv --platform $(PLATFORM_DIR) \
+	  --spares-report tests/cases/spares_bad/spares.txt > $(BUILD)/spares_bad.log 2>&1; then \
+	  echo "floorplan check: passed bad spare cells"; exit 1; \
+	fi
+	@for fault in "FAIL  2 spare groups" "FAIL  every spare group holds its NOR2x1" \
+	  "FAIL  every input of a spare cell is on its own tie cell (1 not" \
+	  "FAIL  every spare cell lies in the core, clear of the macros"; do \
+	  grep -qF "$$fault" $(BUILD)/spares_bad.log || { echo "floorplan check: missed $$fault"; cat $(BUILD)/spares_bad.log; exit 1; }; \
+	  echo "floorplan check: $$(grep -F "$$fault" $(BUILD)/spares_bad.log)"; \
+	done
+	@echo "floorplan check: failed the bad spare cells on each fault, as it must"
 
 # CI: the slice through placement with its checks and proof, and the
 # floorplan check's own test

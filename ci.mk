@@ -4,11 +4,12 @@ CI_OUT = $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES := 8
 
-# function checks of every level and of the ECO revision, on its patched RTL
+# function checks of every level, of the ECO revision and of A1, on their
+# patched RTL
 .PHONY: ci-function
-ci-function: eco-rtl
+ci-function: eco-rtl metal-rtl
 	@mkdir -p $(CI_OUT)
-	for config in $(LEVELS) rx_pma_eco; do \
+	for config in $(LEVELS) rx_pma_eco rx_pma_a1; do \
 	  echo "== sign-off checks $(CI_CHECKS) of $$config"; \
 	  signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config || exit 1; \
 	done
@@ -25,5 +26,5 @@ ci-early: place-lane_pair synth-reorder_crossbar synth-rx_pma
 	done
 
 .PHONY: ci
-ci: ci-function ci-place ci-early test-handoff-check
+ci: ci-function ci-place ci-early test-handoff-check test-frozen-except test-power-trace test-layer-changes
 	@echo "== ci passes"
