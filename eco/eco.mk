@@ -62,9 +62,21 @@ ECO_HOLD_MARGIN := 5
 # The repair with coupling counted takes the route stage's settings.
 include flow/coupling.mk
 
+# The repeater that the stage puts behind a held driver, a partition's output
+# pin or a held base gate, where a late path with coupling counted leaves it
+# onto a long net: strong enough for the 50 fF of a lock flag's run to the
+# read control, in the threshold of the port buffers before it.
+export ECO_HELD_REPEATER := BUFx6f_ASAP7_75t_SL
+
+# The margin in ps of the stage's steps against crosstalk after its repair
+# with coupling counted, in its own timing. That timing reads the partitions
+# through their views, and the crosstalk bound, flat, read the same ECO
+# 11.2 ps worse (+5.5 ps own, -5.7 ps flat).
+export ECO_COUPLED_MARGIN := 20
+
 # The specification's bound on cells added or moved in the top
 ECO_MOST_CELLS := 300
-SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS)
+SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(ECO_HELD_REPEATER) | $(ECO_COUPLED_MARGIN)
 ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) $(PNR_COUPLED_REPAIR_TCL) flow/route.mk \
   flow/coupling.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/gds_pins.py
 

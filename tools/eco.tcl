@@ -375,10 +375,121 @@ if {$setup < 0 || $hold < 0} {
 source [file join [file dirname [info script]] coupled_repair.tcl]
 set ::coupled_log $summary
 set coupled_spef $results/coupled.spef
+
+# Repeaters behind the held drivers of late paths with coupling counted. A
+# partition's output buffer is sized for the load that the partition's
+# constraints give its port, and in the top the slices' lock flags run 130 to
+# 150 um to the read control, where the ECO's group logic lands behind held
+# base gates of drive 1. With coupling counted twice the slews of those
+# drivers slow the gates after them most, and the repair above neither sizes
+# nor buffers a held cell. Where a late path leaves a partition onto a net of
+# at least COUPLED_HOP_LENGTH, or a held base gate weaker than COUPLED_DRIVE
+# onto a net of at least COUPLED_LIFT_LENGTH, a repeater is put on that net
+# at its driver, so that the held driver sees a stub and the repeater drives
+# the wire; the driver itself is not changed. Each round is taken back if
+# setup with coupling counted, or setup with it counted once below its
+# margin, comes out worse.
+proc repair_held_drivers {spef margin plain_margin base_cells rounds} {
+  set rules "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  set done [dict create]
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    read_plain_parasitics
+    set plain_setup [worst_slack -max -corner slow]
+    read_coupled_parasitics $spef
+    set setup [worst_slack -max -corner slow]
+    if {$setup >= $margin} {
+      note [format "held drivers: round %d, setup %.1f ps with coupling counted, none to repair" $round $setup]
+      break
+    }
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          set shortest $::env(COUPLED_HOP_LENGTH)
+        } elseif {[dict exists $base_cells $name] && [$inst isDoNotTouch] && ![string match spare_* $name]
+                  && ![$master isSequential] && [lindex [cell_drive [$master getName]] 1] ne ""
+                  && [lindex [cell_drive [$master getName]] 1] < $::env(COUPLED_DRIVE)} {
+          set shortest $::env(COUPLED_LIFT_LENGTH)
+        } else {
+          continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[dict exists $done [$db_net getName]] || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set length [tcl::mathop::+ 0 {*}[dict values [wire_lengths $db_net]]]
+        if {$length >= $shortest} {
+          dict set nets [$db_net getName] [list $net [sta::sta_to_db_pin $pin] $length]
+        }
+      }
+    }
+    if {![dict size $nets]} {
+      note "held drivers: round $round, no late path leaves a held driver onto a long net"
+      break
+    }
+    begin_trial
+    dict for {name entry} $nets {
+      lassign $entry net iterm length
+      set box [$iterm getBBox]
+      # The driver stays held, as it is and where it is; only its net is split.
+      set driver [$iterm getInst]
+      set held [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(ECO_HELD_REPEATER) -net $net \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name held_repeater -net_name held_net
+      $driver setDoNotTouch $held
+      note [format "held drivers: round %d, repeater at %s/%s (%s) on %s, %.1f um" $round [$driver getName] \
+        [[$iterm getMTerm] getName] [[$driver getMaster] getName] $name $length]
+    }
+    set result [follow_edits -detailed -extract_args $rules]
+    read_plain_parasitics
+    set new_plain_setup [worst_slack -max -corner slow]
+    read_coupled_parasitics $spef
+    set new_setup [worst_slack -max -corner slow]
+    if {$new_setup < $setup || ($new_plain_setup < $plain_margin && $new_plain_setup < $plain_setup)} {
+      end_trial -undo
+      follow_edits -detailed -extract_args $rules
+      note [format "held drivers: round %d taken back, setup %.1f ps with coupling counted and %.1f ps with it counted once" \
+        $round $new_setup $new_plain_setup]
+      break
+    }
+    end_trial -keep
+    dict for {name entry} $nets {
+      dict set done $name 1
+    }
+    incr count [dict size $nets]
+    note [format "held drivers: round %d, %d repeaters, setup %.1f to %.1f ps with coupling counted, %.1f to %.1f ps with it counted once, routed with %s violations" \
+      $round [dict size $nets] $setup $new_setup $plain_setup $new_plain_setup [dict get $result violations]]
+  }
+  return $count
+}
+
 set coupled_changes [repair_coupled_setup $coupled_spef $::env(COUPLED_SETUP_MARGIN) \
   $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
-file delete $coupled_spef
 note "coupled repair: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
+set held_repeaters [repair_held_drivers $coupled_spef $::env(ECO_COUPLED_MARGIN) $::env(ECO_SETUP_MARGIN) \
+  $base_cells $::env(COUPLED_REPAIR_ROUNDS)]
+if {$held_repeaters} {
+  set coupled_changes [repair_coupled_setup $coupled_spef $::env(ECO_COUPLED_MARGIN) \
+    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
+  note "coupled repair again: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
+}
+file delete $coupled_spef
 global_route -end_incremental
 
 # Fill the gaps again, and give the base's cells back their status.
