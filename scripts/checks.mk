@@ -197,6 +197,53 @@ power-trace:
 	  > $(POWER_TRACE)/summary.txt || { cat $(POWER_TRACE)/summary.txt; exit 1; }
 	@cat $(POWER_TRACE)/summary.txt
 
+# Hold of the top's SerDes input paths at FF, each split into its data delay
+# and its capture register's clock offset against the mean clock arrival, in
+# the build folder HOLD_BUILD (an earlier release's build to compare with),
+# written under the name HOLD_LABEL.
+HOLD_BUILD ?= build
+HOLD_LABEL ?= current
+SERDES_HOLD := $(CHECKS)/serdes_hold
+
+.PHONY: serdes-hold test-serdes-hold
+serdes-hold:
+	@echo "== hold of the SerDes input paths of rx_pma in $(HOLD_BUILD)"
+	@mkdir -p $(SERDES_HOLD)/$(HOLD_LABEL)
+	HOLD_BUILD=$(HOLD_BUILD) OUT=$(SERDES_HOLD)/$(HOLD_LABEL) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	VT="$(VT)" THREADS=$(THREADS) SDC_FILE=constraints/rx_pma.sdc \
+	$(PNR_CMD) scripts/serdes_hold.tcl > $(SERDES_HOLD)/$(HOLD_LABEL)/run.log 2>&1 \
+	  || { grep "^serdes hold:" $(SERDES_HOLD)/$(HOLD_LABEL)/run.log; tail -3 $(SERDES_HOLD)/$(HOLD_LABEL)/run.log; exit 1; }
+	@grep "^serdes hold:" $(SERDES_HOLD)/$(HOLD_LABEL)/run.log
+
+# It must fail on a build folder that holds no routed top.
+test-serdes-hold:
+	@echo "== SerDes hold on a build without a routed top, which it must fail"
+	@mkdir -p $(SERDES_HOLD)/bad
+	@if HOLD_BUILD=tests/cases/serdes_hold_bad OUT=$(SERDES_HOLD)/bad PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" \
+	  THREADS=$(THREADS) SDC_FILE=constraints/rx_pma.sdc $(PNR_CMD) scripts/serdes_hold.tcl > $(SERDES_HOLD)/bad/run.log 2>&1 \
+	  || ! grep -q "FAIL missing input" $(SERDES_HOLD)/bad/run.log; then \
+	  echo "serdes hold: missed its bad input"; cat $(SERDES_HOLD)/bad/run.log; exit 1; \
+	fi
+	@echo "serdes hold: failed the bad input, as it must: $$(grep FAIL $(SERDES_HOLD)/bad/run.log)"
+
+# Power of the spare cells of every level and build, from the per-instance
+# table of each whole sign-off run in build/signoff.
+SPARE_POWER_RUNS := lane_pair reorder_crossbar rx_pma rx_pma_eco rx_pma_a1
+
+.PHONY: spare-power test-spare-power
+spare-power:
+	@echo "== power of the spare cells of every level"
+	python3 scripts/spare_power.py $(foreach run,$(SPARE_POWER_RUNS),$(run)=build/signoff/$(run))
+
+# The summary must fail on a level without spare cells.
+test-spare-power:
+	@echo "== spare power on a level without spares, which it must fail"
+	@if python3 scripts/spare_power.py bad=tests/cases/spare_power_bad > $(BUILD)/spare_power_bad.log 2>&1 \
+	  || ! grep -q "FAIL no spare cell" $(BUILD)/spare_power_bad.log; then \
+	  echo "spare power: missed its bad input"; cat $(BUILD)/spare_power_bad.log; exit 1; \
+	fi
+	@echo "spare power: failed the bad input, as it must: $$(grep FAIL $(BUILD)/spare_power_bad.log)"
+
 # The trace must fail where its inputs are missing and where its groups do not
 # add up to the sign-off's figures.
 POWER_BAD := tests/cases/power_trace_bad
