@@ -3,7 +3,9 @@ Design review
 
 The plan was read against the requirements before design work began. Each
 fault that could be shown with a failing case was fixed in the plan, and a
-second reading of the plan added four more cases (R2-1 to R2-4). The table
+second reading of the plan added four more cases (R2-1 to R2-4). The plan's
+section on spare cells and the metal-only change of release 1.2 was read in
+the same way (DR-16 to DR-19). The table
 keeps the result: the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plus-arguments, as the sign-off names them.
@@ -160,3 +162,46 @@ plus-arguments, as the sign-off names them.
        gearbox output and writing the SRAM straight from the lock unit.
        The worst gearbox wait is 5 cycles, so the latency is at most 13.
      - ``+test=cadence +seed=10`` (every start phase) and the latency assertion of every run
+   * - DR-16
+     - serious
+     - A1 is made on the base's masks as made, but the base of release 1.1
+       holds no spare cell. A read of ``0x07`` ORed into the read data needs
+       at least seven cells, and each new cell breaks the base layers.
+     - Release 1.2's base carries spare cells placed by its own flow in every
+       level and is the base that goes to masks. A1 is made on its routed
+       top from spares and metal alone.
+     - floorplan check of every level (spares by kind, tie and site); A1's
+       sign-off ``frozen`` with ``base_layers``, ports, pins, pin order,
+       outline and clock tree kept (``signoff/rx_pma_a1.toml``)
+   * - DR-17
+     - serious
+     - REVISION at ``0x10`` read as an address: ``0x07`` reads 0 in the base
+       and the ECO revision, ``0x10`` reads 0 in the base and A1, so no single
+       read tells the three builds apart.
+     - REVISION is at ``0x07`` in every build: base 0, A1 ``0x01``, ECO
+       revision ``0x10``.
+     - ``+test=resets +seed=11``, ``+test=reset_sweep +seed=12`` and
+       ``+test=mode_write +seed=5`` in each build (first access after each
+       reset, during and after a mode write); planted bench faults with a
+       wrong REVISION
+   * - DR-18
+     - serious
+     - The ECO revision left 63 cells of room in release 1.1. With spares of
+       its own it would pass 300 cells, and its netlist update on a base
+       with spares removes every base cell that the new netlist does not
+       name, spares too, which the removal list would then excuse.
+     - Spares come with the base. The ECO's netlist names every spare, its
+       stage fails if one is removed, and the exception writer refuses a
+       spare. Only base cells that the ECO's logic no longer uses may go.
+     - ECO revision's sign-off ``frozen`` (cells added, removed and moved
+       with the spares kept); ``make test-frozen-except``
+   * - DR-19
+     - lesser
+     - An OR on the address alone loads ``reg_rdata[0]`` with 1 on a write to
+       ``0x07``, so ``reg_rdata`` reads 1 with ``reg_ack`` high, and the
+       layout is not equivalent to a patched read case.
+     - A1 decodes ``0x07`` with ``reg_write`` low, as the read case does, and
+       ORs it into the read data ahead of the ``reg_rdata`` register.
+     - A1's sign-off ``equiv`` and ``rtl``; the write to ``0x07`` in
+       ``+test=mode_write +seed=5`` of A1; planted fault that decodes
+       without ``reg_write``

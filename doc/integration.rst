@@ -4,24 +4,52 @@ Integration notes
 ``rx_pma`` is a hard macro of one port. The switch places 64 of them. This
 page tells you what the chip needs to know to place, feed, clock and time it.
 
-Two revisions ship. The base revision stalls all 32 PCS lanes whenever any
-FIFO runs dry. The ECO revision is made from the base revision's routed
-layout: it splits the read enable by port group and adds the STALL register.
-Both have the same outline, pins, power grid, clock tree and scan chains, so
-either can stand in the same place of the chip. Whatever this page does not
-mark as one revision's holds for both.
+Three builds ship from one base. The base revision (A0) stalls all 32 PCS
+lanes whenever any FIFO runs dry. The ECO revision (B0) is made from the base
+revision's routed layout: it splits the read enable by port group and adds
+the STALL register. Metal step A1 is made from the same layout by spare cells
+and metal alone, and differs from the base only in REVISION. All three have
+the same outline, pins, power grid, clock tree and scan chains, so any of
+them can stand in the same place of the chip. Whatever this page does not
+mark as one build's holds for all.
 
-The figures on this page are those of release 1.1. They come from one whole
-sign-off of commit 208a294 from a fresh checkout beside the locked limits:
-every level and the ECO built from nothing, ``signoff run`` of the slice, the
-crossbar, the top and the ECO revision, the project's own checks of both
-revisions, and ``make handoff``.
+The figures on this page are those of release 1.2. They come from whole
+sign-off runs of the layouts of commit c543123, which the release run
+rebuilt from a fresh checkout beside the locked limits: every level, the ECO
+and A1 built from nothing, ``signoff run`` of the slice, the crossbar, the
+top, the ECO revision and A1, the project's own checks of each build, and
+``make handoff``.
+
+Builds and REVISION
+-------------------
+
+Read REVISION at ``0x07`` to tell the builds apart. It is read-only, does not
+depend on any reset or mode, and a write to it is ignored and acknowledged
+(*Receive PMA interface*, section Registers):
+
+===========================  ==========  =====================================
+build                        REVISION    masks against the base
+===========================  ==========  =====================================
+A0, base revision            ``0x00``    -
+A1, base, metal step 1       ``0x01``    M1, V1, M2, V2 and M3 new
+B0, ECO revision             ``0x10``    all layers
+===========================  ==========  =====================================
+
+Every level carries spare cells for later metal steps: one group of INVx2,
+NAND2x1, NOR2x1, AOI22x1, OAI22x1 and BUFx2 on a tie-low cell for every 600
+cells. The slice holds 26 groups (182 cells), the crossbar 41 (287), and the
+top 12 with eight spare scan flip-flops, four on each clock, on leaves of the
+trees (100 cells). Most of the top's groups and all its flip-flops stand in
+the north channel beside the register port and the read control. A1 takes
+ten of the top's spare gates, and the ECO revision keeps every spare. In the
+ECO revision each REVISION bit comes from a tie cell of its own, so that a
+later metal step can change any bit.
 
 Hand-off
 --------
 
-``make handoff`` writes each revision's views under ``build/handoff/base``
-and ``build/handoff/eco``:
+``make handoff`` writes each build's views under ``build/handoff/base``,
+``build/handoff/eco`` and ``build/handoff/a1``:
 
 ============================  ===============================================
 file                          content
@@ -246,18 +274,21 @@ The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
 The change is made on the base's routed layout by ``make eco``. It added
-237 cells, 21 of them flip-flops, removed the 82 base cells that the change no
-longer uses, moved and resized none, and rerouted 759 nets. No pin, macro,
-partition or clock buffer moved.
+254 cells, 21 of them flip-flops, eight REVISION tie cells and 16 repeaters
+behind held drivers against crosstalk, removed the 55 base cells that the
+change no longer uses, resized one base cell in place, moved none, and
+rerouted 1,027 nets. No pin, macro, partition, spare cell or clock buffer
+moved.
 
-=============================  ==============  ==============
-figure                         base            ECO
-=============================  ==============  ==============
-setup, SS                      +131.2 ps       +42.6 ps
-hold, FF                       +10.6 ps        +9.8 ps
-read loop, SS, flat            +170.2 ps       +104.7 ps
-power, workload                182.5 mW        182.6 mW
-=============================  ==============  ==============
+=============================  ==============  ==============  ==============
+figure                         base            ECO             A1
+=============================  ==============  ==============  ==============
+setup, SS                      +135.8 ps       +92.9 ps        +135.8 ps
+hold, FF                       +7.6 ps         +7.5 ps         +7.6 ps
+read loop, SS, flat            +211.0 ps       +186.8 ps       +210.6 ps
+crosstalk bound, setup / hold  +18.9 / +3.3    +14.7 / +2.5    +18.9 / +3.3
+power, workload                182.5 mW        182.6 mW        182.5 mW
+=============================  ==============  ==============  ==============
 
 The ECO revision signs off with the same limits as the base. Its group logic
 adds two gate levels between ``lane_ready`` and ``read_enable``, so the read
@@ -267,22 +298,22 @@ output into a start sequencer (*Runs*, ECO on the routed top).
 Open items
 ----------
 
-Both revisions signed off in the run of commit 208a294, and no item of the
-sign-off is pending. What the run did not check, or left within its bars, is:
+Every build signed off in the runs of the layouts of commit c543123, and no
+item is pending. What the runs did not check, or left within
+their bars, is:
 
 ================================  ==========================================
 item                              figure
 ================================  ==========================================
-mutants that survive              slice 2 of 30 and 1 of 20 of the control
-                                  draw, crossbar none of 30, top none of 30
-                                  and 2 of 20, ECO revision 1 of 30 and 2
-                                  of 20, against bars of 85% and 70%
+crosstalk                         the project's own bound (coupling counted
+                                  twice for setup, not at all for hold),
+                                  not a sign-off check; all three builds
+                                  pass it, the ECO revision's hold with
+                                  +2.5 ps
 SRAM timing and power             typical-only view, so the paths through
                                   the SRAMs, the power and the drop are
                                   estimates
-DRC                               run on a sample of windows: 90 of 450 in
-                                  each revision of the top, 36 of 78 in the
-                                  slice and 36 of 65 in the crossbar
+DRC                               run on a sample of windows of each level
 LVS                               the kit has no LVS deck, so the metal was
                                   traced to the cells' pins and no device
                                   was extracted

@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2's base is the base that goes to masks. Every level carries spare
+cells, and two builds are made from the base's routed top: the ECO revision
+and metal step A1. A read-only register REVISION at ``0x07`` tells the three
+builds apart (``0x00``, ``0x01``, ``0x10``). The outline, pins, pin order,
+port budgets, partitions' pins and every other behaviour are those of
+release 1.1.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells in every level: one group of INVx2, NAND2x1, NOR2x1, AOI22x1,
+  OAI22x1 and BUFx2 on a tie-low cell for every 600 cells, placed after
+  global placement by ``flow/spares.tcl``, and in the top four spare scan
+  flip-flops on each clock, hung on the trees' leaves (*Runs*, spare cells).
+- A1 ORs a read of ``0x07`` into bit 0 of the read data with ten spare gates
+  of the top's north channel, wired by new M1, V1, M2, V2 and M3 masks only.
+  No cell is added, removed, moved or resized (*Runs*, metal step A1).
+- The ECO revision adds REVISION from eight tie wrappers, keeps every spare,
+  swaps base cells on its late paths in place, and puts 16 repeaters behind
+  held drivers of the paths that miss with coupling counted; it adds 254
+  cells and moves none (*Runs*, ECO on the routed top; *Runs*, crosstalk
+  bound).
+- The route step repairs long nets that miss with their coupling counted
+  twice, by driver, layer, spacing or a repeater; the router's noise cures
+  stay off (*Runs*, crosstalk bound).
+- The SRAMs' clocks lead the registers by 30 ps, with branches of two
+  buffers and more, so that the slice keeps hold at the SRAMs with the
+  spares' placement.
+- The router's own commands and options stand in ``tools/``; the layouts of
+  release 1.1 came out of that change unchanged (*Runs*, router settings).
+
+Figures
+~~~~~~~
+
+Release 1.1's figures come from its release run at commit 208a294, release
+1.2's from the whole sign-off runs of the layouts of commit c543123 and the
+release run (*Runs*, release run).
+
+====================================  =================  =================
+figure                                release 1.1        release 1.2
+====================================  =================  =================
+top's own placed cells                8,828              8,960
+slice placed cells                    16,173             16,409
+crossbar placed cells                 24,527             24,596
+spare cells, slice / crossbar / top   none               182 / 287 / 100
+setup at SS, slice                    +26.0 ps           +12.2 ps
+hold at FF, slice                     +9.4 ps            +7.4 ps
+setup at SS, crossbar                 +32.1 ps           +37.3 ps
+hold at FF, crossbar                  +8.7 ps            +9.3 ps
+setup at SS, top                      +131.2 ps          +135.8 ps
+hold at FF, top                       +10.6 ps           +7.6 ps
+setup at SS, ECO                      +42.6 ps           +92.9 ps
+hold at FF, ECO                       +9.8 ps            +7.5 ps
+ECO cells added, removed              237, 82            254, 55
+A1 cells changed, nets                -                  0, 24
+clock skew across levels, flat        72.8 ps            79.2 ps
+loop endpoint skew, flat              28.9 ps            42.3 ps
+read loop, flat, base / ECO           +170.2 / +104.7    +211.0 / +186.8
+crosstalk bound, setup, base / ECO    not checked        +18.9 / +14.7
+power, workload                       182.5 mW           182.5 mW
+top's own power                       8.93 mW            9.30 mW
+top's own clock power                 1.94 mW            2.24 mW
+====================================  =================  =================
+
+The slice's margins and the top's hold are traded for the spares' placement;
+*Runs*, spare cells, names each cause: the top's SerDes input paths end at
+capture registers whose clocks come 3.5 ps later against the mean clock
+arrival of the rebuilt tree. The top's clock power rose by
+0.30 mW with a larger tree that the partitions' heavier clock pins ask for;
+the spare flip-flops draw 5.8 uW of it.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The slice keeps +12.2 ps of setup and +7.4 ps of hold, less than in
+  release 1.1, on paths into the SRAM, whose view is typical only.
+- The crosstalk bound is the project's own check; the sign-off has none.
+  All three builds pass it; the ECO revision's hold with coupling left out
+  keeps +2.5 ps.
+
+Releases 1.0 and 1.1 build from their own commits, b35eca2 and 208a294.
+
 Release 1.1
 -----------
 
@@ -82,8 +167,11 @@ The slice's SRAMs take 31.56 mW of its 40.16 in both releases. The slice's
 hold and the crossbar's setup end a little below release 1.0: their layouts
 changed only by the delay cells in hold repair and the router's settings, and
 both keep more than the repair's aims (5 ps of hold, 12 ps of setup after
-routing). The top's clock power rose by 0.03 mW and its sequential power by
-0.11 mW; their causes were not traced.
+routing). The top's clock power rose by 0.03 mW because its clock tree was
+built with ten more trunk buffers. Its sequential power rose by 0.11 mW
+because the SerDes input registers now drive wires that release 1.0 had
+buffered, which saves more than that in the combinational group (*Runs*, the
+top's clock and register power).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

@@ -65,6 +65,12 @@ removes one, and ``eco/flow/frozen_except.py`` refuses a removed or moved
 spare. Where sizing the new cells leaves setup short, the stage unlocks the
 base cells on the late paths for one repair that swaps them for faster cells
 of the same footprint, so that none of them counts as added or moved.
+After its repair with coupling counted, the stage puts a repeater
+(``ECO_HELD_REPEATER``) at the driver of each long net where a path that
+misses ``ECO_COUPLED_MARGIN`` at SS with coupling counted twice leaves a held
+driver: a partition's output pin or a held base gate of drive 1 or 2. The
+driver stays as it is; the repeater drives the wire (*Runs*, crosstalk
+bound).
 After an ECO on a changed base, run ``make eco-frozen-except`` and commit the
 ECO's settings.
 

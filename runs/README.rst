@@ -295,3 +295,201 @@ the stage did not produce the figure.
      - 0
      - 8,983
      - -
+   * - :doc:`crosstalk`, coupling x2 at SS and x0 at FF
+     - rx_pma, flat
+     - 208a294
+     - flat timing of the routed levels, FAIL
+     - -58.0
+     - -298.8
+     - +3.1
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`crosstalk`, coupling x2 at SS and x0 at FF
+     - rx_pma_eco, flat
+     - 208a294
+     - flat timing of the routed levels, FAIL
+     - -174.0
+     - -10,335.9
+     - +2.5
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`crosstalk`, repair with coupling counted
+     - rx_pma, flat
+     - 3a56b2e (not kept)
+     - flat timing of the routed levels, PASS
+     - +18.9
+     - 0
+     - +3.3
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`crosstalk`, repair with coupling counted
+     - rx_pma_eco, flat
+     - 3a56b2e (not kept)
+     - flat timing of the routed levels, FAIL
+     - -65.7
+     - -1,219.0
+     - +3.2
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`power_trace`, releases 1.0 and 1.1
+     - rx_pma
+     - b35eca2 and 208a294
+     - power at the workload, traced by cell
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,730 and 8,828
+     - -
+   * - :doc:`spares`
+     - lane_pair
+     - 5f0ad36 (not kept)
+     - routed with spare cells, sign-off slack only
+     - +21.0
+     - 0
+     - -3.1
+     - 0
+     - 0
+     - 16,561
+     - 2,415
+   * - :doc:`spares`
+     - reorder_crossbar
+     - 5f0ad36 (not kept)
+     - routed with spare cells, sign-off slack only
+     - +37.3
+     - 0
+     - +9.3
+     - 78
+     - 0
+     - 24,596
+     - 3,348
+   * - :doc:`spares`
+     - rx_pma
+     - 5f0ad36 (not kept)
+     - routed with spare cells, sign-off slack only
+     - +124.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,090
+     - 1,315
+   * - :doc:`metal`
+     - rx_pma_a1
+     - 0636072 (not kept)
+     - metal step on the routed top, final report; sign-off frozen, equiv, rtl and structure pass
+     - +104.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 8,851
+     - 1,295
+   * - :doc:`router_settings`
+     - every level and ECO
+     - 8b18fcc (not kept)
+     - layouts again from synthesis, byte for byte as release 1.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`spares`, release 1.2 layouts
+     - lane_pair
+     - 61bf030
+     - sign-off, PASS
+     - +12.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 16,409
+     - 2,401
+   * - :doc:`spares`, release 1.2 layouts
+     - reorder_crossbar
+     - 61bf030
+     - sign-off, PASS
+     - +37.3
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 24,596
+     - 3,349
+   * - :doc:`spares`, release 1.2 layouts
+     - rx_pma
+     - 61bf030
+     - sign-off, PASS
+     - +135.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,960
+     - 1,313
+   * - :doc:`eco`, release 1.2
+     - rx_pma_eco
+     - 61bf030
+     - sign-off, PASS; 238 added, 55 removed
+     - +80.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,143
+     - -
+   * - :doc:`metal`, release 1.2
+     - rx_pma_a1
+     - 61bf030
+     - sign-off, PASS; 0 cells changed, 24 nets
+     - +135.8
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,960
+     - 1,313
+   * - :doc:`crosstalk`, repeaters behind held drivers
+     - rx_pma_eco
+     - c543123
+     - sign-off, PASS; 254 added, 55 removed; crosstalk bound PASS (+14.7)
+     - +92.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,159
+     - -
+   * - :doc:`spares`, hold of the SerDes inputs
+     - rx_pma, releases 1.1 and 1.2
+     - 5c52f14 and 61bf030
+     - final layouts, the router's timer at FF
+     - -
+     - -
+     - +11.8 and +9.5
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`spares`, power of the spares
+     - every level
+     - 61bf030
+     - sign-off power tables
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 182, 287 and 100 spares
+     - -

@@ -203,3 +203,69 @@ The stage's own log of release 1.1::
 
 The ECO now leaves 63 cells of room under the bound of 300, where release 1.0
 left 18.
+
+Release 1.2: REVISION on the base with spares
+---------------------------------------------
+
+The patch now adds REVISION at ``0x07``, reading ``0x10`` from eight tie
+wrappers, and the base carries spare cells. The ECO's netlist names every
+spare of the base with its ties (``eco/flow/scan_netlist.py``), so the
+netlist update keeps them, and the stage fails if one goes. The exception
+writer refuses a removed or moved spare (``make test-frozen-except``).
+
+The first run on the base with spares added 337 cells. After the edit the
+worst path ran from a slice's lock output through three base cells that the
+base never needed fast (a ``load_slew`` BUFx2, an AND4x1 and an INVx1 in RVT,
+about 100 ps each) into the new group logic, and sizing the new cells left
+-144.6 ps, so repair buffered. Raising the base's room on the read control's
+fan-in from 400 to 500 ps did not help (-115.4 ps after repair), because
+those paths had room in the base. The stage now unlocks the base cells on the
+late paths for one repair that swaps them for faster cells of the same
+footprint, and locks them again. On the same base that took setup from
+-144.6 to +12.8 ps with 17 base cells swapped, and the ECO added 253 cells.
+
+On the release 1.2 base, whose layouts were signed off at commit 61bf030,
+the ECO stage of commit 61bf030 gave the first column below. Its crosstalk
+bound failed by 65.7 ps of setup and 6.4 ps on the read loop (*Runs*,
+crosstalk bound). Commit c543123 adds repeaters behind the held drivers of the
+paths that miss with coupling counted, and its ECO on the same base signed off
+in a whole run (SIGNOFF PASS) with its own checks passing:
+
+==================  =============  ==================  ==================
+figure              release 1.1    1.2, commit 61bf030  1.2, commit c543123
+==================  =============  ==================  ==================
+cells_added         237            238                 254
+cells_removed       82             55                  55
+cells_moved         0              0                   0
+cells_resized       0              1                   1
+nets_rerouted       759            963                 1,027
+spares kept         none in base   100 of 100          100 of 100
+setup at SS         +42.6 ps       +80.5 ps            +92.9 ps
+hold at FF          +9.8 ps        +7.6 ps             +7.5 ps
+flat read loop      +104.7 ps      +126.6 ps           +186.8 ps
+crosstalk, setup    not checked    -65.7 ps            +14.7 ps
+crosstalk, hold     not checked    +3.2 ps             +2.5 ps
+crosstalk, loop     not checked    -6.4 ps             +39.0 ps
+==================  =============  ==================  ==================
+
+The figures of ``cells_*`` and ``nets_rerouted`` are the sign-off's
+``frozen`` check; setup and hold its ``slack`` check; the read loop
+``make check-flat-timing-eco`` and the crosstalk rows ``make
+check-crosstalk-eco``. The stage's log at commit c543123::
+
+    eco: after the edit: setup -450.0 ps, hold 9.2 ps
+    eco: sized: setup -5.2 ps
+    eco: base cells: 1 of 103 on 13 late ends swapped in place: setup 22.0 ps
+    eco: coupled repair: lifted 8, sized 2, spaced 31, repeaters 3, hold_cells 0
+    eco: held drivers: round 1, 7 repeaters, setup -50.7 to -22.3 ps with coupling counted, 56.3 to 61.0 ps with it counted once, routed with 0 violations
+    eco: held drivers: round 2, 3 repeaters, setup -22.3 to -4.1 ps with coupling counted, 61.0 to 61.8 ps with it counted once, routed with 0 violations
+    eco: held drivers: round 3, 3 repeaters, setup -4.1 to 2.9 ps with coupling counted, 61.8 to 74.5 ps with it counted once, routed with 0 violations
+    eco: held drivers: round 4, 3 repeaters, setup 2.9 to 19.5 ps with coupling counted, 74.5 to 74.6 ps with it counted once, routed with 0 violations
+    eco: coupled repair again: lifted 1, sized 0, spaced 5, repeaters 0, hold_cells 0
+    eco: cells: 254 added, 55 removed, 0 moved, 1 resized
+
+The ECO takes no spare for its own gates. Its hold at FF is the base's worst
+path, ``serdes_data[977]`` into ``u_edge_in``, 0.1 ps below the base's +7.6 ps:
+the ECO's 21 new flip-flops move the mean clock arrival from which the port
+budgets count. Of the 254 cells, 16 are the repeaters against crosstalk, 46
+cells under the bound of 300.

@@ -1,6 +1,13 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+The whole run of release 1.2 from a fresh clone is made at the commit that
+holds these records and the figures of ``runs/signoff.csv``, and recorded here
+by the commit that declares the release.
+
 Release 1.1
 -----------
 

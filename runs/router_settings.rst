@@ -1,6 +1,10 @@
 Router settings in tools/
 =========================
 
+The commits that this record names for its trials belong to release 1.2's
+development history, which was not kept: their changes stand in commits
+9d9d59f to 61bf030, on which the release 1.2 layouts were built again.
+
 Release 1.1 left some of the router's own commands and options in the flow:
 the reservation of the delay cells for hold repair and the parts of its
 sign-off aim in ``flow/dont_use.tcl``, the top's repair options in

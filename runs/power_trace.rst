@@ -1,0 +1,162 @@
+The top's clock and register power
+==================================
+
+Release 1.1 cut the top's own cells from 15,730 to 8,828 and its own power
+from 11.75 mW to 8.93 mW, but the sign-off's ``power`` check gave more clock
+power (1.91 to 1.94 mW) and more sequential power (4.28 to 4.39 mW) than
+release 1.0. This record traces both rises to their cells. Release 1.0 is the
+build of commit b35eca2 and release 1.1 the build of commit 208a294, each
+with the sign-off run of its release.
+
+Method
+------
+
+``make power-trace`` reads the layout, the typical-corner parasitics, the
+port loads and the workload's activity that the sign-off's power check used
+for a build, and times them again with OpenSTA at the typical corner. It then
+lists every clock cell and register of the top with its internal, switching
+and leakage power, the slew at its clock and data pins, and the load that its
+output drives. The clock group is every cell that the clock ports reach
+through buffers and gates, and the sequential group is every register, as
+the power check groups them. A second pass sets every register pin other
+than the clock pin to zero activity, which leaves the internal power that
+the clock pin draws. ``scripts/power_trace.py`` adds the table up by class,
+and fails unless both groups agree with the build's sign-off report within
+1 uW. With ``POWER_BEFORE`` it compares two builds register by register.
+
+::
+
+   make power-trace POWER_BUILD=<release 1.1 build> POWER_LABEL="release 1.1" \
+     POWER_BEFORE=<release 1.0 build> POWER_BEFORE_LABEL="release 1.0"
+
+Both releases agreed to 0.1 uW with the sign-off::
+
+   power trace: release 1.1 clock group 1942.5 uW, sign-off 1942.5 uW, agree
+   power trace: release 1.1 sequential group 4390.9 uW, sign-off 4390.9 uW, agree
+   power trace: release 1.0 clock group 1905.0 uW, sign-off 1905.0 uW, agree
+   power trace: release 1.0 sequential group 4283.2 uW, sign-off 4283.2 uW, agree
+
+Results
+-------
+
+Power in uW at the workload. Leaf buffers drive register clock pins, the
+partition clock feed serves the partitions' clock pins alone (the leaf
+buffers at the slices and the crossbar's delay chain with its leaf buffer),
+and root and trunk buffers drive other clock buffers.
+
+=============================  =====  =======  =====  =======  ======
+class                          cells  1.0      cells  1.1      change
+=============================  =====  =======  =====  =======  ======
+root and trunk buffers, clk    29     490.6    39     556.1    +65.4
+leaf buffers, clk              104    1,337.1  103    1,318.6  -18.6
+partition clock feed, clk      7      62.6     6      60.5     -2.0
+reg_clk tree                   19     14.6     9      7.2      -7.4
+clock gates                    2      0.1      2      0.1      0.0
+**clock group**                161    1,905.0  159    1,942.5  +37.4
+``u_edge_in`` registers        1,032  2,293.2  1,032  2,398.7  +105.5
+``u_edge_out`` registers       832    1,641.5  832    1,643.6  +2.1
+``u_read_control`` registers   128    169.1    128    169.1    0.0
+``u_register_port`` registers  184    168.4    184    168.5    +0.1
+reset registers                10     11.0     10     11.0     0.0
+**sequential group**           2,186  4,283.2  2,186  4,390.9  +107.7
+=============================  =====  =======  =====  =======  ======
+
+The registers split as follows, in uW:
+
+==============================  =======  =======  ======
+part                            1.0      1.1      change
+==============================  =======  =======  ======
+internal, at the clock pin      2,299.0  2,299.2  +0.2
+internal, the rest              1,602.0  1,598.5  -3.5
+switching of the outputs        376.5    487.5    +111.0
+leakage                         5.7      5.7      0.0
+==============================  =======  =======  ======
+
+Every register has the same cell in both releases, so none was resized or
+swapped to another threshold, and every register output has the same
+activity. The mean slew at the registers' clock pins is 14.9 ps in release
+1.0 and 14.8 ps in release 1.1.
+The data pins are slower in release 1.1 (``u_edge_in`` 13.9 to 18.7 ps mean,
+``u_edge_out`` 13.2 to 17.0 ps), because the SerDes bits now pass a delay
+cell and an RVT port buffer, but the registers' internal power fell by
+3.3 uW, so the data slew is not a cause.
+
+Cause of the sequential rise
+----------------------------
+
+The whole rise is switching power at the ``u_edge_in`` outputs, +108.8 uW.
+Each of these registers drives, from its inverted output, the inverter to
+the slice's SerDes input and the next register's scan input, and its output
+toggles 5.3e8 times a second on average, the most of any register in the top.
+
+==========================  =====  =====  =====  ======  ===============
+output, 1.0 to 1.1          count  1.0    1.1    change  wire cap (fF)
+==========================  =====  =====  =====  ======  ===============
+buffered to direct          248    31.3   120.6  +89.3   66 to 623
+direct in both              755    194.1  209.3  +15.1   560 to 680
+other                       29     6.5    10.9   +4.4
+==========================  =====  =====  =====  ======  ===============
+
+In release 1.0, 248 of these outputs drove a buffer placed beside the
+register, which took the long wire and its switching into the
+combinational group. Of the 260 buffers on ``u_edge_in`` outputs, 170 were
+kept from timed global placement, 10 came from setup repair before and after
+the tree, 59 from slew repair (57 of them after global route, where the
+router's noise cures worked), 19 from hold repair, and 2 were port buffers.
+Release 1.1 keeps no buffer from timed placement, repairs only failing paths
+and turns the noise cures off (*Runs*, the top's own cells), so the registers
+drive the wires themselves. The buffers drew 225.5 uW, and the registers now spend
+89.3 uW on the same nets, a net saving of about 136 uW that the group figures
+show as a rise in the sequential group and a larger fall in the
+combinational one. The other 755 outputs carry 21% more wire on a placement
+whose registers moved 7.3 um on average and 4.2 um at the median (Manhattan),
+for +15.1 uW.
+
+Cause of the clock rise
+-----------------------
+
+The clock tree of release 1.1 has ten more trunk buffers. Both releases build
+the tree with the same settings (BUFx12f with a BUFx16f root, clusters of 24
+sinks within 16 um, a skew bound of 25 ps) on the same 2,129 sinks of
+``clk``. The tree builder reported 138 buffers in 10 levels for release 1.0,
+and 147 in 11 levels for release 1.1.
+
+The leaf level is nearly the same (103 leaf buffers at registers against 104,
+1,044 fF of register clock pins in both, 272 fF of wire against 269), but
+release 1.1 drives the leaves from 19 trunk buffers, most with 4 to 7 leaves
+each, where release 1.0 used 12, most with 8 to 11. A BUFx12f in the trunk
+draws about 6.2 uW of internal power at 1.0625 GHz nearly whatever it drives, so
+the ten extra buffers cost +62.0 uW of internal power and +3.3 uW of
+switching. The lighter trunk gives the leaf
+buffers sharper inputs (31.6 ps to 22.5 ps mean), which cuts their internal
+power by 20.0 uW.
+
+The smaller changes:
+
+- The ``reg_clk`` tree was built with 9 buffers in 3 levels instead of 19 in
+  5, -7.4 uW.
+- The crossbar's lag of 20 ps takes one BUFx6f instead of two, -3.0 uW of
+  internal power.
+- The partitions' clock pins load the top's tree with 22.09 fF instead of
+  19.74 fF (2.79 fF in each slice instead of 2.58, 10.91 fF at the crossbar
+  instead of 9.41), which costs +1.2 uW of switching in the leaf buffers and
+  the crossbar's delay chain. Both totals are included in the classes above.
+
+What was not traced
+-------------------
+
+- The tree builder's choice of a finer upper tree was not traced to one
+  input. Its command is unchanged, and what changed under it is the
+  placement of the registers and the partitions' timing views. No trial
+  rebuilt the tree.
+- The 21% longer wires at the 755 ``u_edge_in`` outputs that drove no buffer
+  in either release were not traced to placement or scan order.
+- The combinational group (5.56 mW to 2.59 mW) is not broken down here.
+- Only the functional mode at the typical corner under the workload's
+  activity was traced, as the power check computes it.
+- The clock pin's share of a register's internal power is what the register
+  draws with no other pin switching. Internal power that depends on the
+  states of several pins at once is counted with the rest.
+- Release 1.2 was not traced, since no build of it with a power check
+  existed. Its spare flip-flops will appear as a class of their own in the
+  register table, and their clock load in the leaf buffers.
