@@ -88,3 +88,56 @@ reason = "configuration and clear words, written only while the request is low a
 scheme = "qualified"
 from = ["u_register_port.u_config_crossing.snapshot_error", "u_register_port.u_config_crossing.snapshot_group", "u_register_port.u_config_crossing.snapshot_lock", "u_register_port.u_config_crossing.snapshot_map"]
 reason = "status snapshot, held by the core from its capture until the request falls and copied by the register port once the synchronized acknowledge has risen"
+
+# Planted faults of the bench (tests/cases/bench_faults): each must fail the
+# bench check, which passes without it.
+
+# The crossbar never selects physical lane 0 for logical lane 26. make
+# bench-faults runs +test=cadence +seed=10 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/crossbar_lane_in_block.patch"
+fails = "bench"
+
+# FIFO 2 of u_pair_3 stays ready when a read takes its last row. make
+# bench-faults runs +test=fifo_limits +seed=4 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/fifo_dry_alone.patch"
+fails = "bench"
+
+# FIFO 0 of u_pair_0 never raises fifo_overflow. make bench-faults runs
+# +test=fifo_limits +seed=4 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/fifo_overflow_alone.patch"
+fails = "bench"
+
+# The lock unit of PCS lane 4 of u_pair_0 searches in cycles without a
+# realigned word. make bench-faults runs +test=lock_loss +seed=6 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/hunt_between_empty_cycles.patch"
+fails = "bench"
+
+# The lock unit of PCS lane 1 of u_pair_2 wraps the offset at 24 for a marker
+# found at position 18. make bench-faults runs +test=lock_loss +seed=6 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/offset_wrap.patch"
+fails = "bench"
+
+# FIFO 1 of u_pair_0 starts without lane A's flag after lane B's. make
+# bench-faults runs +test=errors +seed=7 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/pair_lane_b_first.patch"
+fails = "bench"
+
+# The first stage of the core reset synchronizer is never reset. make
+# bench-faults runs +test=resets +seed=11 +verilator+rand+reset+2
+# +verilator+seed+11 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/reset_first_stage.patch"
+fails = "bench"
+
+# The start sequencer of SerDes lane 7 takes a marker seen in WAIT_LOCK and
+# runs from WAIT_MARKER at once. make bench-faults runs +test=fifo_limits
+# +seed=4 for it.
+[[fault]]
+patch = "tests/cases/bench_faults/sequencer_marker_at_lock.patch"
+fails = "bench"

@@ -99,3 +99,29 @@ reason = "configuration and clear words, written only while the request is low a
 scheme = "qualified"
 from = ["u_register_port.u_config_crossing.snapshot_error", "u_register_port.u_config_crossing.snapshot_group", "u_register_port.u_config_crossing.snapshot_lock", "u_register_port.u_config_crossing.snapshot_map"]
 reason = "status snapshot, held by the core from its capture until the request falls and copied by the register port once the synchronized acknowledge has risen"
+
+# Planted faults of the bench (tests/cases/bench_faults): each must fail the
+# bench check, which passes without it. The RTL of this build is the copy that
+# make patches into build/metal, so the fault is planted there.
+
+# A1 ORs its read of 0x07 into reg_rdata behind the register, so reg_rdata is
+# 1 while reg_ack is low. make bench-faults runs +test=resets +seed=11
+# +verilator+rand+reset+2 +verilator+seed+11 for it.
+[[fault]]
+name = "revision_a1_after_register"
+build = "patch -s -p1 -d build/metal < tests/cases/bench_faults/revision_a1_after_register.patch"
+fails = "bench"
+
+# A1 decodes REVISION from the low three address bits, so 0x0F, 0x7F and 0xFF
+# read 1. make bench-faults runs +test=reset_sweep +seed=12 for it.
+[[fault]]
+name = "revision_a1_low_address_bits"
+build = "patch -s -p1 -d build/metal < tests/cases/bench_faults/revision_a1_low_address_bits.patch"
+fails = "bench"
+
+# A1 decodes 0x07 without reg_write, so a write to 0x07 is answered with
+# reg_rdata 1. make bench-faults runs +test=reset_sweep +seed=12 for it.
+[[fault]]
+name = "revision_a1_on_write"
+build = "patch -s -p1 -d build/metal < tests/cases/bench_faults/revision_a1_on_write.patch"
+fails = "bench"

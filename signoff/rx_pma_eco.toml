@@ -160,3 +160,14 @@ reason = "configuration and clear words, written only while the request is low a
 scheme = "qualified"
 from = ["u_register_port.u_config_crossing.snapshot_error", "u_register_port.u_config_crossing.snapshot_group", "u_register_port.u_config_crossing.snapshot_lock", "u_register_port.u_config_crossing.snapshot_map", "u_register_port.u_config_crossing.snapshot_stall"]
 reason = "status snapshot, held by the core from its capture until the request falls and copied by the register port once the synchronized acknowledge has risen"
+
+# Planted faults of the bench (tests/cases/bench_faults): each must fail the
+# bench check, which passes without it. The RTL of this build is the copy that
+# make patches into build/eco, so the fault is planted there.
+
+# The ECO revision's REVISION reads 0x11, its metal step bit tied high. make
+# bench-faults runs +test=mode_write +seed=5 for it.
+[[fault]]
+name = "revision_eco_0x11"
+build = "patch -s -p1 -d build/eco < tests/cases/bench_faults/revision_eco_0x11.patch"
+fails = "bench"

@@ -71,6 +71,7 @@ the patch `eco/metal.patch`, each applied by make to a copy of the frozen RTL.
 | scan | chains of at most 256 | 87 chains, all shift, spare flip-flops on none | `make check-scan-rx_pma` |
 | ECO size | at most 300 cells added or moved in the top, none in a partition | 254 added, 0 moved, 1 resized, 55 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
 | A1 | spare cells and metal only | 0 cells added, removed, moved or resized; 24 nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
+| planted faults | each fails the bench | 8 in the base RTL and 4 in REVISION of the ECO revision and A1, all caught by the sign-off's bench | sign-off `faults` of the top, the ECO revision and A1 |
 | ECO in 1x800G | cycle for cycle as the base | identical | bench, every build |
 | cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 16,409, crossbar 24,596, top 8,960 own | sign-off `placement` |
 | power, workload | recorded | 182.5 mW, of which the top's own 9.3 mW | sign-off `power` |
@@ -108,14 +109,12 @@ These limits and weaknesses remain, each within its bar:
 - Mutants that survive: slice 2 of 30 and 1 of 20 of the control draw,
   crossbar 0 of 30, top, ECO and A1 0 of 30 and 2 of 20 (*Testbench*,
   `tb/README.rst`, section Mutants). No mutant was drawn in the REVISION
-  logic; four planted bench faults cover it.
+  logic; four planted bench faults cover it, as `[[fault]]` entries of the sign-off.
 - The slice places 16,409 cells against 21,000, because P = 25 is the
   largest marker search.
 - Timing, power and drop through the SRAMs rest on their typical-only view and
   are estimates. The sign-off's DRC ran on a sample of windows, and the kit has
   no LVS deck beyond tracing the metal to the cells' pins.
-- The planted faults of the bench (`tests/cases/bench_faults/`, `make
-  bench-faults`) are run by hand, not as `[[fault]]` entries of the sign-off.
 - The placed-netlist proof of the top turns the equivalence checker's control
   rule off, because the top has two clocks, so glitches on clocks and resets
   are not checked there.
