@@ -34,13 +34,17 @@ What changed and why
   spares' placement.
 - The router's own commands and options stand in ``tools/``; the layouts of
   release 1.1 came out of that change unchanged (*Runs*, router settings).
+- The bench's planted faults are ``[[fault]]`` entries of the top's, the ECO
+  revision's and A1's sign-off settings, and the bench catches all twelve.
 
 Figures
 ~~~~~~~
 
-Release 1.1's figures come from its release run at commit 208a294, release
-1.2's from the whole sign-off runs of the layouts of commit c543123 and the
-release run (*Runs*, release run).
+Release 1.2 stands at commit 6bb4830, where a whole sign-off from a fresh
+clone gave SIGNOFF PASS for all five configurations. Release 1.1's figures
+come from its release run at commit 208a294, release 1.2's from the whole
+sign-off runs of the layouts of commit c543123 and the release run (*Runs*,
+release run).
 
 ====================================  =================  =================
 figure                                release 1.1        release 1.2

@@ -493,3 +493,47 @@ the stage did not produce the figure.
      - -
      - 182, 287 and 100 spares
      - -
+   * - planted faults under the sign-off (``tb/README.rst``)
+     - rx_pma
+     - 6bb4830
+     - sign-off ``--only faults``, PASS, 8 of 8 caught by the bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - planted faults under the sign-off (``tb/README.rst``)
+     - rx_pma_eco
+     - 6bb4830
+     - sign-off ``--only faults``, PASS, 1 of 1 caught by the bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - planted faults under the sign-off (``tb/README.rst``)
+     - rx_pma_a1
+     - 6bb4830
+     - sign-off ``--only faults``, PASS, 3 of 3 caught by the bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`release`, release 1.2
+     - all five configurations
+     - 6bb4830
+     - whole sign-off from a fresh clone, every configuration PASS
+     - +12.2 to +135.8
+     - 0
+     - +7.4 to +9.3
+     - 0
+     - 0
+     - -
+     - -

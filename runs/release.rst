@@ -4,9 +4,64 @@ Release run
 Release 1.2
 -----------
 
-The whole run of release 1.2 from a fresh clone is made at the commit that
-holds these records and the figures of ``runs/signoff.csv``, and recorded here
-by the commit that declares the release.
+Release 1.2 was signed off by a whole run from a fresh clone beside the
+locked limits, with an empty build folder, at commit 6bb4830: ``make
+THREADS=7 signoff``, which rebuilds every level, the ECO and A1 and runs
+``signoff run`` on the slice, the crossbar, the top, the ECO revision and
+A1 and the project's own checks of each build, then ``make THREADS=7
+handoff``. It took 64 minutes.
+
+::
+
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rx_pma_eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS rx_pma_a1: 32 passed; not applicable: antenna, rebuilt
+   own checks: all pass
+   ECO checks: all pass
+   A1 checks: all pass
+
+``lock`` compared the locked limits in every configuration (``0 of 3 locked
+files are missing or changed``), and ``record`` every main figure against
+``runs/signoff.csv``, which the development build's passing whole runs of the
+same layouts wrote (commits 61bf030 and c543123): the final DEF of every
+level, of the ECO revision and of A1 has the same content in both builds.
+``faults`` planted the bench's twelve faults in the top, the ECO revision and
+A1, and the bench caught each. The own checks include the crosstalk bound of
+all three builds, which passed.
+
+The hand-off of all three builds was read back and passed, with the least
+margin +4.3 ps, the hold of ``serdes_data[1011]`` at FF.
+
+==========================  ==================  ==================  ==================
+figure                      base                ECO                 A1
+==========================  ==================  ==================  ==================
+setup at SS, top            +135.8 ps           +92.9 ps            +135.8 ps
+hold at FF, top             +7.6 ps             +7.5 ps             +7.6 ps
+placed cells, top           8,960               9,159               8,960
+cells changed                                   254 added, 55       none; 24 nets
+                                                removed, 1 resized  rerouted
+IR drop, top                1.87%               1.87%               1.87%
+IR sum, slice plus top      2.16%               2.16%               2.16%
+power, workload             182.5 mW            182.6 mW            182.5 mW
+flat read loop              +211.0 ps           +186.8 ps           +210.6 ps
+clock skew, flat            79.2 ps             80.4 ps             79.2 ps
+read-loop endpoint skew     42.3 ps             42.2 ps             42.3 ps
+crosstalk bound, setup      +18.9 ps            +14.7 ps            +18.9 ps
+crosstalk bound, hold       +3.3 ps             +2.5 ps             +3.3 ps
+==========================  ==================  ==================  ==================
+
+The slice gave +12.2 ps of setup and +7.4 ps of hold with 0.30% of drop, and
+the crossbar +37.3 ps, +9.3 ps and 0.17%.
+
+An earlier release run at commit fb45dc4, before the faults were listed, was
+stopped after the slice's sign-off (SIGNOFF PASS) so that the run above could
+take the faults in. CI (``.ci/run`` with an empty HOME) passed in a fresh
+clone at commit fb45dc4.
+
+Not run or not judged: the sign-off's DRC covers a sample of windows, and its
+LVS traces the metal to the cells' pins.
 
 Release 1.1
 -----------

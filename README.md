@@ -19,16 +19,20 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.2.** Release 1.2's base carries spare cells in every level and is
-the base that goes to masks. Two builds are made from its routed top: the ECO
-revision (`make eco`) and metal step A1 (`make metal`), which connects ten
-spare gates with new M1 to M3 masks only. A read-only register REVISION at
-`0x07` tells the three builds apart: `0x00` for the base, `0x01` for A1,
-`0x10` for the ECO revision. The figures below come from the whole sign-off
-runs of the layouts of commit c543123, which `runs/signoff.csv` records: each
-of the five configurations gave SIGNOFF PASS, the project's own checks of all
-three builds passed, crosstalk bound included, and the hand-off read-back of
-all three builds passed.
+**Release 1.2, commit 6bb4830.** Release 1.2's base carries spare cells in
+every level and is the base that goes to masks. Two builds are made from its
+routed top: the ECO revision (`make eco`) and metal step A1 (`make metal`),
+which connects ten spare gates with new M1 to M3 masks only. A read-only
+register REVISION at `0x07` tells the three builds apart: `0x00` for the base,
+`0x01` for A1, `0x10` for the ECO revision. A whole sign-off from a fresh
+clone beside the locked files, with an empty build folder (`make signoff`,
+then `make handoff`), gave SIGNOFF PASS for all five configurations, with
+`lock`, `record` and `faults` comparing in each that has them; the project's
+own checks of all three builds passed, crosstalk bound included, and the
+hand-off read-back of all three builds passed (*Runs*, release run). The
+figures below come from the whole sign-off runs of the layouts of commit
+c543123, which `runs/signoff.csv` records and the release run rebuilt bit for
+bit. CI (`.ci/run`) passed in a fresh clone with an empty HOME.
 
 | configuration | build | verdict |
 |---|---|---|
