@@ -133,7 +133,8 @@ eco-views: $(ECO)/views/rx_pma.lef
 # The project's own checks, on the ECO's files in place of the base top's.
 # Outputs go to build/checks under names that end in _eco.
 ECO_CHECKS := check-scan-rx_pma_eco check-four-state-eco check-four-state-netlist-eco check-flat-timing-eco \
-  check-crosstalk-eco check-cell-mix-eco check-pin-order-rx_pma_eco check-ir-sum-eco
+  check-crosstalk-eco check-cell-mix-eco check-pin-order-rx_pma_eco check-ir-sum-eco \
+  check-view-corners-eco
 
 .PHONY: eco-checks $(ECO_CHECKS)
 eco-checks:

@@ -137,7 +137,8 @@ metal-views: $(METAL)/views/rx_pma.lef
 # The project's own checks, on A1's files in place of the base top's.
 # Outputs go to build/checks under names that end in _a1.
 METAL_CHECKS := check-scan-rx_pma_a1 check-four-state-a1 check-four-state-netlist-a1 check-flat-timing-a1 \
-  check-crosstalk-metal check-cell-mix-a1 check-pin-order-rx_pma_a1 check-ir-sum-a1
+  check-crosstalk-metal check-cell-mix-a1 check-pin-order-rx_pma_a1 check-ir-sum-a1 \
+  check-view-corners-a1
 
 .PHONY: metal-checks $(METAL_CHECKS)
 metal-checks:

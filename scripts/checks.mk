@@ -13,7 +13,8 @@ CHECK_ABSTRACTS := build/lane_pair/abstract/lane_pair.lef build/reorder_crossbar
 
 OWN_CHECKS := check-scan-lane_pair check-scan-reorder_crossbar check-scan-rx_pma \
   check-four-state check-four-state-netlist check-flat-timing check-crosstalk check-cell-mix \
-  check-pin-order-lane_pair check-pin-order-reorder_crossbar check-pin-order-rx_pma check-ir-sum
+  check-pin-order-lane_pair check-pin-order-reorder_crossbar check-pin-order-rx_pma check-ir-sum \
+  check-view-corners
 
 # Run every check, and report each that fails.
 .PHONY: own-checks
@@ -225,6 +226,40 @@ test-serdes-hold:
 	  echo "serdes hold: missed its bad input"; cat $(SERDES_HOLD)/bad/run.log; exit 1; \
 	fi
 	@echo "serdes hold: failed the bad input, as it must: $$(grep FAIL $(SERDES_HOLD)/bad/run.log)"
+
+# ---------------------------------------------------------------- corner order of the views
+
+# Each timing view of a level comes from a session of its own corner; one
+# written with several corners loaded takes the slow clock-to-output into the
+# fast view and hides hold misses at the level above. Every delay arc must be
+# shorter at each faster corner: the partitions' routed views, which the top
+# reads, and the views of each build of the top, which go to hand-off.
+.PHONY: check-view-corners check-view-corners-eco check-view-corners-a1 test-view-corners
+check-view-corners: $(foreach level,$(CHECK_LEVELS),build/$(level)/views/$(level).lef)
+	@echo "== corner order of the views of every level"
+	@for level in $(CHECK_LEVELS); do python3 scripts/view_corners.py build/$$level/views $$level || exit 1; done
+
+check-view-corners-eco: build/eco/views/rx_pma.lef
+	@echo "== corner order of the views of the ECO's rx_pma"
+	python3 scripts/view_corners.py build/eco/views rx_pma
+
+check-view-corners-a1: build/metal/views/rx_pma.lef
+	@echo "== corner order of the views of A1's rx_pma"
+	python3 scripts/view_corners.py build/metal/views rx_pma
+
+# It must fail on views whose fast corner carries a slow clock-to-output and
+# whose typical corner lacks an arc.
+test-view-corners:
+	@echo "== corner order on bad views, which it must fail"
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/view_corners.py tests/cases/view_corners_bad part > $(CHECKS)/view_corners_bad.log 2>&1; then \
+	  echo "view corners: passed bad views"; cat $(CHECKS)/view_corners_bad.log; exit 1; \
+	fi
+	@for fault in "edge_out\[0\] (rising_edge from clk): fast 322.0 ps against typical 240.0 ps" \
+	  "edge_out\[2\] from clk is in only one of slow and typical"; do \
+	  grep -q "$$fault" $(CHECKS)/view_corners_bad.log || { echo "view corners: missed $$fault"; cat $(CHECKS)/view_corners_bad.log; exit 1; }; \
+	done
+	@echo "view corners: failed the bad views on both faults, as it must"
 
 # Power of the spare cells of every level and build, from the per-instance
 # table of each whole sign-off run in build/signoff.
