@@ -73,7 +73,9 @@ file                          content
 The kit has one set of RC rules for every corner, so the three parasitics
 files hold the same extraction. The Liberty views are written one corner per
 session, from constraints without the driving-cell lines, so that no view
-carries another corner's clock-to-output delay. Port timing in the views
+carries another corner's clock-to-output delay; the project's check of
+corner order (``make check-view-corners``) fails unless every delay arc of a
+view is shorter at each faster corner. Port timing in the views
 counts from the clock port. Figures that rest on the SRAM's typical-only
 timing view are estimates.
 

@@ -537,3 +537,14 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`view_corners`, corner order of the timing views
+     - all levels, ECO revision, A1
+     - 08f7dec
+     - routed views of each level and build, every delay arc shorter at each faster corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -68,6 +68,7 @@ the patch `eco/metal.patch`, each applied by make to a copy of the frozen RTL.
 | read loop across slices | one cycle | +211.0 ps base, +186.8 ps ECO, +210.6 ps A1, flat | `make check-flat-timing` |
 | crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +18.9 ps base and A1, +14.7 ps ECO; hold +3.3 ps and +2.5 ps; read loop +84.5 ps base, +84.3 ps A1, +39.0 ps ECO | `make check-crosstalk`, `check-crosstalk-eco`, `check-crosstalk-metal` |
 | spare cells | about 1% of each level | slice 182, crossbar 287, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
+| timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all five sets of views pass; least step +13.1 ps, at the top's `reg_clk` insertion | `make check-view-corners`, `-eco`, `-a1` |
 | SLVT | at most 28% of cells | within 28% in every build | `make check-cell-mix` |
 | starting utilization | slice 53%, crossbar 50% | slice 53.3%, crossbar 49.8% | floorplan check |
 | die area | at most 44,600 um2 | 299.1 x 149.0 um, 44,571 um2 | sign-off `goals` |
@@ -145,7 +146,7 @@ names a particular tool.
 | `make eco` | the ECO revision: the patched RTL's synthesis and its edit of the base's routed top |
 | `make metal` | metal step A1: spare gates of the base's routed top connected by metal alone |
 | `make signoff` | every level, the ECO and A1 again from nothing, `signoff run` on each, and the project's own checks of each build |
-| `make own-checks`, `make eco-checks`, `make metal-checks` | scan shift, four-state simulation, flat timing, crosstalk bound, cell mix, pin order and IR sum of each build |
+| `make own-checks`, `make eco-checks`, `make metal-checks` | scan shift, four-state simulation, flat timing, crosstalk bound, cell mix, pin order, IR sum and the timing views' corner order of each build |
 | `make spare-power`, `make serdes-hold` | the spare cells' power by level from the sign-off runs, and the top's SerDes hold paths split into data delay and capture clock offset |
 | `make bench-rx_pma_a1`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its planted faults |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the three builds of the top in `build/handoff`, read back against each other |
