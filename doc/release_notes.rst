@@ -36,12 +36,18 @@ What changed and why
   release 1.1 came out of that change unchanged (*Runs*, router settings).
 - The bench's planted faults are ``[[fault]]`` entries of the top's, the ECO
   revision's and A1's sign-off settings, and the bench catches all twelve.
+- The own checks of every build include the timing views' corner order: each
+  delay arc must be shorter at FF than at TT and at TT than at SS, which a
+  view written with several corners loaded would break (*Runs*, corner order
+  of the timing views).
 
 Figures
 ~~~~~~~
 
-Release 1.2 stands at commit 6bb4830, where a whole sign-off from a fresh
-clone gave SIGNOFF PASS for all five configurations. Release 1.1's figures
+Release 1.2 stands at commit 08f7dec, where a whole sign-off from a fresh
+clone gave SIGNOFF PASS for all five configurations, as it had at commit
+6bb4830 with the same layouts; commit 08f7dec adds the check that each timing
+view keeps its corner. Release 1.1's figures
 come from its release run at commit 208a294, release 1.2's from the whole
 sign-off runs of the layouts of commit c543123 and the release run (*Runs*,
 release run).

@@ -548,3 +548,14 @@ the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`release`, release 1.2 at its final commit
+     - all five configurations
+     - 08f7dec
+     - whole sign-off from a fresh clone, every configuration PASS, same final DEFs as at 6bb4830
+     - +12.2 to +135.8
+     - 0
+     - +7.4 to +9.3
+     - 0
+     - 0
+     - -
+     - -

@@ -4,7 +4,39 @@ Release run
 Release 1.2
 -----------
 
-Release 1.2 was signed off by a whole run from a fresh clone beside the
+Release 1.2 stands at commit 08f7dec. A whole run from a fresh clone beside
+the locked limits, with an empty build folder, on another machine than the run
+at commit 6bb4830 below, repeated that run at commit 08f7dec, which adds the
+corner-order check of the timing views to the own checks of every build
+(*Runs*, corner order of the timing views): ``make THREADS=7 signoff``, then
+``make THREADS=7 handoff``. It took 65 minutes and 28 seconds, and the hand-off
+28 seconds::
+
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rx_pma_eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS rx_pma_a1: 32 passed; not applicable: antenna, rebuilt
+   own checks: all pass
+   ECO checks: all pass
+   A1 checks: all pass
+
+``lock`` compared the locked limits and ``record`` every main figure against
+``runs/signoff.csv`` in each configuration, and passed. ``faults`` planted the
+bench's twelve faults (8 of 8 in the top, 1 of 1 in the ECO revision, 3 of 3
+in A1) and the bench caught each. The final DEF of the slice, the crossbar,
+the top, the ECO revision and A1 has the same content (SHA-256) as in the
+development build of the same commit on this machine, so every figure of the
+run at commit 6bb4830 below stands. The views of all five sets passed the
+corner-order check with the least step +13.1 ps, and the hand-off read-back
+of all three builds passed with the least margin +4.3 ps in the base and A1
+and +5.2 ps in the ECO revision, each the hold of ``serdes_data[1011]`` at
+FF.
+
+The run at commit 6bb4830
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was first signed off by a whole run from a fresh clone beside the
 locked limits, with an empty build folder, at commit 6bb4830: ``make
 THREADS=7 signoff``, which rebuilds every level, the ECO and A1 and runs
 ``signoff run`` on the slice, the crossbar, the top, the ECO revision and
@@ -58,7 +90,8 @@ the crossbar +37.3 ps, +9.3 ps and 0.17%.
 An earlier release run at commit fb45dc4, before the faults were listed, was
 stopped after the slice's sign-off (SIGNOFF PASS) so that the run above could
 take the faults in. CI (``.ci/run`` with an empty HOME) passed in a fresh
-clone at commit fb45dc4.
+clone at commit fb45dc4, and at commit ca700e1 on the machine of the run at
+commit 08f7dec.
 
 Not run or not judged: the sign-off's DRC covers a sample of windows, and its
 LVS traces the metal to the cells' pins.

@@ -19,7 +19,7 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.2, commit 6bb4830.** Release 1.2's base carries spare cells in
+**Release 1.2, commit 08f7dec.** Release 1.2's base carries spare cells in
 every level and is the base that goes to masks. Two builds are made from its
 routed top: the ECO revision (`make eco`) and metal step A1 (`make metal`),
 which connects ten spare gates with new M1 to M3 masks only. A read-only
@@ -29,10 +29,13 @@ clone beside the locked files, with an empty build folder (`make signoff`,
 then `make handoff`), gave SIGNOFF PASS for all five configurations, with
 `lock`, `record` and `faults` comparing in each that has them; the project's
 own checks of all three builds passed, crosstalk bound included, and the
-hand-off read-back of all three builds passed (*Runs*, release run). The
-figures below come from the whole sign-off runs of the layouts of commit
-c543123, which `runs/signoff.csv` records and the release run rebuilt bit for
-bit. CI (`.ci/run`) passed in a fresh clone with an empty HOME.
+hand-off read-back of all three builds passed (*Runs*, release run). It
+repeated, with the same final DEFs, the release run at commit 6bb4830; commit
+08f7dec adds the check that each timing view keeps its corner. The figures
+below come from the whole sign-off runs of the layouts of commit c543123,
+which `runs/signoff.csv` records and both release runs rebuilt bit for bit.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit ca700e1;
+*Runs*, release run, names the commit of the last CI run.
 
 | configuration | build | verdict |
 |---|---|---|
