@@ -90,8 +90,9 @@ the crossbar +37.3 ps, +9.3 ps and 0.17%.
 An earlier release run at commit fb45dc4, before the faults were listed, was
 stopped after the slice's sign-off (SIGNOFF PASS) so that the run above could
 take the faults in. CI (``.ci/run`` with an empty HOME) passed in a fresh
-clone at commit fb45dc4, and at commit ca700e1 on the machine of the run at
-commit 08f7dec.
+clone at commit fb45dc4, and on the machine of the run at commit 08f7dec in
+fresh clones at commit ca700e1 (22 minutes) and at commit 9e45f5d, which
+records that run (28 minutes, with the corner-order check's bad case).
 
 Not run or not judged: the sign-off's DRC covers a sample of windows, and its
 LVS traces the metal to the cells' pins.

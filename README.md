@@ -34,8 +34,8 @@ repeated, with the same final DEFs, the release run at commit 6bb4830; commit
 08f7dec adds the check that each timing view keeps its corner. The figures
 below come from the whole sign-off runs of the layouts of commit c543123,
 which `runs/signoff.csv` records and both release runs rebuilt bit for bit.
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit ca700e1;
-*Runs*, release run, names the commit of the last CI run.
+CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 9e45f5d;
+later commits change records only.
 
 | configuration | build | verdict |
 |---|---|---|
