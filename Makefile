@@ -5,6 +5,7 @@
 
 include tools/tools.mk
 include formal/model.mk
+include formal/restructure.mk
 include ci.mk
 include scripts/checks.mk
 
@@ -115,7 +116,7 @@ PLACE_SETUP_REPAIR_reorder_crossbar := 1
 PLACE_SETUP_REPAIR_rx_pma := 0
 
 FLOORPLAN_FILES = flow/write_def.tcl flow/dont_use.tcl $(PNR_SETTINGS_TCL) flow/cells.mk flow/common.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/partitions.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_top.tcl
-PLACE_FILES = flow/scan_stitch.tcl flow/spares.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
+PLACE_FILES = flow/scan_stitch.tcl flow/output_rows.tcl flow/spares.tcl flow/place_checks.tcl flow/write_def.tcl scripts/check_floorplan.py
 
 # Outlines follow the synthesized area of both partitions, and one partition
 # height holds the top to its aspect ratio. Each sizes.mk changes only when

@@ -8,11 +8,13 @@ if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
 
-# core clock
+# core clock: 0.888 ns in func, the faster grade (1.125 GHz); a layout that
+# meets it meets the 1.0625 GHz grade (0.941 ns) too
+set core_period 888
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 941
+  set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -47,41 +49,47 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Port budgets, from the floorplan of the top and the read loop's split:
+# Port budgets, derived from flat timing at the 0.888 ns period
+# (scripts/port_budgets.tcl, make port-budgets). Each is the external delay
+# that the flat layout spends beyond the port, counted from the mean clock
+# arrival at the slice's registers, plus half of the flat slack through the
+# port's pins, so that the slice and its surroundings each keep half. The
+# larger figure of the base and the ECO revision counts, and is rounded to
+# 5 ps. The specification's budgets section gives the figures:
 #
-#   path                              source  top  sink
-#   register of the top to a slice       100  470   341
-#   slice register to the top or crossbar 200  470   241
-#   lane_ready to read_enable            180  260   230
-#   SRAM to crossbar input               300  470   141
+#   ports                               spent  slack  budget
+#   serdes_data, serdes_valid           328.7  233.8     445
+#   core_rst_n, spacing, relock, ...    405.1  240.7     525
+#   read_enable                         526.1  133.8     595
+#   lane_ready (output)                 609.0  133.8     675
+#   ram_rdata (output)                  335.9  288.1     480
+#   status flags (output)               673.7   66.8     705
 #
-# An input's delay is the source and top share. An output's delay is the top
-# and sink share less the 30 ps of setup uncertainty that the timer adds
-# again. The SRAM's source share holds its 240 ps of clock to output, derated,
-# and the wire to the pin. The sink's 230 ps of the read loop hold the setup
-# uncertainty too.
+# An output's delay counts the 30 ps of setup uncertainty that the timer adds
+# again. The read_enable and lane_ready budgets hold the ECO revision's group
+# logic, whose flat figures they come from.
 
 # SerDes words from the top's edge registers
-set_input_delay {*}$outside -max 570 [get_ports {serdes_data[*] serdes_valid[*]}]
+set_input_delay {*}$outside -max 445 [get_ports {serdes_data[*] serdes_valid[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {serdes_data[*] serdes_valid[*]}]
 
 # configuration, restarts and reset from the top's core registers
-set_input_delay {*}$outside -max 570 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
+set_input_delay {*}$outside -max 525 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
 
 # read loop
-set_output_delay {*}$outside -max 731 [get_ports {lane_ready[*]}]
+set_output_delay {*}$outside -max 675 [get_ports {lane_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lane_ready[*]}]
-set_input_delay {*}$outside -max 711 [get_ports {read_enable[*]}]
+set_input_delay {*}$outside -max 595 [get_ports {read_enable[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {read_enable[*]}]
 
 # SRAM read data to the crossbar's input registers
-set_output_delay {*}$outside -max 611 [get_ports {ram_rdata[*]}]
+set_output_delay {*}$outside -max 480 [get_ports {ram_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ram_rdata[*]}]
 
 # status registers to the top and the crossbar
 set status [get_ports {marker_seen[*] lock[*] lane_number[*] gearbox_overflow[*] fifo_overflow[*] pair_error[*]}]
-set_output_delay {*}$outside -max 711 $status
+set_output_delay {*}$outside -max 705 $status
 set_output_delay {*}$outside -min 0 $status
 
 # scan, with the top's 2 ns and as much again for the wires of the top in shift

@@ -8,11 +8,13 @@ if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
 
-# core clock
+# core clock: 0.888 ns in func, the faster grade (1.125 GHz); a layout that
+# meets it meets the 1.0625 GHz grade (0.941 ns) too
+set core_period 888
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 941
+  set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -42,32 +44,44 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Port budgets, from the floorplan of the top:
+# Port budgets, derived from flat timing at the 0.888 ns period
+# (scripts/port_budgets.tcl, make port-budgets). Each is the external delay
+# that the flat layout spends beyond the port, counted from the mean clock
+# arrival at the crossbar's registers, plus half of the flat slack through the
+# port's pins, so that the crossbar and its surroundings each keep half. The
+# larger figure of the base and the ECO revision counts, and is rounded to
+# 5 ps. The specification's budgets section gives the figures:
 #
-#   path                              source  top  sink
-#   register of the top to a slice       100  470   341
-#   slice register to the crossbar       200  470   241
-#   SRAM to crossbar input               300  470   141
-#   crossbar register to the top         200  470   241
+#   ports                               spent  slack  budget
+#   ram_rdata                           446.1  288.1     590
+#   lane_number                         197.2  516.1     455
+#   core_rst_n, mode                    238.6  376.9     425
+#   xbar_data (output)                  106.6  619.8     415
+#   map_error (output)                  715.4   20.2     725
 #
-# An input's delay is the source and top share. An output's delay is the top
-# and sink share less the 30 ps of setup uncertainty that the timer adds again.
+# An output's delay counts the 30 ps of setup uncertainty that the timer adds
+# again. The map_error budget holds the ECO revision's group logic, whose flat
+# figures it comes from.
 
 # SRAM read data from the slices
-set_input_delay {*}$outside -max 770 [get_ports {ram_rdata[*]}]
+set_input_delay {*}$outside -max 590 [get_ports {ram_rdata[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {ram_rdata[*]}]
 
 # lane numbers from the slices
-set_input_delay {*}$outside -max 670 [get_ports {lane_number[*]}]
+set_input_delay {*}$outside -max 455 [get_ports {lane_number[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {lane_number[*]}]
 
 # mode and reset from the top's core registers
-set_input_delay {*}$outside -max 570 [get_ports {core_rst_n mode[*]}]
+set_input_delay {*}$outside -max 425 [get_ports {core_rst_n mode[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {core_rst_n mode[*]}]
 
-# logical lanes to the top's edge registers, and map errors
-set_output_delay {*}$outside -max 711 [get_ports {xbar_data[*] map_error[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {xbar_data[*] map_error[*]}]
+# logical lanes to the top's edge registers
+set_output_delay {*}$outside -max 415 [get_ports {xbar_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {xbar_data[*]}]
+
+# map errors to the read control
+set_output_delay {*}$outside -max 725 [get_ports {map_error[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {map_error[*]}]
 
 # scan, with the top's 2 ns and as much again for the wires of the top in shift
 if {$mode eq "shift"} {

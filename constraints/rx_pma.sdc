@@ -8,11 +8,13 @@ if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
 
-# core clock
+# core clock: 0.888 ns in func, the faster grade (1.125 GHz); a layout that
+# meets it meets the 1.0625 GHz grade (0.941 ns) too
+set core_period 888
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 941
+  set period $core_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -97,7 +99,7 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[86]}]
 # its synchronizer. Bound it to one core period, and check no hold.
 set_input_delay {*}$core -max 0 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The register reset is asynchronous too, and is bound to one register period.
@@ -107,7 +109,7 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Requests, acknowledges, the core reset and the words that a handshake
 # qualifies cross through two-stage synchronizers. Bound each way to one core
 # period so that no bit of a word lags the handshake, and check no hold.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

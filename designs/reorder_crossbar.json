@@ -9,8 +9,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.888,
+      "target_ns": 0.888
     }
   ],
   "reset": {

@@ -172,6 +172,17 @@ $(ECO_FLAT)/rx_pma.spef: $(ECO)/layout.done scripts/level_parasitics.tcl
 
 eco_flat_list = $(foreach level,$(CHECK_PARTITIONS),$(level) $(FLAT)/final/$(level).$(1)) rx_pma $(ECO_FLAT)/rx_pma.$(1)
 
+# The partitions' port budgets measured in flat timing on the ECO revision
+.PHONY: port-budgets-eco
+port-budgets-eco: $(foreach level,$(CHECK_PARTITIONS),$(FLAT)/final/$(level).spef) $(ECO_FLAT)/rx_pma.spef
+	@echo "== port budgets in flat timing, ECO revision"
+	@mkdir -p $(CHECKS)/port_budgets
+	OUT=$(CHECKS)/port_budgets/eco STAGE=final PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) NETLISTS="$(call eco_flat_list,v)" \
+	PARASITICS_SLOW="$(call eco_flat_list,spef)" PARASITICS_FAST="$(call eco_flat_list,spef)" \
+	SRAM_LEF=$(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	SDC_FILE=constraints/rx_pma.sdc $(PNR_CMD) scripts/port_budgets.tcl > $(CHECKS)/port_budgets/eco.log 2>&1 || { grep "^port budgets:" $(CHECKS)/port_budgets/eco.log; exit 1; }
+	@cat $(CHECKS)/port_budgets/eco/summary.txt
+
 check-flat-timing-eco: $(foreach level,$(CHECK_PARTITIONS),$(FLAT)/final/$(level).spef) $(ECO_FLAT)/rx_pma.spef
 	@echo "== flat timing across the hierarchy, ECO revision"
 	OUT=$(ECO_FLAT)/run STAGE=final PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) NETLISTS="$(call eco_flat_list,v)" \

@@ -28,6 +28,25 @@ set height [expr {[$master getHeight] / double($dbu)}]
 # both face the channel between them. FIFOs 0 and 1 take the west column.
 set east_x [expr {$core_x1 - $width}]
 set west_x [expr {$east_x - $channel - $width}]
+
+# The west column keeps one place against the M5 supply straps, which run from
+# the core's west edge (flow/pdn.tcl): its west edge stands SRAM_STRAP_PHASE
+# past the origin of a strap pair, as in release 1.2, whose slice routed
+# clean. The outline follows the synthesized area, and one site more put the
+# west column's pins against a strap's vias there, where 218 routing
+# violations stayed. The channel widens by less than one strap pitch.
+if {[info exists ::env(SRAM_STRAP_PHASE)]} {
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set strap_origin [expr {$core_x0 + $::env(SRAM_STRAP_OFFSET)}]
+  set pitch_dbu [expr {round($::env(SRAM_STRAP_PITCH) * $dbu)}]
+  set phase_dbu [expr {round($::env(SRAM_STRAP_PHASE) * $dbu)}]
+  set free_dbu [expr {round(($west_x - $strap_origin) * $dbu)}]
+  set steps [expr {($free_dbu - $phase_dbu) / $pitch_dbu}]
+  set snapped [expr {$strap_origin + ($steps * $pitch_dbu + $phase_dbu) / double($dbu)}]
+  puts [format "macros: west column at %.3f um, %.3f um west of its place at the channel's width, to keep its place against the straps" \
+    $snapped [expr {$west_x - $snapped}]]
+  set west_x $snapped
+}
 set places [list \
   [list $west_x [expr {$core_y1 - $height}] MY] \
   [list $west_x [expr {$core_y1 - 2 * $height}] MY] \

@@ -6,6 +6,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Place once without timing, to learn where the scan flip-flops lie.
 global_placement -density [place_density_with_lb_addon]
 
+# Registers that stand in rows by design are fixed first, so that the chains
+# follow their places (flow/output_rows.tcl).
+if {[info exists ::env(ROW_REGISTERS)] && $::env(ROW_REGISTERS) ne ""} {
+  source $::env(PROJECT_DIR)/flow/output_rows.tcl
+}
+
 # Follow a clock pin back through clock gates and buffers to its port.
 proc clock_port {iterm} {
   set net [$iterm getNet]

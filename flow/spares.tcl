@@ -1,6 +1,15 @@
 # Spare cells
 
 set block [ord::get_db_block]
+
+# Registers fixed in rows for the timed global placement (flow/output_rows.tcl)
+# are released, so that detailed placement legalizes them where they stand.
+if {[info exists ::row_registers]} {
+  foreach inst $::row_registers {
+    $inst setPlacementStatus PLACED
+  }
+  puts "spares: [llength $::row_registers] registers placed in rows released for detailed placement"
+}
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set vt $::env(SPARE_VT)

@@ -94,6 +94,17 @@ check-flat-timing: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)
 	$(PNR_CMD) scripts/flat_timing.tcl > $(FLAT)/run.log 2>&1 || { grep "^flat timing:" $(FLAT)/run.log; exit 1; }
 	@grep "^flat timing:" $(FLAT)/run.log
 
+# The partitions' port budgets measured in flat timing (not a check): the
+# external delay that the flat layout spends beyond each port group and the
+# slack through it, from which the specification derives the budgets.
+.PHONY: port-budgets
+port-budgets: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)
+	@mkdir -p $(CHECKS)/port_budgets
+	@echo "== port budgets in flat timing, $(FLAT_STAGE) levels"
+	$(call flat_env,$(CHECKS)/port_budgets/base,$(call flat_list,$(FLAT_LEVELS),spef)) SDC_FILE=constraints/rx_pma.sdc \
+	$(PNR_CMD) scripts/port_budgets.tcl > $(CHECKS)/port_budgets/base.log 2>&1 || { grep "^port budgets:" $(CHECKS)/port_budgets/base.log; exit 1; }
+	@cat $(CHECKS)/port_budgets/base/summary.txt
+
 # ---------------------------------------------------------------- crosstalk
 
 # Flat timing again, with the extracted coupling capacitance counted twice

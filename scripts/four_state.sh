@@ -77,9 +77,16 @@ else
 fi
 echo "$project/scripts/four_state_tb.sv" >> "$files"
 
+# The core period of the design file's clock clk, in ns
+period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$project/design.json") || {
+  echo "four state: FAIL no period of clk in design.json"
+  exit 1
+}
+echo "four state: core period $period ns, from design.json"
+
 echo "four state: simulating, log in $out/sim.log"
 status=0
-"$SIM_RUN" --top four_state_tb --files "$files" $gate > "$out/sim.log" 2>&1 || status=$?
+"$SIM_RUN" --top four_state_tb --files "$files" $gate "+core_period_ns=$period" > "$out/sim.log" 2>&1 || status=$?
 grep -E "^(ERROR: .*)?four state:" "$out/sim.log" | sed -E 's/^ERROR: [^ ]+ //' || true
 if [ $status -ne 0 ] || ! grep -q "^four state: pass" "$out/sim.log"; then
   echo "four state: FAIL (simulator exit $status)"

@@ -2,7 +2,9 @@
 `timescale 1ns / 1ps
 module four_state_tb;
 
-  localparam real CORE_PERIOD = 0.941;
+  // The core period comes from the design file, by +core_period_ns, which
+  // four_state.sh passes; the bench stops without it.
+  real CORE_PERIOD = 0.0;
   localparam real REG_PERIOD = 10.0;
   localparam int SPACING = 256;
   localparam int CORE_CYCLES = 4000;
@@ -52,7 +54,13 @@ module four_state_tb;
   );
 
   // clocks
-  always #(CORE_PERIOD / 2) clk = ~clk;
+  initial begin
+    if (!$value$plusargs("core_period_ns=%f", CORE_PERIOD) || CORE_PERIOD <= 0.0) begin
+      $display("four state: no core period given by +core_period_ns");
+      $fatal(1, "four state: no core period");
+    end
+    forever #(CORE_PERIOD / 2) clk = ~clk;
+  end
   always #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 
   // Report a control output that is X or Z.

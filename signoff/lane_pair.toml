@@ -30,29 +30,33 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # specification derives them.
 [[timing.port]]
 name = ["read_enable*"]
-input_ns = [0.04, 0.711]
+input_ns = [0.04, 0.595]
 
 [[timing.port]]
-name = ["serdes_*", "core_rst_n", "spacing*", "relock", "deskew_restart*"]
-input_ns = [0.04, 0.570]
+name = ["serdes_*"]
+input_ns = [0.04, 0.445]
+
+[[timing.port]]
+name = ["core_rst_n", "spacing*", "relock", "deskew_restart*"]
+input_ns = [0.04, 0.525]
 
 [[timing.port]]
 name = ["lane_ready*"]
-output_ns = [0.0, 0.731]
+output_ns = [0.0, 0.675]
 
 [[timing.port]]
 name = ["ram_rdata*"]
-output_ns = [0.0, 0.611]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["marker_seen*", "lock*", "lane_number*", "gearbox_overflow*", "fifo_overflow*", "pair_error*"]
-output_ns = [0.0, 0.711]
+output_ns = [0.0, 0.705]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.04, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.04, 0.444]
+output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name = ["scan_*"]

@@ -30,25 +30,29 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Port budgets from the top's floorplan, as the specification derives them.
 [[timing.port]]
 name = ["ram_rdata*"]
-input_ns = [0.04, 0.770]
+input_ns = [0.04, 0.590]
 
 [[timing.port]]
 name = ["lane_number*"]
-input_ns = [0.04, 0.670]
+input_ns = [0.04, 0.455]
 
 [[timing.port]]
 name = ["core_rst_n", "mode*"]
-input_ns = [0.04, 0.570]
+input_ns = [0.04, 0.425]
 
 [[timing.port]]
-name = ["xbar_data*", "map_error*"]
-output_ns = [0.0, 0.711]
+name = ["xbar_data*"]
+output_ns = [0.0, 0.415]
+
+[[timing.port]]
+name = ["map_error*"]
+output_ns = [0.0, 0.725]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.04, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.04, 0.444]
+output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name = ["scan_*"]

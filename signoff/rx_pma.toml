@@ -65,8 +65,8 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
 
 [[allow]]
 what = "unread_input"

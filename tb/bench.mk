@@ -19,3 +19,26 @@ bench-rx_pma_a1: metal-rtl
 bench-faults: eco-rtl metal-rtl
 	@echo "== bench on planted faults"
 	tb/run_faults.sh --out $(BUILD)/bench_faults -j $(THREADS)
+
+# The two speed grades share one base. The workload run at each grade's core
+# period must give at least that grade's throughput goal: 900.8 Gb/s at
+# 0.888 ns (1.125 GHz, the sign-off's goal) and 850.0 Gb/s at 0.941 ns
+# (1.0625 GHz). The bad case checks the slower grade's run against the faster
+# grade's goal, which it must fail.
+GRADES := 0.888:900.8 0.941:850.0
+.PHONY: bench-grades test-bench-grades
+bench-grades:
+	@for grade in $(GRADES); do \
+	  period=$${grade%%:*}; goal=$${grade##*:}; \
+	  echo "== workload run at $$period ns"; \
+	  SIM_RUN=$(SIM_RUN) tb/run_bench.sh design.json --period $$period --only workload --out $(BENCH_OUT)/grade_$$period || exit 1; \
+	  python3 tb/grade_throughput.py $(BENCH_OUT)/grade_$$period/test=workload_seed=1.log $$goal $$period || exit 1; \
+	done
+
+test-bench-grades: bench-grades
+	@echo "== the slower grade's run against the faster grade's goal, which must fail"
+	@if python3 tb/grade_throughput.py $(BENCH_OUT)/grade_0.941/test=workload_seed=1.log 900.8 0.941 > $(BENCH_OUT)/grade_bad.log 2>&1; then \
+	  echo "grade throughput: passed its bad input"; cat $(BENCH_OUT)/grade_bad.log; exit 1; \
+	fi
+	@grep -q "FAIL at 0.941 ns: 850.16 Gb/s" $(BENCH_OUT)/grade_bad.log || { echo "grade throughput: failed for another reason"; cat $(BENCH_OUT)/grade_bad.log; exit 1; }
+	@echo "grade throughput: failed the bad input, as it must: $$(cat $(BENCH_OUT)/grade_bad.log)"

@@ -2,12 +2,18 @@
 # Bench runs of one build in the simulator
 set -uo pipefail
 
-# Usage: tb/run_bench.sh DESIGN [--out DIR]
+# Usage: tb/run_bench.sh DESIGN [--out DIR] [--period NS] [--only TEST]
+# The core period is the design file's unless --period gives another grade's;
+# --only runs the one entry of the design file whose +test is TEST.
 design=""
 out=""
+period=""
+only=""
 while [ $# -gt 0 ]; do
   case $1 in
     --out) out=$2; shift 2 ;;
+    --period) period=$2; shift 2 ;;
+    --only) only=$2; shift 2 ;;
     -*) echo "run_bench: unknown option $1" >&2; exit 2 ;;
     *) design=$1; shift ;;
   esac
@@ -56,13 +62,18 @@ then
   exit 1
 fi
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
-period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+if [ -z "$period" ]; then
+  period=$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' "$design")
+fi
 mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+if [ -n "$only" ]; then
+  mapfile -t runs < <(printf '%s\n' "${runs[@]}" | grep -E "^\+test=$only( |\$)")
+fi
 if [ ${#runs[@]} -eq 0 ]; then
-  echo "run_bench: FAIL $design lists no run"
+  echo "run_bench: FAIL $design lists no run${only:+ named $only}"
   exit 1
 fi
-echo "run_bench: $design, ${#runs[@]} runs, logs in $out"
+echo "run_bench: $design, ${#runs[@]} runs at a core period of $period ns, logs in $out"
 
 # Run each entry and take its last verdict.
 passed=0

@@ -28,6 +28,13 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
+# The west SRAM column's place against the M5 straps of flow/pdn.tcl (pitch
+# and offset from the core's west edge): its west edge stands this far past a
+# strap pair's origin, as in release 1.2 (flow/macros.tcl).
+export SRAM_STRAP_PITCH = 2.16
+export SRAM_STRAP_OFFSET = 1.5
+export SRAM_STRAP_PHASE = 0.722
+
 # scan: 16 chains on the core clock
 export SCAN_CHAINS = clk 0 15
 

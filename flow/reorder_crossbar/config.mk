@@ -22,3 +22,7 @@ export SCAN_CHAINS = clk 0 11
 
 # placement
 export PLACE_DENSITY = 0.58
+
+# Output registers in their bit rows, straight north of their pins: output
+# bus, input bus whose pins mark the rows, bits a row holds (flow/output_rows.tcl)
+export ROW_REGISTERS = xbar_data ram_rdata 25
