@@ -5,7 +5,8 @@ The plan was read against the requirements before design work began. Each
 fault that could be shown with a failing case was fixed in the plan, and a
 second reading of the plan added four more cases (R2-1 to R2-4). The plan's
 section on spare cells and the metal-only change of release 1.2 was read in
-the same way (DR-16 to DR-19). The table
+the same way (DR-16 to DR-19), and so was its section on the faster speed
+grade of release 1.3 (DR-20 to DR-24). The table
 keeps the result: the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plus-arguments, as the sign-off names them.
@@ -205,3 +206,63 @@ plus-arguments, as the sign-off names them.
      - A1's sign-off ``equiv`` and ``rtl``; the write to ``0x07`` in
        ``+test=mode_write +seed=5`` of A1; planted fault that decodes
        without ``reg_write``
+   * - DR-20
+     - serious
+     - The plan took the 53 ps from the partitions' port budgets. Flat timing
+       and the crosstalk bound read only the top's constraints, so at
+       0.888 ns they go from +22.2 to -30.8 ps and from +18.9 to -34.1 ps
+       (ECO +14.7 to -38.3 ps) whatever the budgets say. The bound is set by
+       the crossbar's output hops, two of about 44 um on M5, +13.9 ps at
+       factor 2 in the crossbar's own timing, and a cycle-exact RTL change
+       does not shorten them.
+     - The flat and coupled limiters are fixed in the layout and the RTL:
+       the crossbar's output registers stand in their bit rows, so that the
+       long wire is the path to the top's ``edge_out`` registers, and the
+       lock unit's matching position is an OR over the positions instead of a
+       priority chain, proven equal to release 1.2's. The budgets are derived
+       again from flat timing at 0.888 ns.
+     - ``make check-flat-timing``, ``check-crosstalk`` and their ``-eco`` and
+       ``-metal`` twins at 0.888 ns; ``make port-budgets``; ``make
+       equiv-restructure``; *Runs*, faster speed grade
+   * - DR-21
+     - serious
+     - The ECO's group conditions cost the read loop about 45 ps at factor 2
+       (+84.5 ps base, +39.0 ps ECO in release 1.2). At 0.888 ns the base's
+       coupled loop would keep +31.5 ps and the ECO's -14.0 ps, so the ECO
+       revision fails its crosstalk bound.
+     - The loop's table is derived again at 0.888 ns with 45 ps held for the
+       ECO, and the base must leave the loop at least +46 ps in the
+       crosstalk bound before the ECO runs.
+     - the loop table of the specification; ``make check-loop-room``, which
+       fails a base whose coupled loop keeps less than 46 ps, run by ``make
+       eco`` before the ECO's stage; ``make check-crosstalk-eco``
+   * - DR-22
+     - lesser
+     - A goal of 900.0 Gb/s passes a workload that loses two cycles in 2,500
+       (900.18 Gb/s), where 850.0 at 0.941 ns passed none lost.
+     - The goal is 900.8 Gb/s, which every valid cycle at 0.888 ns meets
+       (900.9) and one lost cycle misses (900.5).
+     - sign-off ``goals`` of the top (``bench_throughput_gbps``); ``make
+       bench-grades`` at both periods and its bad case
+   * - DR-23
+     - lesser
+     - Every level's SDC gives the scan ports half the core period in func.
+       At 0.888 ns that is 444 ps, while the configurations held 0.47 ns on
+       ``scan_*`` in func and the integration notes promised 470 ps, so the
+       ``sdc`` check fails at every level.
+     - The scan budget in func is 444 ps in the configurations and the
+       notes.
+     - sign-off ``sdc`` of every level; *Integration notes*, section Timing
+   * - DR-24
+     - lesser
+     - The planted-fault runner and the four-state bench ran at 0.941 ns
+       whatever the design file said, and the locked bench's second core
+       reset waits a random number of periods written as 0.941 ns, which at
+       0.888 ns can put that reset on a clock edge.
+     - The project's scripts take the period from the design file. The
+       locked bench stays: a reset at any time is a case that the block must
+       take, so the reset runs must pass at 0.888 ns.
+     - ``tb/run_faults.sh``, ``scripts/four_state.sh`` and
+       ``tb/run_bench.sh`` read the design file's period; ``+test=resets
+       +seed=11`` and ``+test=reset_sweep +seed=12`` at 0.888 ns in the
+       sign-off's bench of every build

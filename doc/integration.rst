@@ -109,10 +109,19 @@ Clocks
 =============  ==============  =============================================
 port           frequency       notes
 =============  ==============  =============================================
-``clk``        1.0625 GHz      core clock; the SerDes words arrive
-                               already in it
+``clk``        1.125 GHz       core clock, 0.888 ns; the SerDes words arrive
+               or 1.0625 GHz   already in it
 ``reg_clk``    100 MHz         register port, asynchronous to ``clk``
 =============  ==============  =============================================
+
+The block ships in two speed grades from one layout: 1.125 GHz (0.888 ns)
+for SerDes lanes up to 112.5 Gb/s, and 1.0625 GHz (0.941 ns) for
+106.25 Gb/s lanes. The layout is signed off at 0.888 ns, and its timing views
+are written at that period. It meets 0.941 ns as it stands, because setup
+slack only grows with the period, hold does not depend on it, and every port
+budget below is a time, not a share of the period. In 1x800G the port then
+carries 900.9 Gb/s or 850.2 Gb/s; the testbench's workload run measures
+both (``make bench-grades``).
 
 Both clocks run during reset, because every register but the reset
 synchronizers resets synchronously. The insertion delay from each clock port
@@ -190,13 +199,17 @@ ports                 clock         direction    outside the macro, max / min
 ``serdes_*``          ``clk``       in           380 ps / 0
 ``pcs_*``             ``clk``       out          420 ps / 0
 ``reg_*``             ``reg_clk``   in and out   5 ns / 0
-``scan_in``,          ``clk``,      in and out   470 ps / 0 in func,
+``scan_in``,          ``clk``,      in and out   444 ps / 0 in func,
 ``scan_out``          ``reg_clk``                2 ns / 0 in shift
 ``rst_n``             async         in           one core period, no hold
 ``reg_rst_n``         async         in           one register period, no hold
 ``scan_en``,          static        in           held at 0 in func, 1 in shift
 ``scan_mode``
 ====================  ============  ===========  ==============================
+
+The scan ports' budget in func is half the core period of the faster grade,
+444 ps (470 ps at 0.941 ns in release 1.2); a chip at the slower grade keeps
+the same 444 ps. The other budgets are the same for both grades.
 
 The read-back of the hand-off found every port of both revisions within
 these budgets at every corner, without the allowance of half the insertion

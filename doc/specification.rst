@@ -214,9 +214,13 @@ every FIFO starts on the next one, the same epoch for all. ``deskew_restart``
 is low from the 129th edge after the cycle of that first ``marker_seen``.
 
 Two limits bound the skew between the earliest and the latest SerDes lane,
-gearbox underruns included. The depth allows 125 words (117.6 ns) without an
-overflow: the ready register, the row being written and the realignment take
-one row each of the 128. The start is unambiguous while the markers of one
+gearbox underruns included. The depth allows 125 words without an overflow:
+the ready register, the row being written and the realignment take one row
+each of the 128. That is 111.0 ns at 0.888 ns and 117.6 ns at 0.941 ns. The
+100 ns of skew that the requirements name are 112.5 words at 1.125 GHz and
+106.3 words at 1.0625 GHz; the testbench's skew-limit run takes 118 words,
+which covers 100 ns up to about 1.18 GHz, and the 125 rows cover it up to
+about 1.25 GHz. The start is unambiguous while the markers of one
 epoch are at most 127 words apart. Skew of 126 or 127 words therefore shows as
 a FIFO overflow or a pair error, and the group restarts. From 128 words at the
 minimum spacing of 256 the FIFOs can start one epoch apart with neither error,
@@ -313,23 +317,31 @@ and the ``lane_ready`` register itself. The slice computes both next values of
 the ready flag, the level and the read pointer ahead of time, so that only a
 final multiplexer waits for ``read_enable``.
 
-The loop's budget at the slow corner, in ps:
+The loop's budget at the slow corner, in ps, at the core period of 0.888 ns.
+The three path items come from the crosstalk bound of the project's own
+checks, which counts every coupling capacitance twice, on the first layouts
+at that period (*Runs*, faster speed grade, commit 63b9e97), rounded up, with
+the OCV derates in them. The ECO revision's group conditions cost the loop
+about 45 ps there (release 1.2: +84.5 ps in the base against +39.0 ps in the
+ECO revision), and the table holds them back, so that the base must leave the
+loop at least +46 ps in the crosstalk bound before the ECO runs on it:
 
-======================================  ======
-item                                    budget
-======================================  ======
-source slice, clock to output pin         180
-top, across the floorplan and the AND     260
-sink slice, input pin to register         230
-setup uncertainty                          30
-SRAM setup (typical-only view, +10%)       55
-data OCV, 5% of 670                        34
-clock OCV                                  25
-skew between loop endpoints                50
-gate level of the functional change        45
-margin                                     32
-**total**                               **941**
-======================================  ======
+=========================================================  ======
+item                                                       budget
+=========================================================  ======
+source slice, clock to output pin                             165
+top, across the floorplan and the AND                         340
+sink slice, input pin to the SRAM or register                 185
+setup uncertainty                                              30
+SRAM setup (typical-only view, +10%)                           55
+sink's SRAM clock ahead of the source's register               55
+gate level of the functional change                            45
+margin                                                         13
+**total**                                                   **888**
+=========================================================  ======
+
+Release 1.2 gave the loop 941 ps with a source share of 180, a top share of
+260 and a sink share of 230 ps, with every coupling counted once.
 
 The endpoints of the loop in different slices are therefore held to 50 ps of
 skew, tighter than the 100 ps allowed across the hierarchy, and the loop's
@@ -412,11 +424,26 @@ Clocks and modes
 =============  ===========  =============================  ===========
 clock          port         ``func``                       ``shift``
 =============  ===========  =============================  ===========
-``clk``        ``clk``      0.941 ns (1.0625 GHz)          10 ns
+``clk``        ``clk``      0.888 ns (1.125 GHz)           10 ns
 ``reg_clk``    ``reg_clk``  10 ns, asynchronous to clk     10 ns
 =============  ===========  =============================  ===========
 
-The core period is the lane rate over 100 bits: 106.25 Gb/s / 100 bits. In
+The core period is the lane rate over 100 bits. The block comes in two speed
+grades on one layout:
+
+===========  ==============  ===========  ==================================
+grade        SerDes lanes    core clock   1x800G port, 800 bits every cycle
+===========  ==============  ===========  ==================================
+1.125 GHz    to 112.5 Gb/s   0.888 ns     900.9 Gb/s
+1.0625 GHz   106.25 Gb/s     0.941 ns     850.2 Gb/s
+===========  ==============  ===========  ==================================
+
+The layout is signed off at 0.888 ns, and it meets 0.941 ns as it stands:
+setup slack only grows with the period, hold does not depend on it, and every
+port budget is a time in ps (*Floorplan*, and the integration notes), not a
+share of the period. The only budgets that count one core period, the bounds
+on the crossings and on the core reset, are then looser. The workload run of
+the testbench measures the throughput of each grade at its own period. In
 ``shift`` both ``scan_en`` and ``scan_mode`` are 1 and both clocks come from
 the tester at 10 ns. Setup uncertainty is 30 ps and hold uncertainty 8 ps in
 both modes, with 5% OCV derates on cells and nets, and 10% on the SRAMs, which
@@ -630,20 +657,42 @@ order. The PCS pins and ``edge_out`` spread over the crossbar and the channels
 beside it. The clocks, resets, register port and scan pins are on the north
 edge. Partitions route to M6, the top to M7, and M8 and M9 carry power.
 
-Port budgets of the partitions follow from this floorplan and the read loop's
-split, in ps:
+Port budgets of the partitions are derived from flat timing at 0.888 ns. For
+each port group, ``scripts/port_budgets.tcl`` (``make port-budgets`` and
+``make port-budgets-eco``) gives the external delay that the flat layout
+spends beyond the port, counted from the mean late clock arrival at that
+partition's registers at SS, and the flat slack through the group's pins.
+Each budget is that delay plus half of that slack, so that the partition and
+its surroundings keep half each, the larger figure of the base and the ECO
+revision, rounded to 5 ps. An output's budget holds the 30 ps of setup
+uncertainty that the partition's timer adds again. The figures come from the
+flat netlists and parasitics of release 1.2's release run (commit 08f7dec)
+read with the top's constraints at 0.888 ns (commit 63b9e97), in ps:
 
-=============================================  ======  ===  ====
-path                                           source  top  sink
-=============================================  ======  ===  ====
-top register to a partition                       100  470   341
-partition register to the top or the crossbar     200  470   241
-``lane_ready`` to ``read_enable``                 180  260   230
-SRAM to crossbar input                            300  470   141
-=============================================  ======  ===  ====
+====================  ===========================================================  ===  =====  =====  ======  ======
+partition             ports                                                        dir  spent  slack  budget  in 1.2
+====================  ===========================================================  ===  =====  =====  ======  ======
+``lane_pair``         ``serdes_data``, ``serdes_valid``                            in   328.7  233.8  445     570
+``lane_pair``         ``core_rst_n``, ``spacing``, ``relock``, ``deskew_restart``  in   405.1  240.7  525     570
+``lane_pair``         ``read_enable``                                              in   526.1  133.8  595     711
+``lane_pair``         ``lane_ready``                                               out  609.0  133.8  675     731
+``lane_pair``         ``ram_rdata``                                                out  335.9  288.1  480     611
+``lane_pair``         status flags                                                 out  673.7  66.8   705     711
+``reorder_crossbar``  ``ram_rdata``                                                in   446.1  288.1  590     770
+``reorder_crossbar``  ``lane_number``                                              in   197.2  516.1  455     670
+``reorder_crossbar``  ``core_rst_n``, ``mode``                                     in   238.6  376.9  425     570
+``reorder_crossbar``  ``xbar_data``                                                out  106.6  619.8  415     711
+``reorder_crossbar``  ``map_error``                                                out  715.4  20.2   725     711
+====================  ===========================================================  ===  =====  =====  ======  ======
 
-An input's delay is its source and top share. An output's delay is its top and
-sink share, less the 30 ps of uncertainty that the timer adds again.
+The spent delay and slack shown are those of the revision whose budget is the
+larger. ``read_enable``, ``lane_ready``, the status flags and ``map_error``
+take the ECO revision's, whose group logic in the top they hold; the other
+groups' budgets differ by at most 9.3 ps between the revisions. The budgets move no flat
+figure: flat timing and the crosstalk bound read only the top's constraints.
+In ``func`` the scan ports of every level get half the core period, 444 ps,
+and a partition's scan outputs 150 ps more for the top's wires.
+
 
 Spare cells
 ~~~~~~~~~~~

@@ -88,7 +88,9 @@ $(ECO)/scan.v: $(ECO)/synth.v $(BUILD)/rx_pma/final.done $(call hashes,eco/flow/
 
 # Edit the base's routed database, then write the final views and GDS as the
 # base's final stage does.
-$(ECO)/layout.done: $(ECO)/scan.v $(call hashes,$(ECO_FILES)) $(call setting,eco)
+# The base must leave the read loop its room for the ECO first
+# (check-loop-room).
+$(ECO)/layout.done: $(ECO)/scan.v $(LOOP_ROOM)/passed $(call hashes,$(ECO_FILES)) $(call setting,eco)
 	@echo "== ECO on the routed rx_pma"
 	rm -rf $(ECO_FLOW) $(ECO)/final
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)

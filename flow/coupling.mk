@@ -19,3 +19,12 @@ export COUPLED_LIFT_LAYER = M4
 # repeater is the cell put behind a delay cell or at a net's middle.
 export COUPLED_DRIVE = 3
 export COUPLED_REPEATER = BUFx4f_ASAP7_75t_R
+
+# Hold at the fast corner with the coupling left out is padded up to this
+# margin, in ps. The top reads its partitions through their views, whose arcs
+# count every coupling once, so the flat bound reads the paths into them
+# worse than the top's own timing does: on the first layouts at 0.888 ns the
+# top's repair ended at +2.5 ps and the flat bound read -2.8 ps on scan_in[5]
+# into u_pair_0 (runs/speed_grade.rst). The top and the ECO's top keep 6 ps; a
+# partition, which its own timing reads whole, keeps none.
+export COUPLED_HOLD_MARGIN = $(if $(filter lane_pair reorder_crossbar,$(DESIGN_NAME)),0,6)

@@ -16,6 +16,61 @@ proc register_mean {block} {
   return [expr {$total / $registers}]
 }
 
+# The tree's root beside the clock pin. The tree builder puts its root buffer
+# where its first level balances best, which in release 1.2's slice was the
+# middle of the core, about 70 um from the northern SRAMs, whose branches
+# start at the root; the slice's clock pin is on the north edge beside the
+# SRAM columns, where release 1.1's root stood. With CLOCK_ROOT_AT_PIN, the
+# root buffer, found as the buffer that the clock port drives, moves to the
+# row and site nearest the pin, and the detailed placement at the end of this
+# step legalizes it. The tree below it stays as built.
+if {[info exists ::env(CLOCK_ROOT_AT_PIN)] && $::env(CLOCK_ROOT_AT_PIN)} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_bterm [$block findBTerm clk]
+  set root_inst ""
+  foreach iterm [[$clock_bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set root_inst [$iterm getInst]
+    }
+  }
+  if {$root_inst eq ""} {
+    error "clock: the clock port drives no tree buffer"
+  }
+  set pin_box [$clock_bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # the free site nearest the pin: rows stop at the SRAMs, which stand under
+  # the pin
+  set width [[$root_inst getMaster] getWidth]
+  set nearest ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    if {[$box xMax] - [$box xMin] < $width} {
+      continue
+    }
+    set x [expr {$pin_x - $width / 2}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 2]} {
+      set nearest [list $row $x $distance]
+    }
+  }
+  if {$nearest eq ""} {
+    error "clock: no row takes the root buffer"
+  }
+  lassign $nearest row x
+  set box [$row getBBox]
+  lassign [$root_inst getLocation] old_x old_y
+  $root_inst setOrient [$row getOrient]
+  $root_inst setLocation $x [$box yMin]
+  $root_inst setPlacementStatus PLACED
+  puts [format "clock: root buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside the clock pin" \
+    [$root_inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+
 # Bring a partition's insertion delay up to CLOCK_LATENCY_TARGET with buffers
 # between the clock port and the tree, so that every partition has the same
 # and the top's tree can aim at one figure. Each step keeps the buffer that

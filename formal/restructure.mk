@@ -29,11 +29,11 @@ equiv-restructure:
 	  fi; \
 	done
 
-# The bad case: the next offset of a found marker without its wrap past 25.
+# The bad case: a found marker counted as wrapped at every position.
 test-equiv-restructure: equiv-restructure
 	@mkdir -p $(RESTRUCTURE_DIR)/bad
 	@cp rtl/lane_lock.sv $(RESTRUCTURE_DIR)/bad/lane_lock.sv
-	@patch -s $(RESTRUCTURE_DIR)/bad/lane_lock.sv < tests/cases/restructure/no_wrap.patch
+	@patch -s $(RESTRUCTURE_DIR)/bad/lane_lock.sv < tests/cases/restructure/every_wrap.patch
 	@if $(call restructure_proof,tests/cases/restructure/lane_lock_1_2.sv,$(RESTRUCTURE_DIR)/bad/lane_lock.sv,lane_lock,$(RESTRUCTURE_DIR)/bad.log) \
 	  || ! grep -q "unproven" $(RESTRUCTURE_DIR)/bad.log; then \
 	  if grep -q "Equivalence successfully proven" $(RESTRUCTURE_DIR)/bad.log; then \

@@ -57,11 +57,8 @@ module lane_lock
   logic [4:0]             found_lane;
   logic                   found_wrap;
   logic [POSITIONS-1:0]   position_wrap;
-  logic [POSITIONS-1:0]   lowest_match;
-  logic                   lower_match;
-  logic [POSITIONS-1:0][4:0] found_offset;
-  logic [4:0]             found_next;
-  logic [4:0]             slip_next;
+  logic                   offset_wrap;
+  logic [4:0]             offset_step;
   logic [4:0]             offset_next;
   logic [16:0]            count_plus_one;
 
@@ -160,16 +157,23 @@ module lane_lock
     end
   end
 
+  // The comparators of one window never match at two positions: the
+  // marker's 40 bits equal no shift of themselves by 1 to 24 positions, and
+  // comparator 0 and the hunting comparators hold the same window whenever
+  // the state machine reads them (searching needs the previous word valid,
+  // which loads both). So the matching position, its lane number and its wrap
+  // are each an OR over the positions, with no priority. Release 1.2 took the
+  // lowest matching position through a priority chain, which was the slice's
+  // longest path at the faster grade; the two agree in every cycle that uses
+  // them (make equiv-restructure).
   always_comb begin
     found_position = '0;
     found_lane = '0;
     found_wrap = 1'b0;
-    for (int p = POSITIONS - 1; p >= 0; p--) begin
-      if (match[p]) begin
-        found_position = 5'(p);
-        found_lane = current_pair[p + 15 +: 5];
-        found_wrap = position_wrap[p];
-      end
+    for (int p = 0; p < POSITIONS; p++) begin
+      found_position = found_position | ({5{match[p]}} & 5'(p));
+      found_lane = found_lane | ({5{match[p]}} & current_pair[p + 15 +: 5]);
+      found_wrap = found_wrap | (match[p] & position_wrap[p]);
     end
   end
 
@@ -178,35 +182,10 @@ module lane_lock
   assign good_marker = match[0] && current_pair[15 +: 5] == lane_number;
   assign lost = checking && !good_marker && (state == CONFIRM || bad_markers == 2'd2);
 
-  // Step the offset modulo 25, where adding 7 in five bits takes 25 off. The
-  // next offset for a marker at each position is formed from the offset
-  // alone, beside the comparators, and the lowest matching position only
-  // selects among them: the sum no longer waits for the priority encoder,
-  // which it did in release 1.2, where this path limited the slice at the
-  // faster grade. found_position and found_wrap above give the same choice.
-  always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      found_offset[p] = offset + 5'(p) + (position_wrap[p] ? 5'd7 : 5'd0);
-    end
-  end
-
-  always_comb begin
-    lower_match = 1'b0;
-    for (int p = 0; p < POSITIONS; p++) begin
-      lowest_match[p] = match[p] && !lower_match;
-      lower_match = lower_match || match[p];
-    end
-  end
-
-  always_comb begin
-    found_next = '0;
-    for (int p = 0; p < POSITIONS; p++) begin
-      found_next = found_next | ({5{lowest_match[p]}} & found_offset[p]);
-    end
-  end
-
-  assign slip_next = offset + 5'(SLIP_STEP) + (offset >= 5'(25 - SLIP_STEP) ? 5'd7 : 5'd0);
-  assign offset_next = found ? found_next : slip_next;
+  // Step the offset modulo 25, where adding 7 in five bits takes 25 off.
+  assign offset_step = found ? found_position : 5'(SLIP_STEP);
+  assign offset_wrap = found ? found_wrap : offset >= 5'(25 - SLIP_STEP);
+  assign offset_next = offset + offset_step + (offset_wrap ? 5'd7 : 5'd0);
 
   assign count_plus_one = word_count + 17'd1;
 

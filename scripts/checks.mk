@@ -128,6 +128,33 @@ xtalk_run = mkdir -p $(1); status=0; \
 	done; \
 	exit $$status
 
+# Room for the ECO revision in the base's read loop: the func session of the
+# crosstalk bound on the base must leave the loop at least this much, in ps,
+# since the ECO's group conditions cost it about 45 ps there. The ECO's stage
+# waits for it.
+LOOP_ECO_ROOM := 46
+LOOP_ROOM := $(CHECKS)/loop_room
+$(LOOP_ROOM)/passed: $(foreach level,$(CHECK_LEVELS),$(FLAT)/final/$(level).spef) scripts/crosstalk.tcl scripts/loop_room.py
+	@echo "== room for the ECO in the base's read loop"
+	@mkdir -p $(LOOP_ROOM)
+	@rm -f $@
+	-$(call xtalk_env,$(LOOP_ROOM),$(call flat_list,$(FLAT)/final,v),$(call flat_list,$(FLAT)/final,spef)) MODE=func \
+	  SDC_FILE=constraints/rx_pma.sdc $(PNR_CMD) scripts/crosstalk.tcl > $(LOOP_ROOM)/func.log 2>&1
+	python3 scripts/loop_room.py $(LOOP_ROOM)/summary_func.txt $(LOOP_ECO_ROOM)
+	touch $@
+
+.PHONY: check-loop-room test-loop-room
+check-loop-room: $(LOOP_ROOM)/passed
+
+test-loop-room:
+	@echo "== loop room on bad summaries, which it must fail"
+	@for case in short_loop no_loop; do \
+	  if python3 scripts/loop_room.py tests/cases/loop_room_bad/$$case.txt $(LOOP_ECO_ROOM); then \
+	    echo "loop room: passed its bad input $$case"; exit 1; \
+	  fi; \
+	done
+	@echo "loop room: failed both bad summaries, as it must"
+
 .PHONY: check-crosstalk
 check-crosstalk: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)
 	@echo "== crosstalk bound on flat timing, $(FLAT_STAGE) levels"

@@ -56,12 +56,18 @@ def core_width(area, target, rows):
     return math.ceil(width / SITE) * SITE, taps
 
 
-def outline(blocks, top, height):
-    """Partition widths and places, and the top's outline, for one partition height"""
+def outline(blocks, top, height, kept=None):
+    """Partition widths and places, and the top's outline, for one partition height
+
+    kept gives a partition's core width in sites where it is held."""
     rows = round((height - 2 * MARGIN) / ROW)
     widths = {}
     for name, (area, target) in blocks.items():
-        width, taps = core_width(area, target, rows)
+        if kept and name in kept:
+            width = kept[name] * SITE
+            taps = rows * (2 + math.floor(width / TAP_DISTANCE)) * TAP_AREA
+        else:
+            width, taps = core_width(area, target, rows)
         widths[name] = (round(width + 2 * MARGIN, 3), taps, width, rows)
     y = on_grid(float(top["SOUTH_STRIP"]), ROW)
     x = on_grid(float(top["EDGE_MARGIN"]), SITE)
@@ -103,20 +109,31 @@ def main():
         blocks[name] = (cell_area + macro_area, target)
         print(f"{name}: cells {cell_area:.1f} um2 with scan twins, macros {macro_area:.1f} um2, {100 * target:.0f}% at the start")
 
-    # The tallest partition height, on the row grid, that keeps the top at
-    # least as wide as the aspect ratio asks; SRAM columns set the least.
-    aspect = float(top["ASPECT_RATIO"])
-    rows = math.ceil((float(top["LEAST_PARTITION_HEIGHT"]) - 2 * MARGIN) / ROW)
-    while True:
-        _, _, die_width, die_height = outline(blocks, top, (rows + 1) * ROW + 2 * MARGIN)
-        if die_width < aspect * die_height:
-            break
-        rows += 1
+    # A held outline: each partition's core in sites, and the rows of all.
+    kept = None
+    if top.get("KEPT_PARTITION_SITES"):
+        kept = {name: int(sites) for name, sites in (entry.split(":") for entry in top["KEPT_PARTITION_SITES"].split())}
+        if set(kept) != set(blocks):
+            raise SystemExit(f"floorplan sizes: KEPT_PARTITION_SITES names {sorted(kept)}, not {sorted(blocks)}")
+        rows = int(top["KEPT_PARTITION_ROWS"])
+        print(f"outline held: {', '.join(f'{name} {sites} sites' for name, sites in kept.items())}, {rows} rows")
+    else:
+        # The tallest partition height, on the row grid, that keeps the top at
+        # least as wide as the aspect ratio asks; SRAM columns set the least.
+        aspect = float(top["ASPECT_RATIO"])
+        rows = math.ceil((float(top["LEAST_PARTITION_HEIGHT"]) - 2 * MARGIN) / ROW)
+        while True:
+            _, _, die_width, die_height = outline(blocks, top, (rows + 1) * ROW + 2 * MARGIN)
+            if die_width < aspect * die_height:
+                break
+            rows += 1
     height = round(rows * ROW + 2 * MARGIN, 3)
-    widths, places, die_width, die_height = outline(blocks, top, height)
+    widths, places, die_width, die_height = outline(blocks, top, height, kept)
 
     for name, (width, taps, core, rows) in widths.items():
-        print(f"{name}: core {core:.3f} x {rows * ROW:.2f} um ({round(core / SITE)} sites, {rows} rows), taps {taps:.1f} um2")
+        area = blocks[name][0]
+        print(f"{name}: core {core:.3f} x {rows * ROW:.2f} um ({round(core / SITE)} sites, {rows} rows), taps {taps:.1f} um2, "
+              f"{100 * (area + taps) / (core * rows * ROW):.1f}% at the start")
         print(f"{name}: outline {width:.3f} x {height:.3f} um")
         write(f"{args.build}/{name}/sizes.mk", [
             f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}",

@@ -37,9 +37,11 @@ set period [get_property [get_clocks clk] period]
 proc partition_mean {instance} {
   set total 0.0
   set count 0
+  set low ""
+  set high ""
   foreach pin $::register_clock_pins {
     set name [get_full_name $pin]
-    if {![string match $instance/* $name]} {
+    if {$instance eq "top" ? [string match u_pair_*/* $name] || [string match u_crossbar/* $name] : ![string match $instance/* $name]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -48,11 +50,17 @@ proc partition_mean {instance} {
     }
     set total [expr {$total + $arrival}]
     incr count
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+    }
   }
   if {$count == 0} {
     return ""
   }
-  return [expr {$total / $count}]
+  return [list [expr {$total / $count}] $low $high $count]
 }
 set register_clock_pins [all_registers -edge_triggered -clock_pins -clock clk]
 
@@ -72,14 +80,16 @@ set groups {
 }
 
 set means {}
-foreach {instance master} $partitions {
-  set mean [partition_mean $instance]
-  if {$mean eq ""} {
+foreach {instance master} [concat $partitions {top rx_pma}] {
+  set arrivals [partition_mean $instance]
+  if {$arrivals eq ""} {
     lappend faults "no clocked register in $instance"
     continue
   }
+  lassign $arrivals mean low high count
   dict set means $instance $mean
-  note [format "%s (%s): registers' mean clock arrival %.1f ps at the slow corner" $instance $master $mean]
+  note [format "%s (%s): registers' mean clock arrival %.1f ps at the slow corner, %.1f to %.1f ps over %d clock pins" \
+    $instance $master $mean $low $high $count]
 }
 
 puts $summary [format "%-18s %-4s %-12s %10s %10s %10s  %s" level dir group delay slack pins worst]

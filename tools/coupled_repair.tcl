@@ -134,7 +134,7 @@ proc coupled_repeater {net x y} {
 # where it stood, to be tried again on the nets of the worst path alone. Hold
 # is padded last where it misses with the coupling left out, or where the
 # repair took it below the hold margin with every coupling counted once.
-proc repair_coupled_setup {spef margin plain_setup_margin hold_margin rounds} {
+proc repair_coupled_setup {spef margin plain_setup_margin hold_margin rounds {coupled_hold_margin 0}} {
   set hop $::env(COUPLED_HOP_LENGTH)
   set long $::env(COUPLED_LIFT_LENGTH)
   set wanted $::env(COUPLED_DRIVE)
@@ -287,12 +287,13 @@ proc repair_coupled_setup {spef margin plain_setup_margin hold_margin rounds} {
     note_coupled "round $round: $edits nets changed, routed with [dict get $result violations] violations"
   }
 
-  # Pad hold where it now misses: with the coupling left out, and with every
-  # coupling counted once, up to the margin or to where it stood before.
+  # Pad hold where it now misses: with the coupling left out, up to
+  # coupled_hold_margin, and with every coupling counted once, up to the
+  # margin or to where it stood before.
   set rules "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
   set cells [llength [[ord::get_db_block] getInsts]]
-  if {[worst_slack -min -corner fast] < 0} {
-    repair_timing -hold -hold_margin 0 -hold_missed_only
+  if {[worst_slack -min -corner fast] < $coupled_hold_margin} {
+    repair_timing -hold -hold_margin $coupled_hold_margin -hold_missed_only
     follow_edits -detailed -extract_args $rules
   }
   read_plain_parasitics

@@ -480,13 +480,13 @@ proc repair_held_drivers {spef margin plain_margin base_cells rounds} {
 }
 
 set coupled_changes [repair_coupled_setup $coupled_spef $::env(COUPLED_SETUP_MARGIN) \
-  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
+  $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS) $::env(COUPLED_HOLD_MARGIN)]
 note "coupled repair: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
 set held_repeaters [repair_held_drivers $coupled_spef $::env(ECO_COUPLED_MARGIN) $::env(ECO_SETUP_MARGIN) \
   $base_cells $::env(COUPLED_REPAIR_ROUNDS)]
 if {$held_repeaters} {
   set coupled_changes [repair_coupled_setup $coupled_spef $::env(ECO_COUPLED_MARGIN) \
-    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
+    $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS) $::env(COUPLED_HOLD_MARGIN)]
   note "coupled repair again: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
 }
 file delete $coupled_spef

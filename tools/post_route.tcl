@@ -32,7 +32,7 @@ set ::coupled_log [open $::env(REPORTS_DIR)/5_2_coupled_repair.txt w]
 set coupled_spef $::env(RESULTS_DIR)/5_2_coupled.spef
 follow_edits
 set coupled_changes [repair_coupled_setup $coupled_spef $::env(COUPLED_SETUP_MARGIN) \
-  $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS)]
+  $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS) $::env(COUPLED_HOLD_MARGIN)]
 global_route -end_incremental
 file delete $coupled_spef
 note_coupled "nets: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"

@@ -35,6 +35,10 @@ export SRAM_STRAP_PITCH = 2.16
 export SRAM_STRAP_OFFSET = 1.5
 export SRAM_STRAP_PHASE = 0.722
 
+# The clock tree's root beside the clock pin on the north edge, next to the
+# SRAM columns, so that the SRAM branches start there (flow/cts_post.tcl).
+export CLOCK_ROOT_AT_PIN = 1
+
 # scan: 16 chains on the core clock
 export SCAN_CHAINS = clk 0 15
 

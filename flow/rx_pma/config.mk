@@ -30,6 +30,14 @@ export PARTITION_ORDER = u_pair_0:lane_pair:R0 u_pair_1:lane_pair:R0 \
 # and no less than two SRAMs stacked need.
 export ASPECT_RATIO = 2.0
 export LEAST_PARTITION_HEIGHT = 80
+
+# The outline is release 1.2's, held for the faster grade: the partitions'
+# cores in sites and their rows as the synthesis of release 1.2 sized them.
+# The top's pins, and so the neighbors' wiring, stay where they were, and the
+# starting utilization that the synthesis of each revision gives stays within
+# the floorplan check's 1.5 points of its target (scripts/floorplan_sizes.py).
+export KEPT_PARTITION_SITES = lane_pair:933 reorder_crossbar:886
+export KEPT_PARTITION_ROWS = 466
 include $(PROJECT_DIR)/build/$(DESIGN_NAME)/sizes.mk
 
 # The top routes to M7; M8 and M9 carry power only.
