@@ -74,9 +74,15 @@ export ECO_HELD_REPEATER := BUFx6f_ASAP7_75t_SL
 # 11.2 ps worse (+5.5 ps own, -5.7 ps flat).
 export ECO_COUPLED_MARGIN := 20
 
+# Hold with the coupling left out is padded only where it misses, as in
+# release 1.2. The base's route stage keeps 10 ps there (flow/coupling.mk),
+# and its drivers are held in the ECO, where a margin of 10 ps sent the hold
+# repair to buffer behind a held port buffer of the base (RSZ-3003).
+ECO_COUPLED_HOLD_MARGIN := 0
+
 # The specification's bound on cells added or moved in the top
 ECO_MOST_CELLS := 300
-SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(ECO_HELD_REPEATER) | $(ECO_COUPLED_MARGIN)
+SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(ECO_HELD_REPEATER) | $(ECO_COUPLED_MARGIN) | $(ECO_COUPLED_HOLD_MARGIN)
 ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) $(PNR_COUPLED_REPAIR_TCL) flow/route.mk \
   flow/coupling.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/gds_pins.py
 
@@ -98,6 +104,7 @@ $(ECO)/layout.done: $(ECO)/scan.v $(LOOP_ROOM)/passed $(call hashes,$(ECO_FILES)
 	EXTRA_LIBS_slow="$(call corner_libs,rx_pma,slow)" EXTRA_LIBS_fast="$(call corner_libs,rx_pma,fast)" \
 	BASE_RESULTS=$(ECO_BASE) ECO_NETLIST=$(ECO)/scan.v RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) \
 	FLOW_SDC=constraints/rx_pma.sdc MODE=flow ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	COUPLED_HOLD_MARGIN=$(ECO_COUPLED_HOLD_MARGIN) \
 	ECO_MOST_CELLS=$(ECO_MOST_CELLS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" PNR_PARTS="$(PNR_PARTS)" \
 	$(PNR_CMD) -threads $(THREADS) $(ECO_TCL) 2>&1 | tee $(ECO)/eco.log
 	for stage in 5_route 6_1_fill; do cp $(ECO_BASE)/$$stage.sdc $(ECO_RESULTS)/$$stage.sdc; done

@@ -25,6 +25,8 @@ export COUPLED_REPEATER = BUFx4f_ASAP7_75t_R
 # count every coupling once, so the flat bound reads the paths into them
 # worse than the top's own timing does: on the first layouts at 0.888 ns the
 # top's repair ended at +2.5 ps and the flat bound read -2.8 ps on scan_in[5]
-# into u_pair_0 (runs/speed_grade.rst). The top and the ECO's top keep 6 ps; a
-# partition, which its own timing reads whole, keeps none.
-export COUPLED_HOLD_MARGIN = $(if $(filter lane_pair reorder_crossbar,$(DESIGN_NAME)),0,6)
+# into u_pair_0, and on the second, with 6 ps kept, it ended at +6.4 ps where
+# the bound read 0.0 ps from u_pair_3's lock flag into the register port
+# (runs/speed_grade.rst). The top and the ECO's top keep 10 ps; a partition,
+# which its own timing reads whole, keeps none.
+export COUPLED_HOLD_MARGIN = $(if $(filter lane_pair reorder_crossbar,$(DESIGN_NAME)),0,10)

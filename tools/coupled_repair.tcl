@@ -221,7 +221,7 @@ proc repair_coupled_setup {spef margin plain_setup_margin hold_margin rounds {co
           note_coupled "lifted to $layers: $summary"
           set done 1
         }
-        if {$delay_cell} {
+        if {$delay_cell && !$fixed} {
           coupled_repeater $net {*}[$driver getLocation]
           dict incr made repeaters
           note_coupled "buffer behind the delay cell: $summary"

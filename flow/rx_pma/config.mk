@@ -82,6 +82,13 @@ export CROSSBAR_CLOCK_CHAIN_LENGTHS = 1 2 3
 export CROSSBAR_CLOCK_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CROSSBAR_CLOCK_MAX_SLEW = 45
 
+# The slices' clock pins brought to the latest slice's arrival, within this
+# many ps, by chains of these cells at the earlier slices' pins, so that the
+# read loop's endpoints in different slices stay well within their 50 ps
+# (flow/rx_pma/cts_post.tcl).
+export SLICE_CLOCK_CELLS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export SLICE_CLOCK_TOLERANCE = 4
+
 # Repair before routing keeps no hold margin. The estimated wires read the
 # port registers' clocks later at FF than the routed layout does, so a margin
 # there pads paths that need nothing once routed. A margin just under zero

@@ -81,6 +81,61 @@ estimate_parasitics -placement
 puts "clock: the crossbar behind $length of $master at\
   [format %.1f [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]] ps"
 
+# The slices' clock pins at one arrival. The tree reaches the four slices at
+# different times, and the read loop's endpoints in different slices count
+# that spread against their 50 ps (flat timing of the layouts of release
+# 1.3's second trial: the slices' registers at 367.0 to 382.2 ps on average,
+# 48.1 ps between the loop's endpoints). Each slice that the tree reaches
+# more than SLICE_CLOCK_TOLERANCE ps before the latest gets the chain of
+# SLICE_CLOCK_CELLS at its pin that comes nearest the latest's arrival
+# without passing it by more than the tolerance, with a sharp edge.
+if {[info exists ::env(SLICE_CLOCK_CELLS)]} {
+  set slice_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lane_pair"} {
+      lappend slice_pins [$inst findITerm clk]
+    }
+  }
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin $slice_pins {
+    set latest [expr {max($latest, [get_property [sta::find_pin [[$pin getInst] getName]/clk] arrival_max_rise])}]
+  }
+  foreach pin $slice_pins {
+    set name [[$pin getInst] getName]
+    set arrival [get_property [sta::find_pin $name/clk] arrival_max_rise]
+    if {$arrival >= $latest - $::env(SLICE_CLOCK_TOLERANCE)} {
+      puts [format "clock: %s reached at %.1f ps, the latest slice at %.1f ps" $name $arrival $latest]
+      continue
+    }
+    set net [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach length $::env(CROSSBAR_CLOCK_CHAIN_LENGTHS) {
+      foreach master $::env(SLICE_CLOCK_CELLS) {
+        set cells [crossbar_chain $block $db $net $pin [lrepeat $length $master] $x $y slice_clock_trial]
+        estimate_parasitics -placement
+        set reached [get_property [sta::find_pin $name/clk] arrival_max_rise]
+        set sharp [expr {[get_property [sta::find_pin $name/clk] slew_max_rise] <= $::env(CROSSBAR_CLOCK_MAX_SLEW)}]
+        set error [expr {abs($reached - $latest)}]
+        if {$sharp && $reached <= $latest + $::env(SLICE_CLOCK_TOLERANCE) && ($best eq "" || $error < [lindex $best 2])} {
+          set best [list $length $master $error]
+        }
+        crossbar_unchain $net $pin $cells
+      }
+    }
+    if {$best eq "" || [lindex $best 2] >= $latest - $arrival} {
+      puts [format "clock: %s reached at %.1f ps, no chain comes nearer the latest slice at %.1f ps" $name $arrival $latest]
+      continue
+    }
+    lassign $best length master
+    crossbar_chain $block $db $net $pin [lrepeat $length $master] $x $y ${name}_clock_delay
+    estimate_parasitics -placement
+    puts [format "clock: %s reached at %.1f ps, behind %d of %s at %.1f ps, the latest slice at %.1f ps" \
+      $name $arrival $length $master [get_property [sta::find_pin $name/clk] arrival_max_rise] $latest]
+  }
+}
+
 source $::env(PROJECT_DIR)/flow/cts_post.tcl
 
 # Room for the planned ECO. Its group logic lengthens the paths from the
