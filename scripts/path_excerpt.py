@@ -21,8 +21,10 @@ def progress(text):
     print(f"path excerpt: {text}", file=sys.stderr)
 
 
-def parse_paths(report):
-    """Split a timing report into paths with their points and slack."""
+def parse_paths(report, scale=1000.0):
+    """Split a timing report into paths with their points and slack, in ps.
+
+    Sign-off's reports are in ns (scale 1000); the flat timing's in ps (1)."""
     text = report.read_text()
     blocks = re.split(r"^Startpoint: ", text, flags=re.M)[1:]
     if not blocks:
@@ -33,6 +35,7 @@ def parse_paths(report):
         start = lines[0].split(" (")[0].strip()
         end_match = re.search(r"^Endpoint: (\S+)", block, re.M)
         group_match = re.search(r"^Path Group: (.+)$", block, re.M)
+        type_match = re.search(r"^Path Type: (\w+)", block, re.M)
         slack_match = re.search(r"^\s*(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", block, re.M)
         if not (end_match and group_match and slack_match):
             fail(f"{report}: a path from {start} could not be read")
@@ -47,12 +50,13 @@ def parse_paths(report):
             if not numbers or not words or "." not in line:
                 continue
             delay = numbers[-2] if len(numbers) > 1 else 0.0
-            points.append((delay * 1000, numbers[-1] * 1000, " ".join(words)))
+            points.append((delay * scale, numbers[-1] * scale, " ".join(words)))
         paths.append({
             "start": start,
             "end": end_match.group(1),
             "group": group_match.group(1).strip(),
-            "slack": float(slack_match.group(1)) * 1000,
+            "slack": float(slack_match.group(1)) * scale,
+            "type": type_match.group(1) if type_match else "",
             "points": points,
         })
     return paths
@@ -125,6 +129,31 @@ def excerpt(folder, mode, corner, kind, figure):
     return report, rows
 
 
+def flat_excerpt(label, report, kind):
+    """The worst paths of one kind (max or min) in a flat timing report in ps."""
+    if not report.is_file():
+        fail(f"missing {report}")
+    paths = sorted((path for path in parse_paths(report, 1.0) if path["type"] == kind), key=lambda path: path["slack"])
+    if not paths:
+        fail(f"{report} holds no {kind} path")
+    rows = []
+    for path in paths[:PATHS_SHOWN]:
+        launch, arrival, stages = data_stages(path)
+        largest = sorted(stages, key=lambda stage: -stage[0])[:STAGES_SHOWN]
+        capture = capture_clock(path)
+        clocks = f"{launch:.1f} / {capture:.1f}" if capture is not None else f"{launch:.1f} / none"
+        rows.append([
+            f"{path['slack']:+.1f}",
+            f"``{path['start']}``",
+            f"``{path['end']}``",
+            clocks,
+            f"{arrival - launch:.1f}",
+            "; ".join(describe(stage) for stage in largest),
+        ])
+    progress(f"{label}: {len(paths)} {kind} paths read, worst {paths[0]['slack']:+.1f} ps")
+    return rows
+
+
 def table(rows):
     lines = [
         ".. list-table::",
@@ -151,7 +180,16 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--commit", required=True, help="commit whose layouts the runs signed off")
+    parser.add_argument("--flat", action="append", default=[],
+                        help="TITLE=REPORT:max|min, a flat report in ps whose worst paths follow the levels")
     args = parser.parse_args()
+    flats = []
+    for entry in args.flat:
+        title, _, rest = entry.partition("=")
+        report, _, kind = rest.rpartition(":")
+        if not title or not report or kind not in ("max", "min"):
+            fail(f"--flat {entry}: give TITLE=REPORT:max or :min")
+        flats.append((title, flat_excerpt(title, Path(report), kind)))
 
     # Read each run's verdict and figures.
     sections = []
@@ -210,6 +248,19 @@ def main():
             *table(hold_rows),
             "",
         ]
+    if flats:
+        lines += [
+            "Flat timing",
+            "-----------",
+            "",
+            "The top timed flat with its partitions on the same layouts, by the project's",
+            "own checks: flat timing with every coupling capacitance counted once, and the",
+            "crosstalk bound, which counts it twice for setup at SS and leaves it out for",
+            "hold at FF. Their reports name each partition's cells by instance.",
+            "",
+        ]
+        for title, rows in flats:
+            lines += [f"{title}:", "", *table(rows), ""]
     args.out.write_text("\n".join(lines))
     progress(f"wrote {args.out}")
 

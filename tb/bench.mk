@@ -42,3 +42,10 @@ test-bench-grades: bench-grades
 	fi
 	@grep -q "FAIL at 0.941 ns: 850.16 Gb/s" $(BENCH_OUT)/grade_bad.log || { echo "grade throughput: failed for another reason"; cat $(BENCH_OUT)/grade_bad.log; exit 1; }
 	@echo "grade throughput: failed the bad input, as it must: $$(cat $(BENCH_OUT)/grade_bad.log)"
+
+# Mutants in the REVISION logic of B0 and A1, which the sign-off's draw does
+# not reach; survivors are listed in tb/revision_survivors.txt.
+.PHONY: bench-revision-mutants
+bench-revision-mutants: eco-rtl metal-rtl
+	@echo "== mutants in the REVISION logic of B0 and A1"
+	tb/run_revision_mutants.sh --out $(BUILD)/revision_mutants -j $(THREADS)

@@ -489,6 +489,46 @@ if {$held_repeaters} {
     $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(COUPLED_REPAIR_ROUNDS) $::env(COUPLED_HOLD_MARGIN)]
   note "coupled repair again: [join [lmap {kind count} $coupled_changes {string cat $kind " " $count}] {, }]"
 }
+
+# Size the ECO's own cells on the paths that still miss ECO_COUPLED_MARGIN
+# with coupling counted. The repair above acts on long nets and their
+# drivers, and leaves a cell on a short, loaded net as it is: on the third
+# trial's base of release 1.3 the new register group_bits[2] took 113 ps
+# from its clock into 10.4 fF at factor 2, on a late leaf of the top's tree,
+# and the stage ended at -19.7 ps. Sizing only, no buffer and no clone, so
+# that no cell is added; the base's cells stay held. Taken back if setup with
+# coupling counted comes out worse, or setup with it counted once falls below
+# the ECO's margin.
+read_coupled_parasitics $coupled_spef
+set coupled_before [worst_slack -max -corner slow]
+if {$coupled_before < $::env(ECO_COUPLED_MARGIN)} {
+  read_plain_parasitics
+  set plain_before [worst_slack -max -corner slow]
+  read_coupled_parasitics $coupled_spef
+  set sizing_extract "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  set cells [llength [$block getInsts]]
+  begin_trial
+  repair_timing -setup -setup_margin $::env(ECO_COUPLED_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap \
+    -skip_cell_moves
+  follow_edits -detailed -extract_args $sizing_extract
+  read_plain_parasitics
+  set plain_after [worst_slack -max -corner slow]
+  read_coupled_parasitics $coupled_spef
+  set coupled_after [worst_slack -max -corner slow]
+  if {$coupled_after < $coupled_before || [llength [$block getInsts]] != $cells
+      || $plain_after < min($plain_before, $::env(ECO_SETUP_MARGIN))} {
+    end_trial -undo
+    follow_edits -detailed -extract_args $sizing_extract
+    note [format "coupled sizing: taken back, setup %.1f to %.1f ps with coupling counted, %.1f to %.1f ps with it counted once" \
+      $coupled_before $coupled_after $plain_before $plain_after]
+  } else {
+    end_trial -keep
+    note [format "coupled sizing: setup %.1f to %.1f ps with coupling counted, %.1f to %.1f ps with it counted once" \
+      $coupled_before $coupled_after $plain_before $plain_after]
+  }
+} else {
+  note [format "coupled sizing: setup %.1f ps with coupling counted, none to size" $coupled_before]
+}
 file delete $coupled_spef
 global_route -end_incremental
 
