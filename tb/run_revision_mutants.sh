@@ -60,6 +60,9 @@ if sys.argv[2] == "bench":
     print(" ".join(design["bench"]["files"]))
 elif sys.argv[2] == "period":
     print(next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"))
+elif sys.argv[2] == "defines":
+    defines = design["bench"].get("defines") or {}
+    print(" ".join(f"+define+{name}={value}" for name, value in defines.items()))
 elif sys.argv[2] == "runs":
     # runs that read REVISION first
     runs = design["bench"]["plusargs"]
@@ -173,7 +176,7 @@ for entry in "${builds[@]}"; do
   # shellcheck disable=SC2046,SC2086
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --top-module rx_pma_tb -j "$jobs" \
-    --output-groups "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -I"$folder/rtl" \
+    --output-groups "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(field "$design" defines) -I"$folder/rtl" \
     --Mdir "$folder/obj" -o bench "${cell_models[@]}" macros/fakeregfile_128x64.sv \
     $(for file in $(field "$design" files); do echo "$folder/rtl/$(basename "$file")"; done) \
     $(field "$design" bench) > "$folder/build.log" 2>&1; then
