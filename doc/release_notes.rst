@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds a faster speed grade: the core at 1.125 GHz (0.888 ns), for
+SerDes lanes up to 112.5 Gb/s, and 900.9 Gb/s through the port in 1x800G.
+One base serves both grades; the layout signed off at 0.888 ns meets the
+1.0625 GHz grade (0.941 ns) as it stands. Release 1.3's base replaces
+release 1.2's as the base that goes to masks, and the ECO revision (B0) and
+metal step A1 are made again on it, with the same REVISION readings (A0
+``0x00``, A1 ``0x01``, B0 ``0x10``). The outline, pins, pin order,
+partitions, macros, function and port budgets in ns of release 1.2 stay.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The core clock of every level is 0.888 ns, with the bounds that count one
+  core period and the scan ports' func budget (444 ps) following it. The
+  project's scripts take the period from the design file, and ``make
+  bench-grades`` runs the workload at both grades (*Runs*, faster speed
+  grade).
+- The partitions' port budgets are derived again from flat timing at
+  0.888 ns, half of each flat slack to either side (*Receive PMA lane demux
+  and breakout gearbox*, section Floorplan).
+- The crossbar's output registers stand in their bit rows, so that the long
+  north-south wire is the path to the top's ``edge_out`` registers and no
+  longer the selection's.
+- The lock unit takes the matching position, its lane number and its wrap
+  as an OR over the positions, without the priority chain that limited the
+  slice; it is proven equal to release 1.2's (``make equiv-restructure``).
+- The slice's clock root stands beside its clock pin, found by query, and
+  the top's tree brings the four slices' clock pins to one arrival.
+- The top keeps 10 ps of hold with coupling left out; the ECO stage sizes
+  its own cells against coupling counted twice.
+- The outline is held at release 1.2's, so that every pin stays where it
+  was; the slice starts at 52.1% and the crossbar at 49.8%.
+- A check shows, before the ECO stage, that the base's read loop keeps at
+  least 46 ps with coupling counted twice (``make check-loop-room``).
+
+FIGURES_1_3
+
 Release 1.2
 -----------
 

@@ -608,10 +608,15 @@ synthesized cells with their scan twins, taps and macros over the core: 53%
 for the slice and 50% for the crossbar. The crossbar is wire-bound. Its data
 pins enter on the west and east edges in rows that each hold one bit of every
 physical lane, so that a bit's selection stays within its row and only the
-selects and the outputs run north to south. All partitions share
+selects and the outputs run north to south. Each output register stands in
+its bit row, straight north of its pin on the south edge, so that the long
+north-south wire is the path from the register to the top's ``edge_out``
+registers, under the output budget, and not part of the selection's path. All partitions share
 one height, the tallest that keeps the outline at 2:1 and no less than the
-80 um that two stacked SRAMs need. The flow recomputes these sizes from each
-synthesis, and at the present one they are:
+80 um that two stacked SRAMs need. Release 1.2's synthesis sized them so, and
+release 1.3 holds that outline, so that every pin of the top stays where it
+was; its synthesis starts the slice at 52.1% and the crossbar at 49.8%, each
+within 1.5 points of its target. The sizes are:
 
 =====================  =================
 item                   size

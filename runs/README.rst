@@ -559,3 +559,58 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`speed_grade`, release 1.2's layouts at 0.888 ns
+     - flat, all levels
+     - 63b9e97 (checks) on 08f7dec (layouts)
+     - flat timing and crosstalk bound only
+     - -30.8 flat, -34.1 bound
+     - -
+     - +9.3 flat, +3.3 bound
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`speed_grade`, first trial
+     - all levels
+     - 63b9e97
+     - routed; flat and bound; outline over its bound
+     - +30.3 flat, +14.1 bound
+     - 0
+     - +7.4 flat, -2.8 bound
+     - 28 crossbar
+     - 0
+     - -
+     - -
+   * - :doc:`speed_grade`, second trial
+     - all levels, ECO
+     - 5cb68e1
+     - routed with ECO; flat and bound
+     - +42.1 flat, +5.2 bound
+     - 0
+     - +10.0 flat, -0.0 bound
+     - 13 crossbar
+     - 0
+     - -
+     - -
+   * - :doc:`speed_grade`, third trial
+     - all levels, ECO, A1
+     - 5f9e634, ECO at 0513c49
+     - routed with ECO and A1; flat and bound pass in every build
+     - +42.1 flat, +3.2 bound
+     - 0
+     - +8.7 flat, +6.1 bound
+     - 13 crossbar
+     - 0
+     - -
+     - -
+   * - REVISION mutants (``tb/README.rst``)
+     - rx_pma_eco, rx_pma_a1
+     - 5fae5a1
+     - ``make bench-revision-mutants``, 26 of 26 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -22,16 +22,16 @@ Release 1.2's layouts, timed at 0.888 ns: the flat netlists and parasitics
 of its release run (commit 08f7dec) read with the top's constraints of commit
 63b9e97 by ``scripts/flat_timing.tcl`` and ``scripts/crosstalk.tcl``:
 
-=================================  ============
-figure                             at 0.888 ns
-=================================  ============
-flat setup / hold                  -30.8 / +9.3
-flat read loop                     +158.0
-flat skew / loop endpoint skew     79.2 / 42.3
-bound setup                        -34.1
-bound hold                         +3.3
-bound read loop                    +31.5
-=================================  ============
+==============================  ============
+figure                          at 0.888 ns
+==============================  ============
+flat setup / hold               -30.8 / +9.3
+flat read loop                  +158.0
+flat skew / loop endpoint skew  79.2 / 42.3
+bound setup                     -34.1
+bound hold                      +3.3
+bound read loop                 +31.5
+==============================  ============
 
 Flat setup failed inside each slice, in the lock unit, from
 ``g_search.search_match[22]`` to ``offset[4]`` (-30.8 ps): the hunting
@@ -93,19 +93,19 @@ First trial, commit 63b9e97
   and the first build with the column one site east left 218 routing
   violations at the west column's pins, under a strap's vias.
 
-==============================  ============  ============
-figure                          1.2 at 0.888  trial 1
-==============================  ============  ============
-slice own setup / hold          -             +20.0 / +10.4
-crossbar own setup / hold       -             +16.2 / +10.4
-crossbar own setup, factor 2    -             -66.8, +10.7 after its repair
-top own setup / hold            -             +110.1 / +11.0
-flat setup / hold               -30.8 / +9.3  +30.3 / +7.4
-flat read loop                  +158.0        +200.6
-flat skew / loop skew           79.2 / 42.3   46.5 / 33.9
-bound setup / hold              -34.1 / +3.3  +14.1 / -2.8
-bound read loop                 +31.5         +68.8
-==============================  ============  ============
+============================  ============  =============================
+figure                        1.2 at 0.888  trial 1
+============================  ============  =============================
+slice own setup / hold        -             +20.0 / +10.4
+crossbar own setup / hold     -             +16.2 / +10.4
+crossbar own setup, factor 2  -             -66.8, +10.7 after its repair
+top own setup / hold          -             +110.1 / +11.0
+flat setup / hold             -30.8 / +9.3  +30.3 / +7.4
+flat read loop                +158.0        +200.6
+flat skew / loop skew         79.2 / 42.3   46.5 / 33.9
+bound setup / hold            -34.1 / +3.3  +14.1 / -2.8
+bound read loop               +31.5         +68.8
+============================  ============  =============================
 
 The crossbar no longer appears among the 64 worst paths of the bound; its
 own timing with coupling counted twice misses only on the output paths to
@@ -139,19 +139,19 @@ Second trial, commit 5cb68e1
   below).
 - The top's repair with coupling left out pads hold to 6 ps.
 
-==============================  ============  ============
-figure                          trial 1       trial 2
-==============================  ============  ============
-slice own setup / hold          +20.0 / +10.4 +10.8 / +10.0
-crossbar own setup / hold       +16.2 / +10.4 +11.5 / +10.9
-top own setup / hold            +110.1 / +11.0 +126.1 / +11.1
-flat setup / hold               +30.3 / +7.4  +42.1 / +10.0
-flat read loop                  +200.6        +188.9
-flat skew / loop skew           46.5 / 33.9   90.2 / 48.1
-bound setup / hold              +14.1 / -2.8  +5.2 / -0.0
-bound read loop                 +68.8         +79.7
-ECO bound setup / hold / loop   -             +5.2 / -0.2 / +19.4
-==============================  ============  ============
+==============================  ================  ====================
+figure                          trial 1           trial 2
+==============================  ================  ====================
+slice own setup / hold          +20.0 / +10.4     +10.8 / +10.0
+crossbar own setup / hold       +16.2 / +10.4     +11.5 / +10.9
+top own setup / hold            +110.1 / +11.0    +126.1 / +11.1
+flat setup / hold               +30.3 / +7.4      +42.1 / +10.0
+flat read loop                  +200.6            +188.9
+flat skew / loop skew           46.5 / 33.9       90.2 / 48.1
+bound setup / hold              +14.1 / -2.8      +5.2 / -0.0
+bound read loop                 +68.8             +79.7
+ECO bound setup / hold / loop   -                 +5.2 / -0.2 / +19.4
+==============================  ================  ====================
 
 The slice's own setup is now set by its status outputs (``marker_seen``,
 ``pair_error``, ``lock``) against their 705 ps budget, which the ECO's group
@@ -188,7 +188,69 @@ Third trial
   delay cell, which ``insert_buffer`` refuses (RSZ-3003): the ECO's repair
   met one on the third trial's base and stopped.
 
-RESULTS_TRIAL_3
+The base layouts of commit 5f9e634 were built from a fresh clone; the ECO
+stage then ran at commit 0513c49, which adds its sizing with coupling
+counted (*ECO revision* below).
+
+==============================  ====================  ====================
+figure                          trial 2               trial 3
+==============================  ====================  ====================
+slice own setup / hold          +10.8 / +10.0         +10.8 / +10.0
+crossbar own setup / hold       +11.5 / +10.9         +11.5 / +10.9
+top own setup / hold            +126.1 / +11.1        +104.9 / +11.1
+top own, factor 2 / factor 0    +43.9 / +6.4          +28.6 / +10.2
+flat setup / hold               +42.1 / +10.0         +42.1 / +9.9
+flat read loop                  +188.9                +194.9
+flat skew / loop skew           90.2 / 48.1           82.4 / 46.5
+bound setup / hold              +5.2 / -0.0           +5.2 / +6.1
+bound read loop                 +79.7                 +69.0
+ECO flat setup / hold           +42.1 / +10.0         +42.1 / +8.7
+ECO flat read loop              +115.0                +106.4
+ECO flat skew / loop skew       93.5 / 48.3           86.5 / 46.1
+ECO bound setup / hold / loop   +5.2 / -0.2 / +19.4   +3.2 / +6.1 / +3.2
+A1 bound setup / hold / loop    -                     +5.2 / +6.1 / +68.7
+ECO cells added / moved         274 / 5               276 / 10
+==============================  ====================  ====================
+
+The partitions were built again and came out the same. The slices' clock
+pins now meet within 9 ps: in flat timing their registers average 379.1 to
+390.3 ps at SS, and the eastern two, which each took one BUFx2 at the pin,
+are now the later ones. The top's own timing with coupling left out pads
+hold to 10 ps, and the bound reads +6.1 ps of hold in every build, against
++3.3 ps and +2.5 ps in release 1.2. The crossbar's global route overflows by
+13 tracks, at the south edge.
+
+Flat timing read the partitions' port budgets on these layouts as well
+(``make port-budgets``, ``make port-budgets-eco``). Every group spends less
+than its budget, in both revisions: the nearest is the slices' ``lane_ready``
+in the ECO revision, 653.6 ps against 675 ps, then their status flags at
+657.8 against 705 ps and the crossbar's ``map_error`` at 657.2 against
+725 ps.
+
+ECO revision
+~~~~~~~~~~~~
+
+On this base the ECO stage of commit 5f9e634 ended its repair with coupling
+counted at -19.7 ps, and the flat bound read -20.0 ps at two ends of the top,
+from the new register ``u_read_control.group_bits[2]`` into
+``g_sequencer[1]``. The register hangs on the leaf of the top's tree nearest
+to it, which the bound clocks 60 ps later than the sequencer's leaf with the
+coupling counted twice, and its QN took 113.1 ps into 10.4 fF. The repair
+with coupling counted acts only on long nets and their drivers, and this net
+is short. The stage now sizes its own cells, and only those, on the paths
+that still miss its margin of 20 ps with coupling counted, with no buffer,
+clone or cell move, and takes the sizing back if it makes either timing
+worse::
+
+   eco: coupled sizing: setup -19.7 to 12.3 ps with coupling counted, 70.9 to 107.3 ps with it counted once
+
+The bound then passes at +3.2 ps, set by the read loop. The ECO's group
+conditions cost the loop 65.8 ps with coupling counted twice on this base
+(+69.0 ps base, +3.2 ps ECO), more than the 45 ps that the specification's
+loop table holds back; the base's loop kept 23 ps over its required 46 ps,
+and the ECO revision keeps the rest. The ECO adds 276 cells, removes 82
+unused base cells, moves 10 base cells and resizes 37 in place, 286 added or
+moved of the 300 allowed.
 
 RTL change
 ----------
