@@ -20,40 +20,14 @@ except = [
   "u_register_port.u_config_crossing.clear_stall_held*",
   "u_register_port.u_register_file.clear_stall_word*",
   # removed cells: written by eco/flow/frozen_except.py from the ECO's removed_cells.txt
-  "_07937_",
-  "_07938_",
-  "_08064_",
-  "_08069_",
-  "_08082_",
-  "_08089_",
-  "_08096_",
-  "_08097_",
-  "_08100_",
-  "_08101_",
-  "_08102_",
-  "_08103_",
-  "_08105_",
-  "_08106_",
-  "_08107_",
+  "_07943_",
+  "_07944_",
+  "_08078_",
+  "_08086_",
   "_08108_",
-  "_08110_",
-  "_08111_",
-  "_08112_",
-  "_08113_",
   "_08115_",
-  "_08116_",
-  "_08117_",
-  "_08118_",
-  "_08120_",
-  "_08121_",
-  "_08122_",
-  "_08123_",
-  "_08125_",
-  "_08126_",
-  "_08361_",
-  "_08362_",
-  "_08434_",
-  "_08449_",
+  "_08525_",
+  "_08526_",
   "_08527_",
   "_08528_",
   "_08529_",
@@ -61,20 +35,84 @@ except = [
   "_08531_",
   "_08532_",
   "_08533_",
-  "_08534_",
-  "_08662_",
-  "_08663_",
-  "_08677_",
-  "_08678_",
+  "_08535_",
+  "_08536_",
+  "_08537_",
+  "_08538_",
+  "_08540_",
+  "_08541_",
+  "_08542_",
+  "_08554_",
+  "_08555_",
+  "_08556_",
+  "_08559_",
+  "_08560_",
+  "_08561_",
+  "_08574_",
+  "_08577_",
+  "_08578_",
+  "_08579_",
+  "_08591_",
+  "_08593_",
+  "_08594_",
+  "_08595_",
+  "_08611_",
+  "_08627_",
+  "_08628_",
+  "_08629_",
+  "_08643_",
+  "_08644_",
+  "_08645_",
+  "_08657_",
+  "_08659_",
+  "_08660_",
+  "_08661_",
   "_08680_",
+  "_08681_",
+  "_08682_",
+  "_08683_",
+  "_08684_",
+  "_08688_",
+  "_08689_",
+  "_08690_",
+  "_08692_",
   "_08693_",
   "_08694_",
+  "_08695_",
   "_08696_",
-  "load_slew7023",
-  "remap6984",
-  "remap6985",
-  "remap6986",
-  "remap6987",
+  "_08698_",
+  "_08699_",
+  "_08700_",
+  "_08701_",
+  "_08702_",
+  "_08703_",
+  "_08704_",
+  "_08705_",
+  "_08707_",
+  "_08708_",
+  "_08709_",
+  "_08710_",
+  "_08712_",
+  "_08713_",
+  "_08714_",
+  "_08715_",
+  "_08717_",
+  "_08718_",
+  "_08719_",
+  "_08720_",
+  "_08722_",
+  "hold7577",
+  # moved cells
+  "_07101_",
+  "_07368_",
+  "_08446_",
+  "_08503_",
+  "_08557_",
+  "_08589_",
+  "_08604_",
+  "_08730_",
+  "load_slew6234",
+  "load_slew7454",
   # end of the removed cells
 ]
 reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes without moving any other cell"

@@ -1,12 +1,14 @@
 # Albacete-PMA: receive PMA lane demux and breakout gearbox
 
 Albacete-PMA is the receive PMA lane demux and breakout gearbox of one
-800GbE switch port, in ASAP7 at 1.0625 GHz. It takes eight SerDes lanes of
-128-bit words, turns each into 100-bit words, deals them onto 32 PCS lanes of
-25 bits, locks each lane to its alignment marker, removes up to 100 ns of
-lane-to-lane skew in sixteen two-port 128x64 SRAMs, and reorders the lanes for
-1x800G, 2x400G, 4x200G or 8x100G. It is built as a top (`rx_pma`) with four
-lane-pair slices (`lane_pair`) and one reorder crossbar (`reorder_crossbar`).
+800GbE switch port, in ASAP7, in two speed grades from one layout: the core
+at 1.125 GHz for SerDes lanes up to 112.5 Gb/s, and at 1.0625 GHz for
+106.25 Gb/s lanes. It takes eight SerDes lanes of 128-bit words, turns each
+into 100-bit words, deals them onto 32 PCS lanes of 25 bits, locks each lane
+to its alignment marker, removes up to 100 ns of lane-to-lane skew in sixteen
+two-port 128x64 SRAMs, and reorders the lanes for 1x800G, 2x400G, 4x200G or
+8x100G. It is built as a top (`rx_pma`) with four lane-pair slices
+(`lane_pair`) and one reorder crossbar (`reorder_crossbar`).
 
 ![Routed top: four slices and the crossbar in one row, with the data wires to the crossbar in the channels beside it](doc/images/rx_pma.png)
 
