@@ -269,3 +269,30 @@ path, ``serdes_data[977]`` into ``u_edge_in``, 0.1 ps below the base's +7.6 ps:
 the ECO's 21 new flip-flops move the mean clock arrival from which the port
 budgets count. Of the 254 cells, 16 are the repeaters against crosstalk, 46
 cells under the bound of 300.
+
+Release 1.3: the faster grade
+-----------------------------
+
+On release 1.3's base the ECO stage takes the same patch. Its repair with
+coupling counted ended at -19.7 ps on the path from the new register
+``group_bits[2]``, and the stage now sizes its own cells against coupling
+counted twice where a path still misses its margin (*Runs*, faster speed
+grade, section ECO revision). The stage's log in the first release run of
+release 1.3, commit e403411::
+
+    eco: coupled sizing: setup -19.7 to 12.3 ps with coupling counted, 70.9 to 107.3 ps with it counted once
+    eco: cells: 276 added, 82 removed, 10 moved, 37 resized
+    eco: final: setup 102.7 ps, hold 10.3 ps
+    eco: passes: 286 cells added or moved, at most 300
+
+The ECO keeps every spare. Ten base cells moved in its legalization (1.2:
+none), and its swaps in place resized 37 (1.2: one); the 82 unused base cells
+that it removes and the ten moved are written into the sign-off's frozen
+exceptions by ``make eco-frozen-except``, which the first release run showed
+missing: its ``frozen`` check refused release 1.2's 42 names. The whole
+sign-off of the ECO revision in that run passed every other check, with
+setup at SS +119.1 ps and hold at FF +8.5 ps, 1,303 nets rerouted, and the
+second release run signed it off (*Runs*, release run). Flat timing gives
+setup +42.1 ps, hold +8.7 ps and the read loop +106.4 ps, and the crosstalk
+bound setup +3.2 ps, hold +6.1 ps and the read loop +3.2 ps: the group
+conditions cost the loop 65.8 ps with coupling counted twice on this base.

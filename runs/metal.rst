@@ -200,3 +200,19 @@ worst runs from the core-clock snapshot of LOCK into ``reg_rdata[0]`` (a
 crossing bounded to one core period) and the address decode keeps
 +4,660.3 ps of the register clock's budget. A1 therefore needs new masks for
 M1, V1, M2, V2 and M3 only; V3 to M9, V9 and the pad layer are the base's.
+
+Release 1.3 layouts
+-------------------
+
+On release 1.3's base (first release run, commit e403411) the stage took the
+share form at its third try (on release 1.2's base, at its first)::
+
+   metal: try share 3: layers M1 V1 M2 V2 M3, 24 nets routed again, 0 pushed aside, offending
+   metal: passes: no cell added, removed, moved or resized
+
+A1's whole sign-off gave SIGNOFF PASS, with setup at SS +94.8 ps and hold at
+FF +7.5 ps, as the base's, 24 nets rerouted and no cell added, removed,
+moved or resized. The layer comparison of the base's and A1's final DEFs
+(``build/metal/final/layers.txt``) changes M1, V1, M2, V2 and M3 only; V3 to
+M9 are the base's. The crosstalk bound passes with setup +5.2 ps, hold
++6.1 ps and the read loop +68.7 ps.

@@ -274,3 +274,29 @@ gate in RVT at the typical corner. The slice's leakage (531 uW) is mostly the
 SRAMs'. The spare flip-flops draw internal power at their clock pins, as
 section Margins against release 1.1 gives. In A1 the ten spare gates that the
 metal step connects switch with the read of ``0x07``, and draw 0.002 uW.
+
+Release 1.3 layouts
+-------------------
+
+Release 1.3 keeps the spare-cell rule and signs off at 0.888 ns (*Runs*,
+faster speed grade). The first release run of release 1.3, at commit
+e403411, placed one spare group for every 600 cells counted after global
+placement, as the floorplan check shows:
+
+=================  =========================  ===========  ====================
+level              cells counted              groups       spare cells
+=================  =========================  ===========  ====================
+lane_pair          14,719                     25           175
+reorder_crossbar   24,277                     41           287
+rx_pma             7,079                      12           100, 8 flip-flops
+=================  =========================  ===========  ====================
+
+The slice holds one group fewer than in release 1.2 (26), since the lock
+unit's restructuring took 3% off its synthesized area. Its margins traded
+for the spares in release 1.2 are back, at the shorter period: setup at SS
++45.2 ps against +12.2 ps at 0.941 ns (+26.0 ps in release 1.1), and hold at
+FF +9.9 ps against +7.4 ps (+9.4 ps in release 1.1), from the new port
+budgets and the clock root beside the pin. The top's hold at FF is +7.5 ps
+against +7.6 ps; its worst hold path is now ``u_pair_2``'s ``lane_number``
+into the crossbar, not a SerDes input (*Runs*, faster speed grade). The
+sign-off's figures are those of the whole runs of that release run.

@@ -252,6 +252,64 @@ and the ECO revision keeps the rest. The ECO adds 276 cells, removes 82
 unused base cells, moves 10 base cells and resizes 37 in place, 286 added or
 moved of the 300 allowed.
 
+Closure against release 1.2
+---------------------------
+
+The figures of release 1.3 come from its release runs (*Runs*, release run):
+the sign-off's ``slack`` check, and the project's own checks on the same
+layouts, which are those of the third trial bit for bit. Release 1.2's were
+made at 0.941 ns, so each needed 53 ps more:
+
+========================================  ==============  ==============  =============
+figure                                    release 1.2     needs           release 1.3
+========================================  ==============  ==============  =============
+setup at SS, slice                        +12.2           at least 0      +45.2
+setup at SS, crossbar                     +37.3           at least 0      +31.4
+setup at SS, top                          +135.8          at least 0      +94.8
+setup at SS, ECO                          +92.9           at least 0      +119.1
+flat setup                                +22.2           at least 0      +42.1
+flat read loop, base                      +211.0          one cycle       +194.9
+flat read loop, ECO                       +186.8          one cycle       +106.4
+crosstalk bound, setup, base / ECO        +18.9 / +14.7   at least 0      +5.2 / +3.2
+crosstalk bound, read loop, base          +84.5           at least +46    +69.0
+crosstalk bound, read loop, ECO           +39.0           at least 0      +3.2
+========================================  ==============  ==============  =============
+
+Hold at FF against release 1.2, which is not to end lower unless the trade
+is named:
+
+===============================  ============  ===========
+figure                           release 1.2   release 1.3
+===============================  ============  ===========
+slice                            +7.4          +9.9
+crossbar                         +9.3          +10.8
+top                              +7.6          +7.5
+ECO                              +7.5          +8.5
+flat                             +9.3          +9.9
+crosstalk bound, base / ECO      +3.3 / +2.5   +6.1 / +6.1
+===============================  ============  ===========
+
+The top's hold is 0.1 ps lower. Its worst hold path is now ``u_pair_2``'s
+``lane_number[19]`` into the crossbar's ``lane_number[99]`` at +7.5 ps, where
+release 1.2's was ``serdes_data[977]`` into ``u_edge_in`` at +7.6 ps: the
+crossbar's view asks 99.1 ps of hold after its clock pin, which the tree
+reaches at 139.9 ps, 56.6 ps after ``u_pair_2``'s, and the slice's
+``lane_number`` output arrives 163 ps after its pin. The crossbar is clocked
+20 ps late by design, for its 800 outputs into ``edge_out``; the path meets
+the top's hold margin of the route stage at factor 1 and was left as it is.
+
+The skews stay within their limits with less room than in release 1.2
+across the hierarchy at first (90.2 ps in the second trial), and 82.4 ps
+after the slices' pins were brought to one arrival (79.2 ps in release 1.2);
+between the loop's endpoints 46.5 ps against 42.3 ps. The top's tree came
+out about 80 ps deeper than in release 1.2 in the second and third trials,
+and its registers average 396.7 ps at SS in flat timing; the cause in the
+tree builder was not found.
+
+The top's IR drop is 1.96% of its 2.2% (release 1.2: 1.87%), and the
+workload's power 191.8 mW (182.5 mW), each about 5% more with the
+frequency, as the plan expected. SLVT is 4.1% of all placed cells.
+
 RTL change
 ----------
 
