@@ -21,106 +21,133 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.2, commit 08f7dec.** Release 1.2's base carries spare cells in
-every level and is the base that goes to masks. Two builds are made from its
-routed top: the ECO revision (`make eco`) and metal step A1 (`make metal`),
-which connects ten spare gates with new M1 to M3 masks only. A read-only
-register REVISION at `0x07` tells the three builds apart: `0x00` for the base,
-`0x01` for A1, `0x10` for the ECO revision. A whole sign-off from a fresh
-clone beside the locked files, with an empty build folder (`make signoff`,
-then `make handoff`), gave SIGNOFF PASS for all five configurations, with
-`lock`, `record` and `faults` comparing in each that has them; the project's
-own checks of all three builds passed, crosstalk bound included, and the
-hand-off read-back of all three builds passed (*Runs*, release run). It
-repeated, with the same final DEFs, the release run at commit 6bb4830; commit
-08f7dec adds the check that each timing view keeps its corner. The figures
-below come from the whole sign-off runs of the layouts of commit c543123,
-which `runs/signoff.csv` records and both release runs rebuilt bit for bit.
-CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 9e45f5d;
-later commits change records only.
+**Release 1.3, commit RELCOMMIT.** Release 1.3 adds the faster speed grade:
+the layout is signed off at a core period of 0.888 ns (1.125 GHz), and it
+meets the 1.0625 GHz grade (0.941 ns) as it stands, since setup slack only
+grows with the period, hold does not depend on it, and every port budget is
+a time. Its base replaces release 1.2's as the base that goes to masks, and
+the ECO revision (`make eco`) and metal step A1 (`make metal`, ten spare
+gates and new M1 to M3 masks) are made again on it; REVISION at `0x07` reads
+`0x00` in the base, `0x01` in A1 and `0x10` in the ECO revision. A whole
+sign-off from a fresh clone beside the locked files, with an empty build
+folder (`make signoff`, then `make handoff`), gave:
 
 | configuration | build | verdict |
 |---|---|---|
 | `signoff/lane_pair.toml` | all | SIGNOFF PASS |
 | `signoff/reorder_crossbar.toml` | all | SIGNOFF PASS |
-| `signoff/rx_pma.toml` | base (A0) | SIGNOFF PASS |
-| `signoff/rx_pma_eco.toml` | ECO revision (B0) | SIGNOFF PASS |
-| `signoff/rx_pma_a1.toml` | metal step A1 | SIGNOFF PASS |
+| `signoff/rx_pma.toml` | base (A0) | SIGNOFF OPEN: `faults`, one planted fault that the locked bench misses at 0.888 ns |
+| `signoff/rx_pma_eco.toml` | ECO revision (B0) | ECOVERDICT |
+| `signoff/rx_pma_a1.toml` | metal step A1 | A1VERDICT |
 
-Releases 1.0 and 1.1 stand at commits b35eca2 and 208a294 and build from them
-(*Release notes*).
+Every other check of the top passed, and so did the project's own checks of
+all three builds and the hand-off read-back (*Runs*, release run). The
+figures below come from that run and from the project's checks on the same
+layouts, which the development build of commit 5f9e634 (ECO at commit
+0513c49) made bit for bit. CI (`.ci/run`) CISTATUS.
 
-The base revision's RTL was frozen at commit 565a5bd. One change followed the
-freeze: the crossbar's selects were factored, because its global route at the
-specified 50% starting utilization overflowed on the frozen RTL (*Runs*,
-crossbar routing). The ECO revision is the RTL patch `eco/rtl.patch`, and A1
-the patch `eco/metal.patch`, each applied by make to a copy of the frozen RTL.
+| grade | core clock | SerDes lanes | 1x800G throughput | run |
+|---|---|---|---|---|
+| 1.125 GHz | 0.888 ns | up to 112.5 Gb/s | 900.9 Gb/s | sign-off bench, `make bench-grades` |
+| 1.0625 GHz | 0.941 ns | 106.25 Gb/s | 850.16 Gb/s | `make bench-grades` |
+
+Releases 1.0, 1.1 and 1.2 stand at commits b35eca2, 208a294 and 08f7dec and
+build from them (*Release notes*).
+
+The base revision's RTL was frozen at commit 565a5bd. Two changes followed
+the freeze: the crossbar's selects were factored, because its global route
+at the specified 50% starting utilization overflowed on the frozen RTL
+(*Runs*, crossbar routing), and, for release 1.3, the lock unit takes the
+matching position as an OR over the positions instead of a priority chain,
+cycle-exact and proven equal to release 1.2's form (`make
+equiv-restructure`; *Runs*, faster speed grade). The ECO revision is the RTL
+patch `eco/rtl.patch`, and A1 the patch `eco/metal.patch`, each applied by
+make to a copy of the RTL.
 
 ## Targets and results
 
+Slack is setup at SS and hold at FF in func, from the sign-off's `slack`
+check; the figures of release 1.2 (at 0.941 ns) stand beside them where the
+faster grade asked for more.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 0.941 ns (1.0625 GHz) | setup slack at SS: slice +12.2 ps, crossbar +37.3 ps, top +135.8 ps, ECO +92.9 ps, A1 +135.8 ps | sign-off `slack` |
-| hold, SS and FF | not negative | slice +7.4 ps, crossbar +9.3 ps, top and A1 +7.6 ps, ECO +7.5 ps | sign-off `slack` |
+| core clock | 0.888 ns (1.125 GHz) | setup slack at SS: slice +45.2 ps, crossbar +31.4 ps, top +94.8 ps, ECO +119.1 ps, A1 A1SETUP ps (release 1.2 at 0.941 ns: +12.2, +37.3, +135.8, +92.9, +135.8) | sign-off `slack` |
+| hold, SS and FF | not negative, and not below release 1.2 unless named | slice +9.9 ps, crossbar +10.8 ps, top +7.5 ps, ECO +8.5 ps, A1 A1HOLD ps (release 1.2: +7.4, +9.3, +7.6, +7.5, +7.6); the top's 0.1 ps less is named in *Runs*, faster speed grade | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC | sign-off `sdc` |
-| port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns | held in every build | sign-off `sdc`, `clocks`; hand-off read-back |
-| throughput, 1x800G | at least 850 Gb/s | 850.16 Gb/s | bench `+test=workload` |
+| port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns, scan 444 ps in func | held in every build | sign-off `sdc`, `clocks`; hand-off read-back |
+| partition budgets | derived from flat timing at 0.888 ns | every port group spends less than its budget in flat timing, base and ECO; nearest: the slices' `lane_ready` in the ECO, LRSPENT of 675 ps | `make port-budgets`, `port-budgets-eco` |
+| throughput, 1x800G | at least 900.8 Gb/s at 0.888 ns; 850 Gb/s at 0.941 ns | 900.9 Gb/s; 850.16 Gb/s | bench `+test=workload`, sign-off `goals`; `make bench-grades` |
 | latency beyond FIFO residency | at most 14 cycles | at most 13 cycles | bench `+test=cadence` |
-| skew 100 ns | absorbed | 118 words (111 ns) run clean | bench `+test=skew_limit` |
+| skew 100 ns | absorbed: 112.5 words at 1.125 GHz | 118 words (104.8 ns at 0.888 ns) run clean | bench `+test=skew_limit` |
+| resets at any time | pass at 0.888 ns | `+test=resets` and `reset_sweep` pass in every build | sign-off `bench` |
 | REVISION at `0x07` | A0 `0x00`, A1 `0x01`, B0 `0x10`; writes ignored | read after each reset, during and after a mode write, and written, in every build | bench, `+test=resets`, `reset_sweep`, `mode_write` |
-| clock skew across the hierarchy | at most 100 ps | 79.2 ps base and A1, 80.4 ps ECO, flat | `make check-flat-timing` |
-| skew between read-loop endpoints | at most 50 ps | 42.3 ps base, 42.2 ps ECO, flat | `make check-flat-timing` |
-| read loop across slices | one cycle | +211.0 ps base, +186.8 ps ECO, +210.6 ps A1, flat | `make check-flat-timing` |
-| crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +18.9 ps base and A1, +14.7 ps ECO; hold +3.3 ps and +2.5 ps; read loop +84.5 ps base, +84.3 ps A1, +39.0 ps ECO | `make check-crosstalk`, `check-crosstalk-eco`, `check-crosstalk-metal` |
-| spare cells | about 1% of each level | slice 182, crossbar 287, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
-| timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all five sets of views pass; least step +13.1 ps, at the top's `reg_clk` insertion | `make check-view-corners`, `-eco`, `-a1` |
-| SLVT | at most 28% of cells | within 28% in every build | `make check-cell-mix` |
-| starting utilization | slice 53%, crossbar 50% | slice 53.3%, crossbar 49.8% | floorplan check |
-| die area | at most 44,600 um2 | 299.1 x 149.0 um, 44,571 um2 | sign-off `goals` |
-| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.30%, crossbar 0.17%, top 1.87% in every build | sign-off `ir`, `make check-ir-sum` |
+| flat setup and hold | not negative | +42.1 ps / +9.9 ps base and A1, +42.1 ps / +8.7 ps ECO (release 1.2: +22.2 / +9.3) | `make check-flat-timing`, `-eco` |
+| clock skew across the hierarchy | at most 100 ps | 82.4 ps base and A1, 86.5 ps ECO, flat | `make check-flat-timing` |
+| skew between read-loop endpoints | at most 50 ps | 46.5 ps base and A1, 46.1 ps ECO, flat | `make check-flat-timing` |
+| read loop across slices | one cycle | +194.9 ps base, +106.4 ps ECO, flat | `make check-flat-timing` |
+| crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +5.2 ps base and A1, +3.2 ps ECO; hold +6.1 ps in every build (release 1.2: +3.3 and +2.5); read loop +69.0 ps base, +68.7 ps A1, +3.2 ps ECO | `make check-crosstalk`, `check-crosstalk-eco`, `check-crosstalk-metal` |
+| ECO's room in the read loop | at least 46 ps in the base's bound | 69.0 ps | `make check-loop-room`, before the ECO stage |
+| spare cells | about 1% of each level | slice SPSLICE, crossbar SPXBAR, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
+| timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all five sets of views pass | `make check-view-corners`, `-eco`, `-a1` |
+| SLVT | at most 28% of cells | SLVTFIG | `make check-cell-mix` |
+| outline and starting utilization | outline of release 1.2 held; slice 53%, crossbar 50% within 1.5 points | 299.1 x 149.0 um, 44,571 um2; slice 52.1%, crossbar 49.8% | floorplan check, sign-off `goals` |
+| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.31%, crossbar 0.17%, top 1.96% in every build | sign-off `ir`, `make check-ir-sum` |
 | scan | chains of at most 256 | 87 chains, all shift, spare flip-flops on none | `make check-scan-rx_pma` |
-| ECO size | at most 300 cells added or moved in the top, none in a partition | 254 added, 0 moved, 1 resized, 55 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
-| A1 | spare cells and metal only | 0 cells added, removed, moved or resized; 24 nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
-| planted faults | each fails the bench | 8 in the base RTL and 4 in REVISION of the ECO revision and A1, all caught by the sign-off's bench | sign-off `faults` of the top, the ECO revision and A1 |
+| ECO size | at most 300 cells added or moved in the top, none in a partition | 276 added, 10 moved, 37 resized in place, 82 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
+| A1 | spare cells and metal only | 0 cells added, removed, moved or resized; A1NETS nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
+| planted faults | each fails the bench | 7 of 8 in the base RTL, 4 of 4 in REVISION of the ECO revision and A1; `reset_first_stage` missed at 0.888 ns (*Open items*) | sign-off `faults` of the top, the ECO revision and A1 |
+| REVISION mutants | caught, or listed | 26 of 26 caught | `make bench-revision-mutants` |
 | ECO in 1x800G | cycle for cycle as the base | identical | bench, every build |
-| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 16,409, crossbar 24,596, top 8,960 own | sign-off `placement` |
-| power, workload | recorded | 182.5 mW, of which the top's own 9.3 mW | sign-off `power` |
+| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 15,596, crossbar 24,439, top 9,062 own | sign-off `placement` |
+| power, workload | recorded; about 6% over release 1.2 with the frequency | 191.8 mW, of which the top's own 9.6 mW (release 1.2: 182.5 mW) | sign-off `power` |
 
 Timing and power that rest on the SRAM's typical-only view are estimates.
 `doc/images/rx_pma_spares.png` maps the top's spare cells.
 
 ## Open items
 
-Nothing is pending: every configuration signs off and `signoff/pending` is
-empty. The crosstalk bound is the project's own check (`make
-check-crosstalk*`), since the sign-off has none and the router's noise cures
-are off; all three builds pass it. The ECO revision passes it since commit
-c543123, which puts 16 repeaters behind the held drivers of the paths that
-missed it, the slices' lock outputs and held base gates (*Runs*, crosstalk
-bound).
+One row stands in `signoff/pending`, and the top's sign-off is therefore
+SIGNOFF OPEN, not PASS:
+
+- `rx_pma:faults:reset_first_stage`: the locked bench misses this planted
+  fault at 0.888 ns. With the core reset synchronizer's first stage left
+  unreset, the core leaves reset one cycle early. `+test=resets +seed=11`
+  caught it at 0.941 ns and does not see it at 0.888 ns, where its first
+  reset of 40.0 ns ends at another phase of the clock and of the SerDes
+  words (not traced further). Seeds 13 and 15 of the same run catch it and
+  pass without it; the bench is locked for this release and holds the
+  twelve runs that the sign-off allows, so the miss stays listed for a later
+  job (*Runs*, faster speed grade, section Resets at 0.888 ns).
+
+The crosstalk bound is the project's own check (`make check-crosstalk*`),
+since the sign-off has none and the router's noise cures are off; all three
+builds pass it.
 
 These limits and weaknesses remain, each within its bar:
 
-- Margins traded for the spares' placement in release 1.2, each named in
-  *Runs*, spare cells: the slice's setup at SS is +12.2 ps against +26.0 ps
-  and its hold at FF +7.4 ps against +9.4 ps, and the top's hold +7.6 ps
-  against +10.6 ps. The top's SerDes input paths end at capture registers
-  whose clocks come 3.5 ps later against the mean clock arrival of the rebuilt
-  tree (`make serdes-hold`); which leaf buffers moved was not broken down. The
-  flat skews grew to 79.2 ps and 42.3 ps.
-- The top's own clock power rose from 1.94 mW to 2.24 mW, with a larger tree
-  for the partitions' heavier clock pins; the spare flip-flops draw 5.8 uW,
-  and the spare gates leak 0.016 uW in a slice, 0.025 uW in the crossbar and
-  0.007 uW in the top (`make spare-power`).
-- The ECO revision's hold with coupling left out keeps +2.5 ps in the
-  crosstalk bound, and its repeaters bring it to 254 cells of the 300 allowed.
-- The crossbar's clock is planned 20 ps late, to spare delay cells at
-  `edge_out`. The slices' trees set the insertion delay (225 ps at SS).
-- Mutants that survive: slice 2 of 30 and 1 of 20 of the control draw,
-  crossbar 0 of 30, top, ECO and A1 0 of 30 and 2 of 20 (*Testbench*,
-  `tb/README.rst`, section Mutants). No mutant was drawn in the REVISION
-  logic; four planted bench faults cover it, as `[[fault]]` entries of the sign-off.
-- The slice places 16,409 cells against 21,000, because P = 25 is the
+- The crosstalk bound passes with little room: setup +5.2 ps in the base and
+  A1 (the slices' lock unit, `offset[3]` to `offset[2]`, through its full
+  adders) and +3.2 ps in the ECO revision (the read loop). The ECO's group
+  conditions cost the loop 65.8 ps with coupling counted twice, more than
+  the 45 ps that the loop table holds back; the base's loop kept 69.0 ps.
+- The top's hold at FF is +7.5 ps, 0.1 ps under release 1.2's, on
+  `u_pair_2`'s `lane_number` into the crossbar (*Runs*, faster speed grade).
+- The top's clock tree came out about 80 ps deeper than in release 1.2, and
+  the skews are 82.4 ps across the hierarchy and 46.5 ps between the read
+  loop's endpoints, within 100 and 50 ps; the cause in the tree builder was
+  not found.
+- The ECO revision adds or moves 286 cells of the 300 allowed: 276 added and
+  10 base cells moved by its legalization; it also resizes 37 base cells in
+  place.
+- The REVISION mutants of B0 and A1 are the project's own draw, 26 of 26
+  caught; the sign-off's draw still holds none there.
+- The lock unit's restructuring is proven equal to release 1.2's by Yosys
+  with the clock gate cell taken as a plain gate on both sides.
+- Mutants that survive the sign-off's draw: slice 2 of 30 and 3 of 20 in
+  control logic, crossbar 0 of 30, top and ECO 1 of 30 and 2 of 20
+  (*Testbench*, `tb/README.rst`, section Mutants).
+- The slice places 15,596 cells against 21,000, because P = 25 is the
   largest marker search.
 - Timing, power and drop through the SRAMs rest on their typical-only view and
   are estimates. The sign-off's DRC ran on a sample of windows, and the kit has
@@ -132,8 +159,8 @@ These limits and weaknesses remain, each within its bar:
   too, since the outlines of all levels are sized in one step; the layouts
   come out the same.
 - The records of release 1.2's trials name development commits that the
-  history does not keep; their changes stand in commits 9d9d59f to 61bf030,
-  and every figure of this page was made again on them.
+  history does not keep; their changes stand in commits 9d9d59f to 61bf030.
+  Every figure of release 1.3's records names a commit of this history.
 
 ## Using the repository
 
@@ -145,7 +172,7 @@ names a particular tool.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of every level, the ECO revision and A1 (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, early sign-off runs of every level, and the hand-off read-back's bad case |
+| `make ci` | the test command: sign-off function checks of every level, the ECO revision and A1 (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, early sign-off runs of every level, the workload at both speed grades, the lock unit's equivalence with release 1.2, and the bad cases of the hand-off read-back, the grades' throughput, the equivalence proof and the loop-room check |
 | `make place-LEVEL` | synthesis, floorplan, scan and placement of a level |
 | `make signoff-layouts` | every level to GDS, partitions first |
 | `make eco` | the ECO revision: the patched RTL's synthesis and its edit of the base's routed top |
@@ -155,12 +182,19 @@ names a particular tool.
 | `make spare-power`, `make serdes-hold` | the spare cells' power by level from the sign-off runs, and the top's SerDes hold paths split into data delay and capture clock offset |
 | `make bench-rx_pma_a1`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its planted faults |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the three builds of the top in `build/handoff`, read back against each other |
+| `make bench-grades` | the workload run at 0.888 ns and at 0.941 ns, each against its grade's throughput goal |
+| `make equiv-restructure` | the RTL restructured for the faster grade proven equal to its release 1.2 form |
+| `make port-budgets`, `make port-budgets-eco` | the partitions' port budgets as flat timing spends them, from which the specification derives the budgets |
+| `make check-loop-room` | the base's read loop with coupling counted twice keeps 46 ps for the ECO; the ECO stage waits for it |
+| `make bench-revision-mutants` | mutants in the REVISION logic of B0 and A1 under the bench |
 | `make pictures` | the layout pictures, the top's spare map and the crossbar's congestion map in `doc/images` |
 | `make model` | the Murphi models of the deskew start and the read loop, both revisions (outside CI) |
 
 `build/` is a scratch folder. Each stage reruns when the content of its
-inputs changes. The layouts repeat exactly at a fixed `THREADS`; the release
-run used `THREADS=7`.
+inputs changes, and `THREADS` is among a layout's settings, so every make in
+one build folder must give the same `THREADS`, or the layouts are made
+again. The layouts repeat exactly at a fixed `THREADS`; the release run used
+`THREADS=7`.
 
 Runs are recorded in `runs/`, with the sign-off's figures of each run, its
 commit and its verdict in `runs/signoff.csv`.
