@@ -39,7 +39,60 @@ What changed and why
 - A check shows, before the ECO stage, that the base's read loop keeps at
   least 46 ps with coupling counted twice (``make check-loop-room``).
 
-FIGURES_1_3
+Figures
+~~~~~~~
+
+Release 1.3 stands at commit RELCOMMIT, where a whole sign-off from a fresh
+clone gave SIGNOFF PASS for the slice, the crossbar, the ECO revision and A1,
+and SIGNOFF OPEN for the top, whose only open item is one planted bench
+fault that the locked bench misses at 0.888 ns (*Known limitations*).
+Release 1.2's figures are those of its release run, at 0.941 ns.
+
+====================================  =================  =================
+figure                                release 1.2        release 1.3
+====================================  =================  =================
+core period signed off                0.941 ns           0.888 ns
+throughput, 1x800G                    850.16 Gb/s        900.9 Gb/s
+top's own placed cells                8,960              9,062
+slice placed cells                    16,409             15,596
+crossbar placed cells                 24,596             24,439
+spare cells, slice / crossbar / top   182 / 287 / 100    175 / 287 / 100
+setup at SS, slice                    +12.2 ps           +45.2 ps
+hold at FF, slice                     +7.4 ps            +9.9 ps
+setup at SS, crossbar                 +37.3 ps           +31.4 ps
+hold at FF, crossbar                  +9.3 ps            +10.8 ps
+setup at SS, top                      +135.8 ps          +94.8 ps
+hold at FF, top                       +7.6 ps            +7.5 ps
+setup at SS, ECO                      +92.9 ps           +119.1 ps
+hold at FF, ECO                       +7.5 ps            +8.5 ps
+ECO cells added, removed              254, 55            276, 82
+ECO base cells moved, resized         0, 1               10, 37
+A1 cells changed, nets                0, 24              0, 24
+flat setup / hold                     +22.2 / +9.3 ps    +42.1 / +9.9 ps
+clock skew across levels, flat        79.2 ps            82.4 ps
+loop endpoint skew, flat              42.3 ps            46.5 ps
+read loop, flat, base / ECO           +211.0 / +186.8    +194.9 / +106.4
+crosstalk bound, setup, base / ECO    +18.9 / +14.7      +5.2 / +3.2
+crosstalk bound, hold, base / ECO     +3.3 / +2.5        +6.1 / +6.1
+crosstalk bound, loop, base / ECO     +84.5 / +39.0      +69.0 / +3.2
+IR drop, top                          1.87%              1.96%
+power, workload                       182.5 mW           191.8 mW
+====================================  =================  =================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The locked bench misses the planted fault ``reset_first_stage`` at
+  0.888 ns, and the sign-off's draw has the same mutant survive; it stands
+  in ``signoff/pending``, and the top's sign-off is SIGNOFF OPEN.
+- The crosstalk bound passes with +5.2 ps in the base and +3.2 ps in the ECO
+  revision; the ECO's group conditions cost the read loop 65.8 ps with
+  coupling counted twice, more than the 45 ps held back.
+- The top's hold at FF is 0.1 ps under release 1.2's, on a different path.
+- The ECO revision adds or moves 286 cells of the 300 allowed.
+
+Releases 1.0, 1.1 and 1.2 build from their own commits, b35eca2, 208a294 and
+08f7dec.
 
 Release 1.2
 -----------
