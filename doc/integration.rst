@@ -37,7 +37,7 @@ B0, ECO revision             ``0x10``    all layers
 
 Every level carries spare cells for later metal steps: one group of INVx2,
 NAND2x1, NOR2x1, AOI22x1, OAI22x1 and BUFx2 on a tie-low cell for every 600
-cells. The slice holds 26 groups (182 cells), the crossbar 41 (287), and the
+cells. The slice holds 25 groups (175 cells), the crossbar 41 (287), and the
 top 12 with eight spare scan flip-flops, four on each clock, on leaves of the
 trees (100 cells). Most of the top's groups and all its flip-flops stand in
 the north channel beside the register port and the read control. A1 takes
@@ -131,10 +131,10 @@ in ps:
 =========  ========  ==============  ==============  ==============
 revision   clock     SS              TT              FF
 =========  ========  ==============  ==============  ==============
-base       clk       253 to 335      190 to 251      153 to 207
-base       reg_clk   67 to 84        50 to 60        39 to 47
-ECO        clk       253 to 335      189 to 251      153 to 207
-ECO        reg_clk   68 to 84        50 to 60        39 to 47
+base       clk       281 to 367      210 to 287      169 to 242
+base       reg_clk   89 to 100       66 to 72        52 to 59
+ECO        clk       282 to 371      210 to 290      169 to 245
+ECO        reg_clk   89 to 100       66 to 72        52 to 59
 =========  ========  ==============  ==============  ==============
 
 Each cell gives the least and the most insertion. The most insertion of
@@ -146,17 +146,19 @@ the port registers, in ps:
 =========  ========  ======  ======  ======
 revision   clock     SS      TT      FF
 =========  ========  ======  ======  ======
-base       clk       315.4   239.1   197.0
-base       reg_clk   82.2    60.2    48.3
-ECO        clk       315.9   239.5   197.4
-ECO        reg_clk   82.4    60.4    48.4
+base       clk       380.9   292.6   243.1
+base       reg_clk   104.9   77.1    61.9
+ECO        clk       383.4   294.7   245.0
+ECO        reg_clk   105.1   77.2    62.0
 =========  ========  ======  ======  ======
 
 That mean is the reference of every port budget below. The ECO's new
 flip-flops hang on existing leaves of the tree, and no clock buffer is added
 or moved. They move the mean arrival of ``clk`` at the port registers by
-0.5 ps at SS, and the clock skew among the top's registers from 20.5 ps to
-20.7 ps. Across the hierarchy, timed flat, the skew is 72.8 ps in the base and 73.2 ps in the ECO revision. The chip's tree must
+2.5 ps at SS, and the clock skew among the top's registers from 25.4 ps to
+26.8 ps. Across the hierarchy, timed flat, the skew is 82.4 ps in the base
+and 86.5 ps in the ECO revision. The top's tree reaches its registers about
+65 ps later than release 1.2's did. The chip's tree must
 balance each clock port against the registers that it faces across the edge.
 
 Resets
@@ -260,8 +262,8 @@ signals.
 =========  ===========  ==========  ==========  ========================
 revision   top          slice       crossbar    slice and top
 =========  ===========  ==========  ==========  ========================
-base       1.87%        0.30%       0.16%       2.17%
-ECO        1.87%        0.30%       0.16%       2.17%
+base       1.96%        0.31%       0.17%       2.27%
+ECO        1.96%        0.31%       0.17%       2.27%
 =========  ===========  ==========  ==========  ========================
 
 The drops are static, at the workload's power, with each SRAM counted at
@@ -270,11 +272,12 @@ last column is the sum that ``make check-ir-sum`` and
 ``make check-ir-sum-eco`` hold to 3%. The ECO revision keeps the partitions
 of the base, so only its top has a drop of its own.
 
-At the sign-off's workload (1x800G traffic at 1.0625 GHz, TT) the base
-revision draws 182.5 mW and the ECO revision 182.6 mW. The sixteen SRAMs take
-126.2 mW of it, each slice 40.2 mW, the crossbar 13.0 mW and the top's own
-cells 8.9 mW, of which 1.9 mW in its clock tree. Release 1.0 drew 185.9 mW,
-with 11.8 mW in the top's own cells (*Release notes*).
+At the sign-off's workload (1x800G traffic at 1.125 GHz, TT) the base
+revision draws 191.8 mW and the ECO revision 191.8 mW. Each slice takes
+42.1 mW, of which 32.9 mW in its four SRAMs, the crossbar 13.9 mW and the
+top's own cells 9.6 mW, of which 2.0 mW in its clock tree. Release 1.2 drew
+182.5 mW at 1.0625 GHz; the 5% more follows the frequency. At the slower
+grade the block draws about what release 1.2 drew (*Release notes*).
 
 ECO revision
 ------------
@@ -289,20 +292,19 @@ The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
 The change is made on the base's routed layout by ``make eco``. It added
-254 cells, 21 of them flip-flops, eight REVISION tie cells and 16 repeaters
-behind held drivers against crosstalk, removed the 55 base cells that the
-change no longer uses, resized one base cell in place, moved none, and
-rerouted 1,027 nets. No pin, macro, partition, spare cell or clock buffer
-moved.
+276 cells, 21 of them flip-flops and eight REVISION tie cells, removed the 82
+base cells that the change no longer uses, resized 37 base cells in place,
+moved 10 base cells in its legalization, and rerouted 1,303 nets. No pin,
+macro, partition, spare cell or clock buffer moved.
 
 =============================  ==============  ==============  ==============
 figure                         base            ECO             A1
 =============================  ==============  ==============  ==============
-setup, SS                      +135.8 ps       +92.9 ps        +135.8 ps
-hold, FF                       +7.6 ps         +7.5 ps         +7.6 ps
-read loop, SS, flat            +211.0 ps       +186.8 ps       +210.6 ps
-crosstalk bound, setup / hold  +18.9 / +3.3    +14.7 / +2.5    +18.9 / +3.3
-power, workload                182.5 mW        182.6 mW        182.5 mW
+setup, SS                      +94.8 ps        +119.1 ps       +94.8 ps
+hold, FF                       +7.5 ps         +8.5 ps         +7.5 ps
+read loop, SS, flat            +194.9 ps       +106.4 ps       A1LOOP
+crosstalk bound, setup / hold  +5.2 / +6.1     +3.2 / +6.1     +5.2 / +6.1
+power, workload                191.8 mW        191.8 mW        191.8 mW
 =============================  ==============  ==============  ==============
 
 The ECO revision signs off with the same limits as the base. Its group logic
@@ -313,9 +315,12 @@ output into a start sequencer (*Runs*, ECO on the routed top).
 Open items
 ----------
 
-Every build signed off in the runs of the layouts of commit c543123, and no
-item is pending. What the runs did not check, or left within
-their bars, is:
+In release 1.3's release run the slice, the crossbar, the ECO revision and
+A1 signed off, and the top's sign-off is SIGNOFF OPEN on one item: the
+locked bench misses the planted fault ``reset_first_stage`` (the core reset
+synchronizer's first stage left unreset) at 0.888 ns, which stands in
+``signoff/pending``. Every other check of the top passed. What the runs did
+not check, or left within their bars, is:
 
 ================================  ==========================================
 item                              figure
@@ -323,8 +328,8 @@ item                              figure
 crosstalk                         the project's own bound (coupling counted
                                   twice for setup, not at all for hold),
                                   not a sign-off check; all three builds
-                                  pass it, the ECO revision's hold with
-                                  +2.5 ps
+                                  pass it, with setup +5.2 ps in the base
+                                  and A1 and +3.2 ps in the ECO revision
 SRAM timing and power             typical-only view, so the paths through
                                   the SRAMs, the power and the drop are
                                   estimates

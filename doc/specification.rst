@@ -631,19 +631,22 @@ outline                299.1 x 149.0 um
 
 The planned sizes were estimates. The table gives the placed cells of each
 level as built in release 1.1, from the layouts of the whole sign-off run of
-commit 208a294, the slice at P = 25 and the crossbar at 50% starting
-utilization. The top counts its own cells only.
+commit 208a294, and in release 1.3, from its release run, the slice at
+P = 25 and the crossbar at 50% starting utilization. The top counts its own
+cells only.
 
-==============  =========  ==========  ==================
-level           planned    as built    copies
-==============  =========  ==========  ==================
-slice           21,000     16,173      4
-crossbar        24,000     24,527      1
-top             10,000     8,828       1
-**total**       118,000    98,047
-==============  =========  ==========  ==================
+==============  =========  ==============  ==============  ======
+level           planned    release 1.1     release 1.3     copies
+==============  =========  ==============  ==============  ======
+slice           21,000     16,173          15,596          4
+crossbar        24,000     24,527          24,439          1
+top             10,000     8,828           9,062           1
+**total**       118,000    98,047          95,885
+==============  =========  ==============  ==============  ======
 
-The total is 17% under the plan. The slice is smaller because each step of
+The total is 17% (release 1.1) and 19% (release 1.3) under the plan; release
+1.3's slice, its spare cells included, is smaller after the lock unit's
+restructuring. The slice is smaller than planned because each step of
 ``P`` costs about 200 cells rather than the planned 1,400, so even the largest
 ``P`` leaves it about 4,800 cells short. The crossbar is within 3% of its
 estimate. The top is within its estimate: every one of its ports gets a
