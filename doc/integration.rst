@@ -213,10 +213,11 @@ The scan ports' budget in func is half the core period of the faster grade,
 444 ps (470 ps at 0.941 ns in release 1.2); a chip at the slower grade keeps
 the same 444 ps. The other budgets are the same for both grades.
 
-The read-back of the hand-off found every port of both revisions within
+The read-back of the hand-off found every port of all three builds within
 these budgets at every corner, without the allowance of half the insertion
-spread. The least margin is the hold of ``serdes_valid[2]`` at FF, +8.2 ps in
-both revisions (*Runs*, section Hand-off).
+spread. In release 1.3's release run the least margin is the hold of
+``serdes_valid[6]`` at FF, +2.2 ps in every build, with the views written at
+0.888 ns (*Runs*, release run).
 
 Scan
 ----
@@ -302,7 +303,7 @@ figure                         base            ECO             A1
 =============================  ==============  ==============  ==============
 setup, SS                      +94.8 ps        +119.1 ps       +94.8 ps
 hold, FF                       +7.5 ps         +8.5 ps         +7.5 ps
-read loop, SS, flat            +194.9 ps       +106.4 ps       A1LOOP
+read loop, SS, flat            +194.9 ps       +106.4 ps       +194.5 ps
 crosstalk bound, setup / hold  +5.2 / +6.1     +3.2 / +6.1     +5.2 / +6.1
 power, workload                191.8 mW        191.8 mW        191.8 mW
 =============================  ==============  ==============  ==============

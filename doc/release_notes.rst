@@ -42,7 +42,7 @@ What changed and why
 Figures
 ~~~~~~~
 
-Release 1.3 stands at commit RELCOMMIT, where a whole sign-off from a fresh
+Release 1.3 stands at commit 2423ef6, where a whole sign-off from a fresh
 clone gave SIGNOFF PASS for the slice, the crossbar, the ECO revision and A1,
 and SIGNOFF OPEN for the top, whose only open item is one planted bench
 fault that the locked bench misses at 0.888 ns (*Known limitations*).

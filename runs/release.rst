@@ -1,8 +1,55 @@
 Release run
 ===========
 
-Release 1.2
+Release 1.3
 -----------
+
+Release 1.3 stands at commit 2423ef6. A whole run from a fresh clone beside
+the locked limits, with an empty build folder: ``make THREADS=7 signoff
+SIGNOFF_ARGS=--record``, then ``make THREADS=7 handoff``. ``--record`` wrote
+the run's figures into ``runs/signoff.csv``, since the new period moved every
+figure of release 1.2's record, so the ``record`` check did not compare in
+this run (not applicable); the figures of the development build of the same
+layouts and of the first release run below agree with them. The sign-off
+took 74 minutes, with CI running beside it, and the hand-off 27 seconds::
+
+   SIGNOFF PASS lane_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS reorder_crossbar: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN rx_pma (not signed off): 29 passed; open: faults; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS rx_pma_eco: 31 passed; not applicable: antenna, rebuilt, record
+   SIGNOFF PASS rx_pma_a1: 31 passed; not applicable: antenna, rebuilt, record
+   own checks: all pass
+   ECO checks: all pass
+   A1 checks: all pass
+
+``lock`` compared the locked limits and the locked bench and model in every
+configuration, and passed. The top's only open item is ``faults``: the
+locked bench misses the planted fault ``reset_first_stage`` at 0.888 ns,
+which ``signoff/pending`` lists (*Runs*, faster speed grade). The other
+eleven planted faults were caught (7 of 8 in the top, 1 of 1 in the ECO
+revision, 3 of 3 in A1). The final DEFs of the slice, the crossbar, the top,
+the ECO revision and A1 have the same content (SHA-256) as those of the first
+release run and of the development build, so the figures of *Runs*, faster
+speed grade, made on the development build, stand for this run. The views
+of all five sets passed the corner-order check, with the least step
++13.9 ps at the top's ``reg_clk`` insertion, and the hand-off read-back of
+all three builds passed, with the least margin +2.2 ps, the hold of
+``serdes_valid[6]`` at FF in every build (release 1.2: +4.3 ps at
+``serdes_data[1011]``).
+
+The first run, at commit e403411
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run of release 1.3, at commit e403411 and in the same
+way, signed off the slice, the crossbar and A1, gave SIGNOFF OPEN for the
+top on the same listed fault, and failed the ECO revision on ``frozen``
+alone: its exceptions still named release 1.2's 42 removed cells, where the
+ECO on the new base removes 82 other unused cells and moves ten. Every other
+check of the ECO revision passed. ``make eco-frozen-except`` wrote the new
+names from that run's ECO, whose layout the next run made again bit for bit,
+and commit 2423ef6 holds them. The first run was stopped during the own
+checks, after A1's sign-off.
+
 
 Release 1.2 stands at commit 08f7dec. A whole run from a fresh clone beside
 the locked limits, with an empty build folder, on another machine than the run

@@ -232,7 +232,7 @@ median                          +16.9 ps     +16.7 ps
 ports under 12 ps               18           185
 data delay, median of all       54.9 ps      51.6 ps
 capture offset, median of all   38.3 ps      37.0 ps
-capture offset, largest         42.4 ps     44.0 ps
+capture offset, largest         42.4 ps      44.0 ps
 data delay, 50 least            47.2 ps      48.4 ps
 capture offset, 50 least        35.1 ps      38.6 ps
 ==============================  ===========  ===========

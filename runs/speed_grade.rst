@@ -221,11 +221,11 @@ hold to 10 ps, and the bound reads +6.1 ps of hold in every build, against
 13 tracks, at the south edge.
 
 Flat timing read the partitions' port budgets on these layouts as well
-(``make port-budgets``, ``make port-budgets-eco``). Every group spends less
-than its budget, in both revisions: the nearest is the slices' ``lane_ready``
-in the ECO revision, 653.6 ps against 675 ps, then their status flags at
-657.8 against 705 ps and the crossbar's ``map_error`` at 657.2 against
-725 ps.
+(``make port-budgets``, ``make port-budgets-eco``, on the build of the
+release run at commit 2423ef6). Every group spends less than its budget, in
+both revisions: the nearest is the slices' ``lane_ready`` in the ECO
+revision, 653.6 ps against 675 ps, then their status flags at 657.8 against
+705 ps and the crossbar's ``map_error`` at 610.3 against 725 ps.
 
 ECO revision
 ~~~~~~~~~~~~

@@ -21,7 +21,7 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.3, commit RELCOMMIT.** Release 1.3 adds the faster speed grade:
+**Release 1.3, commit 2423ef6.** Release 1.3 adds the faster speed grade:
 the layout is signed off at a core period of 0.888 ns (1.125 GHz), and it
 meets the 1.0625 GHz grade (0.941 ns) as it stands, since setup slack only
 grows with the period, hold does not depend on it, and every port budget is
@@ -37,14 +37,15 @@ folder (`make signoff`, then `make handoff`), gave:
 | `signoff/lane_pair.toml` | all | SIGNOFF PASS |
 | `signoff/reorder_crossbar.toml` | all | SIGNOFF PASS |
 | `signoff/rx_pma.toml` | base (A0) | SIGNOFF OPEN: `faults`, one planted fault that the locked bench misses at 0.888 ns |
-| `signoff/rx_pma_eco.toml` | ECO revision (B0) | ECOVERDICT |
-| `signoff/rx_pma_a1.toml` | metal step A1 | A1VERDICT |
+| `signoff/rx_pma_eco.toml` | ECO revision (B0) | SIGNOFF PASS |
+| `signoff/rx_pma_a1.toml` | metal step A1 | SIGNOFF PASS |
 
 Every other check of the top passed, and so did the project's own checks of
 all three builds and the hand-off read-back (*Runs*, release run). The
 figures below come from that run and from the project's checks on the same
 layouts, which the development build of commit 5f9e634 (ECO at commit
-0513c49) made bit for bit. CI (`.ci/run`) CISTATUS.
+0513c49) made bit for bit. CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 0caae2f,
+in 27 minutes; later commits change records only.
 
 | grade | core clock | SerDes lanes | 1x800G throughput | run |
 |---|---|---|---|---|
@@ -72,11 +73,11 @@ faster grade asked for more.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 0.888 ns (1.125 GHz) | setup slack at SS: slice +45.2 ps, crossbar +31.4 ps, top +94.8 ps, ECO +119.1 ps, A1 A1SETUP ps (release 1.2 at 0.941 ns: +12.2, +37.3, +135.8, +92.9, +135.8) | sign-off `slack` |
-| hold, SS and FF | not negative, and not below release 1.2 unless named | slice +9.9 ps, crossbar +10.8 ps, top +7.5 ps, ECO +8.5 ps, A1 A1HOLD ps (release 1.2: +7.4, +9.3, +7.6, +7.5, +7.6); the top's 0.1 ps less is named in *Runs*, faster speed grade | sign-off `slack` |
+| core clock | 0.888 ns (1.125 GHz) | setup slack at SS: slice +45.2 ps, crossbar +31.4 ps, top +94.8 ps, ECO +119.1 ps, A1 +94.8 ps (release 1.2 at 0.941 ns: +12.2, +37.3, +135.8, +92.9, +135.8) | sign-off `slack` |
+| hold, SS and FF | not negative, and not below release 1.2 unless named | slice +9.9 ps, crossbar +10.8 ps, top +7.5 ps, ECO +8.5 ps, A1 +7.5 ps (release 1.2: +7.4, +9.3, +7.6, +7.5, +7.6); the top's 0.1 ps less is named in *Runs*, faster speed grade | sign-off `slack` |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC | sign-off `sdc` |
 | port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns, scan 444 ps in func | held in every build | sign-off `sdc`, `clocks`; hand-off read-back |
-| partition budgets | derived from flat timing at 0.888 ns | every port group spends less than its budget in flat timing, base and ECO; nearest: the slices' `lane_ready` in the ECO, LRSPENT of 675 ps | `make port-budgets`, `port-budgets-eco` |
+| partition budgets | derived from flat timing at 0.888 ns | every port group spends less than its budget in flat timing, base and ECO; nearest: the slices' `lane_ready` in the ECO, 653.6 of 675 ps | `make port-budgets`, `port-budgets-eco` |
 | throughput, 1x800G | at least 900.8 Gb/s at 0.888 ns; 850 Gb/s at 0.941 ns | 900.9 Gb/s; 850.16 Gb/s | bench `+test=workload`, sign-off `goals`; `make bench-grades` |
 | latency beyond FIFO residency | at most 14 cycles | at most 13 cycles | bench `+test=cadence` |
 | skew 100 ns | absorbed: 112.5 words at 1.125 GHz | 118 words (104.8 ns at 0.888 ns) run clean | bench `+test=skew_limit` |
@@ -85,17 +86,17 @@ faster grade asked for more.
 | flat setup and hold | not negative | +42.1 ps / +9.9 ps base and A1, +42.1 ps / +8.7 ps ECO (release 1.2: +22.2 / +9.3) | `make check-flat-timing`, `-eco` |
 | clock skew across the hierarchy | at most 100 ps | 82.4 ps base and A1, 86.5 ps ECO, flat | `make check-flat-timing` |
 | skew between read-loop endpoints | at most 50 ps | 46.5 ps base and A1, 46.1 ps ECO, flat | `make check-flat-timing` |
-| read loop across slices | one cycle | +194.9 ps base, +106.4 ps ECO, flat | `make check-flat-timing` |
+| read loop across slices | one cycle | +194.9 ps base, +106.4 ps ECO, +194.5 ps A1, flat | `make check-flat-timing` |
 | crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +5.2 ps base and A1, +3.2 ps ECO; hold +6.1 ps in every build (release 1.2: +3.3 and +2.5); read loop +69.0 ps base, +68.7 ps A1, +3.2 ps ECO | `make check-crosstalk`, `check-crosstalk-eco`, `check-crosstalk-metal` |
 | ECO's room in the read loop | at least 46 ps in the base's bound | 69.0 ps | `make check-loop-room`, before the ECO stage |
-| spare cells | about 1% of each level | slice SPSLICE, crossbar SPXBAR, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
+| spare cells | about 1% of each level | slice 175, crossbar 287, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
 | timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all five sets of views pass | `make check-view-corners`, `-eco`, `-a1` |
-| SLVT | at most 28% of cells | SLVTFIG | `make check-cell-mix` |
+| SLVT | at most 28% of cells | 4.1% of all placed cells; slice 5.9%, crossbar 0.3%, top 2.1% | `make check-cell-mix` |
 | outline and starting utilization | outline of release 1.2 held; slice 53%, crossbar 50% within 1.5 points | 299.1 x 149.0 um, 44,571 um2; slice 52.1%, crossbar 49.8% | floorplan check, sign-off `goals` |
 | static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.31%, crossbar 0.17%, top 1.96% in every build | sign-off `ir`, `make check-ir-sum` |
 | scan | chains of at most 256 | 87 chains, all shift, spare flip-flops on none | `make check-scan-rx_pma` |
 | ECO size | at most 300 cells added or moved in the top, none in a partition | 276 added, 10 moved, 37 resized in place, 82 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
-| A1 | spare cells and metal only | 0 cells added, removed, moved or resized; A1NETS nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
+| A1 | spare cells and metal only | 0 cells added, removed, moved or resized; 24 nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
 | planted faults | each fails the bench | 7 of 8 in the base RTL, 4 of 4 in REVISION of the ECO revision and A1; `reset_first_stage` missed at 0.888 ns (*Open items*) | sign-off `faults` of the top, the ECO revision and A1 |
 | REVISION mutants | caught, or listed | 26 of 26 caught | `make bench-revision-mutants` |
 | ECO in 1x800G | cycle for cycle as the base | identical | bench, every build |
