@@ -614,3 +614,25 @@ the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`release`, release 1.3, first run
+     - all five configurations
+     - e403411
+     - whole sign-off from a fresh clone; the ECO revision failed ``frozen`` on release 1.2's exceptions, the top OPEN on its listed fault
+     - +31.4 to +119.1
+     - 0
+     - +7.5 to +10.8
+     - 0
+     - 0
+     - -
+     - -
+   * - :doc:`release`, release 1.3
+     - all five configurations
+     - 2423ef6
+     - whole sign-off from a fresh clone; slice, crossbar, ECO revision and A1 PASS, the top OPEN on its listed fault; own checks and hand-off pass
+     - +31.4 to +119.1
+     - 0
+     - +7.5 to +10.8
+     - 0
+     - 0
+     - -
+     - -

@@ -134,6 +134,8 @@ These limits and weaknesses remain, each within its bar:
   the 45 ps that the loop table holds back; the base's loop kept 69.0 ps.
 - The top's hold at FF is +7.5 ps, 0.1 ps under release 1.2's, on
   `u_pair_2`'s `lane_number` into the crossbar (*Runs*, faster speed grade).
+  The hand-off read-back's least margin is +2.2 ps, the hold of
+  `serdes_valid[6]` at FF in the views, against +4.3 ps in release 1.2.
 - The top's clock tree came out about 80 ps deeper than in release 1.2, and
   the skews are 82.4 ps across the hierarchy and 46.5 ps between the read
   loop's endpoints, within 100 and 50 ps; the cause in the tree builder was
