@@ -636,3 +636,14 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`clock_tree`, releases 1.2 and 1.3
+     - rx_pma, lane_pair
+     - 08f7dec and 2423ef6
+     - routed clock trees read back and the top's tree built again on its placed layouts with swapped views; no layout changed
+     - -
+     - -
+     - +11.1 SerDes inputs in both
+     - -
+     - -
+     - -
+     - -
