@@ -230,12 +230,15 @@ plus-arguments, as the sign-off names them.
        (+84.5 ps base, +39.0 ps ECO in release 1.2). At 0.888 ns the base's
        coupled loop would keep +31.5 ps and the ECO's -14.0 ps, so the ECO
        revision fails its crosstalk bound.
-     - The loop's table is derived again at 0.888 ns with 45 ps held for the
-       ECO, and the base must leave the loop at least +46 ps in the
-       crosstalk bound before the ECO runs.
+     - The loop's table is derived again at 0.888 ns. Release 1.3 measured
+       the ECO's cost at 65.8 ps with coupling counted twice (+69.0 ps base,
+       +3.2 ps ECO), not the 45 ps that the first table held back, so the
+       table holds 66 ps and the base must leave the loop at least +66 ps in
+       the crosstalk bound before the ECO runs.
      - the loop table of the specification; ``make check-loop-room``, which
-       fails a base whose coupled loop keeps less than 46 ps, run by ``make
-       eco`` before the ECO's stage; ``make check-crosstalk-eco``
+       fails a base whose coupled loop keeps less than 66 ps, run by ``make
+       eco`` before the ECO's stage, with a bad case at 60 ps that the
+       earlier room passed; ``make check-crosstalk-eco``
    * - DR-22
      - lesser
      - A goal of 900.0 Gb/s passes a workload that loses two cycles in 2,500

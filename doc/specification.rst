@@ -318,27 +318,33 @@ the ready flag, the level and the read pointer ahead of time, so that only a
 final multiplexer waits for ``read_enable``.
 
 The loop's budget at the slow corner, in ps, at the core period of 0.888 ns.
-The three path items come from the crosstalk bound of the project's own
-checks, which counts every coupling capacitance twice, on the first layouts
-at that period (*Runs*, faster speed grade, commit 63b9e97), rounded up, with
-the OCV derates in them. The ECO revision's group conditions cost the loop
-about 45 ps there (release 1.2: +84.5 ps in the base against +39.0 ps in the
-ECO revision), and the table holds them back, so that the base must leave the
-loop at least +46 ps in the crosstalk bound before the ECO runs on it:
+The items come from the worst loop path of the crosstalk bound of the
+project's own checks, which counts every coupling capacitance twice, on
+release 1.3's base layouts (``u_pair_0`` ``lane_ready[0]`` to the read
+pointer of FIFO 1 of ``u_pair_3``, +69.0 ps, commit 2423ef6), rounded up,
+with the OCV derates in them. The ECO revision's group conditions cost the
+loop 65.8 ps there (+69.0 ps in the base against +3.2 ps in the ECO revision),
+and the table holds 66 ps back for them, so the base must leave the loop at
+least +66 ps in the crosstalk bound before the ECO runs on it. Nothing else is
+left over:
 
 =========================================================  ======
 item                                                       budget
 =========================================================  ======
-source slice, clock to output pin                             165
-top, across the floorplan and the AND                         340
-sink slice, input pin to the SRAM or register                 185
+source slice, clock to output pin                             161
+top, across the floorplan and the AND                         374
+sink slice, input pin to the register                         171
+register setup                                                 44
+sink's clock ahead of the source's register                    42
 setup uncertainty                                              30
-SRAM setup (typical-only view, +10%)                           55
-sink's SRAM clock ahead of the source's register               55
-gate level of the functional change                            45
-margin                                                         13
+gate level of the functional change                            66
 **total**                                                   **888**
 =========================================================  ======
+
+The first layouts at this period (commit 63b9e97) held 45 ps for the
+functional change, the cost that release 1.2 gave at 0.941 ns (+84.5 ps in
+the base against +39.0 ps in the ECO revision), with 13 ps of margin. Release
+1.3 measured 65.8 ps, so that table is replaced by this one.
 
 Release 1.2 gave the loop 941 ps with a source share of 180, a top share of
 260 and a sink share of 230 ps, with every coupling counted once.

@@ -130,9 +130,9 @@ xtalk_run = mkdir -p $(1); status=0; \
 
 # Room for the ECO revision in the base's read loop: the func session of the
 # crosstalk bound on the base must leave the loop at least this much, in ps,
-# since the ECO's group conditions cost it about 45 ps there. The ECO's stage
-# waits for it.
-LOOP_ECO_ROOM := 46
+# since the ECO's group conditions cost it 65.8 ps there on release 1.3's
+# layouts. The ECO's stage waits for it.
+LOOP_ECO_ROOM := 66
 LOOP_ROOM := $(CHECKS)/loop_room
 $(LOOP_ROOM)/passed: $(foreach level,$(CHECK_LEVELS),$(FLAT)/final/$(level).spef) scripts/crosstalk.tcl scripts/loop_room.py
 	@echo "== room for the ECO in the base's read loop"
@@ -148,12 +148,12 @@ check-loop-room: $(LOOP_ROOM)/passed
 
 test-loop-room:
 	@echo "== loop room on bad summaries, which it must fail"
-	@for case in short_loop no_loop; do \
+	@for case in short_loop no_loop old_room; do \
 	  if python3 scripts/loop_room.py tests/cases/loop_room_bad/$$case.txt $(LOOP_ECO_ROOM); then \
 	    echo "loop room: passed its bad input $$case"; exit 1; \
 	  fi; \
 	done
-	@echo "loop room: failed both bad summaries, as it must"
+	@echo "loop room: failed every bad summary, as it must"
 
 .PHONY: check-crosstalk
 check-crosstalk: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)

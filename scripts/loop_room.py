@@ -5,9 +5,10 @@ Usage: loop_room.py SUMMARY ROOM_PS
 
 SUMMARY is the func summary of a crosstalk-bound session on the base
 (scripts/crosstalk.tcl, coupling counted twice at the slow corner). The ECO's
-group conditions cost the read loop about 45 ps there, so the base must leave
-the loop at least ROOM_PS (46) before the ECO runs on it. Fails when the
-loop's line is missing, names no endpoint, or leaves less than the room.
+group conditions cost the read loop 65.8 ps there on release 1.3's layouts, so
+the base must leave the loop at least ROOM_PS (66) before the ECO runs on it.
+Fails when the loop's line is missing, names no endpoint, or leaves less than
+the room.
 """
 import re
 import sys
