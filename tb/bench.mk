@@ -15,10 +15,11 @@ bench-rx_pma_a1: metal-rtl
 	@echo "== bench runs of metal step A1"
 	SIM_RUN=$(SIM_RUN) tb/run_bench.sh designs/rx_pma_a1.json --out $(BENCH_OUT)/rx_pma_a1
 
-# Each fault builds the bench in Verilator, as the sign-off runs it.
+# Each fault builds the bench in Verilator, as the sign-off runs it, and
+# must fail its run at the core period of both speed grades.
 bench-faults: eco-rtl metal-rtl
-	@echo "== bench on planted faults"
-	tb/run_faults.sh --out $(BUILD)/bench_faults -j $(THREADS)
+	@echo "== bench on planted faults at both speed grades"
+	tb/run_faults.sh --out $(BUILD)/bench_faults -j 2 -p $$(( ($(THREADS) + 1) / 2 )) --periods "$(GRADE_PERIODS)"
 
 # The two speed grades share one base. The workload run at each grade's core
 # period must give at least that grade's throughput goal: 900.8 Gb/s at
@@ -26,6 +27,7 @@ bench-faults: eco-rtl metal-rtl
 # (1.0625 GHz). The bad case checks the slower grade's run against the faster
 # grade's goal, which it must fail.
 GRADES := 0.888:900.8 0.941:850.0
+GRADE_PERIODS := $(foreach grade,$(GRADES),$(firstword $(subst :, ,$(grade))))
 .PHONY: bench-grades test-bench-grades
 bench-grades:
 	@for grade in $(GRADES); do \
@@ -49,3 +51,12 @@ test-bench-grades: bench-grades
 bench-revision-mutants: eco-rtl metal-rtl
 	@echo "== mutants in the REVISION logic of B0 and A1"
 	tb/run_revision_mutants.sh --out $(BUILD)/revision_mutants -j $(THREADS)
+
+# The core reset's release swept over one whole cadence of the SerDes words
+# at both speed grades, on the design and on a core released one edge early
+# or late (runs/reset_trace.rst). It takes about ten minutes, most of it in
+# three builds, so CI leaves it to make.
+.PHONY: bench-release-sweep
+bench-release-sweep:
+	@echo "== core reset release swept over the word cadence at both speed grades"
+	tb/run_release_sweep.sh --out $(BUILD)/release_sweep -j $(THREADS) --periods "$(GRADE_PERIODS)"
