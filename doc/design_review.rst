@@ -6,7 +6,9 @@ fault that could be shown with a failing case was fixed in the plan, and a
 second reading of the plan added four more cases (R2-1 to R2-4). The plan's
 section on spare cells and the metal-only change of release 1.2 was read in
 the same way (DR-16 to DR-19), and so was its section on the faster speed
-grade of release 1.3 (DR-20 to DR-24). The table
+grade of release 1.3 (DR-20 to DR-24). Release 1.3.1 changes the bench and
+no part of the architecture, and corrects DR-21 to the cost that release 1.3
+measured. The table
 keeps the result: the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plus-arguments, as the sign-off names them.
@@ -268,4 +270,7 @@ plus-arguments, as the sign-off names them.
      - ``tb/run_faults.sh``, ``scripts/four_state.sh`` and
        ``tb/run_bench.sh`` read the design file's period; ``+test=resets
        +seed=11`` and ``+test=reset_sweep +seed=12`` at 0.888 ns in the
-       sign-off's bench of every build
+       sign-off's bench of every build. In release 1.3.1 the bench's waits
+       in core cycles follow the run's period, every reset edge comes a
+       quarter period after a rising edge, and the fault runner runs at both
+       grades (``make bench-faults``).
