@@ -60,3 +60,10 @@ bench-revision-mutants: eco-rtl metal-rtl
 bench-release-sweep:
 	@echo "== core reset release swept over the word cadence at both speed grades"
 	tb/run_release_sweep.sh --out $(BUILD)/release_sweep -j $(THREADS) --periods "$(GRADE_PERIODS)"
+
+# Hand-made copies of the mutants that survived release 1.3's draw and now
+# have a test, each of which must fail its run at both speed grades.
+.PHONY: bench-survivors
+bench-survivors: eco-rtl
+	@echo "== bench on the survivors' cases at both speed grades"
+	tb/run_faults.sh --out $(BUILD)/bench_survivors --cases tests/cases/survivors -j 2 -p $$(( ($(THREADS) + 1) / 2 )) --periods "$(GRADE_PERIODS)"
