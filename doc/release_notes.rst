@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a verification release. Its layouts, views and hand-off
+files are release 1.3's, bit for bit: the RTL, constraints, flow and
+settings did not change, and only the testbench, the project's checks and the
+records did. It signs off the top at 0.888 ns, where release 1.3's locked
+bench missed one planted fault.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Every core reset of the bench is probed. A burst of words across the
+  release overflows the gearboxes of a chosen set of lanes exactly, so a core
+  that takes its first word one edge early or late shows in ``ERROR``
+  whatever the phase of the word cadence. Release 1.3's bench caught the
+  early release at 0.941 ns and missed it at 0.888 ns, where the extra word
+  moved no marker of the lane that sets the first read (*Runs*, core reset
+  release at both speed grades).
+- Every reset edge comes a quarter period after a rising core edge, and every
+  wait in core cycles follows the run's period.
+- The fault runner runs all twelve planted faults at both grades (``make
+  bench-faults``), and ``make bench-release-sweep`` moves the release over a
+  whole cadence of 32 cycles at both grades.
+- New stimulus answers three survivors of release 1.3's mutant draw: an
+  offset wrap at every marker position on every lane, a slip just before a
+  marker, and a group started on the marker of one lane alone (``tb``
+  notes, section Mutants). Their hand-made cases run from ``make
+  bench-survivors``.
+- The read loop's table in the specification holds back the 65.8 ps that
+  release 1.3 measured for the ECO's group conditions, and ``make
+  check-loop-room`` asks for 66 ps, where release 1.3 asked for 46.
+- The top's deeper clock tree of release 1.3 is traced to its cause (*Runs*,
+  the top's clock tree in releases 1.2 and 1.3). Nothing was changed there.
+
 Release 1.3
 -----------
 
