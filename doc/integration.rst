@@ -217,7 +217,11 @@ The read-back of the hand-off found every port of all three builds within
 these budgets at every corner, without the allowance of half the insertion
 spread. In release 1.3's release run the least margin is the hold of
 ``serdes_valid[6]`` at FF, +2.2 ps in every build, with the views written at
-0.888 ns (*Runs*, release run).
+0.888 ns (*Runs*, release run). The read-back leaves out the input drivers
+that the constraints assume and counts the port's arrival from the midpoint
+of the view's insertion delay. With the drivers, every SerDes input holds by
+at least +11.1 ps in the top's own timing, as in release 1.2 (*Runs*, the
+top's clock tree in releases 1.2 and 1.3).
 
 Scan
 ----

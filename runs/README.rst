@@ -647,3 +647,25 @@ the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`reset_trace`, release 1.3's bench
+     - rx_pma
+     - fc015f0
+     - waveforms of ``+test=resets +seed=11`` with and without the planted fault ``reset_first_stage`` at 0.888 and 0.941 ns; the early release took an extra word on six lanes at 0.888 ns and moved no marker of the lane that sets the first read
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`reset_trace`, release sweep
+     - rx_pma
+     - 5f8c744
+     - ``make bench-release-sweep``: the design passes at 32 of 32 shifts, an early and a late release caught at 32 of 32, at both grades; ``make bench-faults``: 24 of 24 fault runs caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -88,7 +88,7 @@ faster grade asked for more.
 | skew between read-loop endpoints | at most 50 ps | 46.5 ps base and A1, 46.1 ps ECO, flat | `make check-flat-timing` |
 | read loop across slices | one cycle | +194.9 ps base, +106.4 ps ECO, +194.5 ps A1, flat | `make check-flat-timing` |
 | crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +5.2 ps base and A1, +3.2 ps ECO; hold +6.1 ps in every build (release 1.2: +3.3 and +2.5); read loop +69.0 ps base, +68.7 ps A1, +3.2 ps ECO | `make check-crosstalk`, `check-crosstalk-eco`, `check-crosstalk-metal` |
-| ECO's room in the read loop | at least 46 ps in the base's bound | 69.0 ps | `make check-loop-room`, before the ECO stage |
+| ECO's room in the read loop | at least 66 ps in the base's bound, the ECO's measured cost | 69.0 ps | `make check-loop-room`, before the ECO stage |
 | spare cells | about 1% of each level | slice 175, crossbar 287, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
 | timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all five sets of views pass | `make check-view-corners`, `-eco`, `-a1` |
 | SLVT | at most 28% of cells | 4.1% of all placed cells; slice 5.9%, crossbar 0.3%, top 2.1% | `make check-cell-mix` |
@@ -183,12 +183,14 @@ names a particular tool.
 | `make signoff` | every level, the ECO and A1 again from nothing, `signoff run` on each, and the project's own checks of each build |
 | `make own-checks`, `make eco-checks`, `make metal-checks` | scan shift, four-state simulation, flat timing, crosstalk bound, cell mix, pin order, IR sum and the timing views' corner order of each build |
 | `make spare-power`, `make serdes-hold` | the spare cells' power by level from the sign-off runs, and the top's SerDes hold paths split into data delay and capture clock offset |
-| `make bench-rx_pma_a1`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its planted faults |
+| `make bench-rx_pma_a1`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its twelve planted faults at both speed grades |
+| `make bench-release-sweep` | the core reset's release moved over a whole word cadence at both grades, on the design and on a core released one edge early or late (about ten minutes, outside CI) |
+| `make bench-survivors` | the hand-made cases of the mutants that survived release 1.3's draw, each failing its run at both grades (outside CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the three builds of the top in `build/handoff`, read back against each other |
 | `make bench-grades` | the workload run at 0.888 ns and at 0.941 ns, each against its grade's throughput goal |
 | `make equiv-restructure` | the RTL restructured for the faster grade proven equal to its release 1.2 form |
 | `make port-budgets`, `make port-budgets-eco` | the partitions' port budgets as flat timing spends them, from which the specification derives the budgets |
-| `make check-loop-room` | the base's read loop with coupling counted twice keeps 46 ps for the ECO; the ECO stage waits for it |
+| `make check-loop-room` | the base's read loop with coupling counted twice keeps 66 ps for the ECO; the ECO stage waits for it |
 | `make bench-revision-mutants` | mutants in the REVISION logic of B0 and A1 under the bench |
 | `make pictures` | the layout pictures, the top's spare map and the crossbar's congestion map in `doc/images` |
 | `make model` | the Murphi models of the deskew start and the read loop, both revisions (outside CI) |
