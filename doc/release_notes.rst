@@ -36,6 +36,39 @@ What changed and why
 - The top's deeper clock tree of release 1.3 is traced to its cause (*Runs*,
   the top's clock tree in releases 1.2 and 1.3). Nothing was changed there.
 
+Figures
+~~~~~~~
+
+Release 1.3.1 stands at commit e82b842, where a whole sign-off from a fresh
+clone at the release bars gave SIGNOFF PASS for all five configurations, the
+slice, the crossbar, the top, the ECO revision and A1, with nothing pending.
+The final DEFs equal release 1.3's, so every layout figure of release 1.3
+holds for release 1.3.1. What the bench changed:
+
+====================================  =================  =================
+figure                                release 1.3        release 1.3.1
+====================================  =================  =================
+top's sign-off                        OPEN, one fault    PASS
+planted faults caught, 0.888 ns       11 of 12           12 of 12
+planted faults caught, both grades    not run            24 of 24 runs
+mutants, top all / control            29 / 18 of 30/20   30 / 19 of 30/20
+mutants, ECO all / control            29 / 18 of 30/20   30 / 19 of 30/20
+mutants, slice all / control          28 / 17 of 30/20   28 / 20 of 30/20
+workload cycles (``bench_cycles``)    5,907              6,042
+throughput, 1x800G                    900.9 Gb/s         900.9 Gb/s
+loop room asked before the ECO        46 ps              66 ps
+====================================  =================  =================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.3 stay, but for the missed fault: the thin crosstalk
+bound (+5.2 ps base, +3.2 ps ECO, 3 ps over the loop's new room), the top's
+hold 0.1 ps under release 1.2's, the hand-off read-back's +2.2 ps, the
+deeper top clock tree now traced but not changed, and the ECO's 286 of 300
+cells. One mutant survives in the top's control draw and two in the slice's
+draw over all modules, each with a reason that is argued and not proven.
+
 Release 1.3
 -----------
 

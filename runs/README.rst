@@ -669,3 +669,14 @@ the stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`release`, release 1.3.1
+     - all five configurations
+     - e82b842
+     - whole sign-off from a fresh clone at the release bars; all five SIGNOFF PASS with nothing pending, own checks and hand-off pass, final DEFs equal release 1.3's
+     - +31.4 to +119.1
+     - 0
+     - +7.5 to +10.8
+     - 0
+     - 0
+     - -
+     - -

@@ -1,6 +1,80 @@
 Release run
 ===========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 stands at commit e82b842. A whole run from a fresh clone beside
+the locked limits, with an empty build folder, at the release bars: ``make
+THREADS=7 signoff SIGNOFF_ARGS=--release``, then ``make THREADS=7 handoff``.
+Every level, the ECO and A1 were built from nothing. The sign-off took 73
+minutes and the hand-off 22 seconds::
+
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rx_pma_eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS rx_pma_a1: 32 passed; not applicable: antenna, rebuilt
+   own checks: all pass
+   ECO checks: all pass
+   A1 checks: all pass
+
+``signoff/pending`` was empty. ``lock`` compared the three levels' locked
+limits and passed. ``faults`` caught every planted fault: 8 of 8 in the top,
+1 of 1 in the ECO revision and 3 of 3 in A1. ``record`` compared every
+figure with ``runs/signoff.csv`` and passed; its bench figures had been
+renewed at commit 8c658da by ``signoff run --only bench --record`` of each
+configuration, because the workload run's ``bench_cycles`` moved from 5907
+to 6042 (+2.3%, over the 2% that ``record`` allows): the release probe after
+power-up and its ``ERROR`` read delay the run by 135 cycles. The throughput
+stayed at 900.9 Gb/s. After the run, ``scripts/record_columns.py`` gave every
+row of the file this commit and its verdict.
+
+The sign-off's mutant draw:
+
+=====================  ==========  ============
+configuration          all         control
+=====================  ==========  ============
+``lane_pair``          28 of 30    20 of 20
+``reorder_crossbar``   30 of 30    none drawn
+``rx_pma``             30 of 30    19 of 20
+``rx_pma_eco``         30 of 30    19 of 20
+``rx_pma_a1``          30 of 30    19 of 20
+=====================  ==========  ============
+
+The survivors are the SRAM's write enable during a restart in the top, the
+ECO revision and A1, and in the slice the SRAM's read enable stuck at 1 and a
+count bit of ``window_ready`` stuck at 1, each with its reason in the
+testbench notes. The bench took 9.4 to 11.7 s of simulation in each
+configuration, under the 40 s allowed.
+
+The final DEFs of the slice, the crossbar, the top, the ECO revision and A1
+have the same content (SHA-256) as those of release 1.3's release run, so
+the layouts, views and figures of release 1.3 stand for this release::
+
+   8ab28a75d5bd4436...  lane_pair/final/lane_pair.def
+   03f3afc55bda7430...  reorder_crossbar/final/reorder_crossbar.def
+   42e76b6217917ecc...  rx_pma/final/rx_pma.def
+   ab3b2d7b86849712...  eco/final/rx_pma.def
+   d615bbaa3c66a376...  metal/final/rx_pma.def
+
+The base's read loop kept 69.0 ps with coupling counted twice ahead of the
+ECO stage, at least the 66 ps that ``make check-loop-room`` now asks for. The
+hand-off read-back of all three builds passed with the same report as
+release 1.3's, least margin +2.2 ps at ``serdes_valid[6]`` hold at FF
+(*Runs*, the top's clock tree in releases 1.2 and 1.3, explains it).
+
+The bench's own checks ran on the development build at commit 9b53693, whose
+bench is the release's: ``make bench-faults`` caught all twelve planted
+faults at 0.888 and 0.941 ns (24 of 24 runs), ``make bench-survivors``
+failed each of the three survivors' cases at both grades (6 of 6), ``make
+bench-release-sweep`` passed the design at 32 of 32 shifts and caught a
+release one edge early and one edge late at 32 of 32 at each grade, and
+``make bench-revision-mutants`` caught 26 of 26 REVISION mutants, with all twelve runs passing on both harnesses first. The workload gave 900.90 Gb/s at
+0.888 ns and 850.16 Gb/s at 0.941 ns (``tb/run_bench.sh --period``, as
+``make bench-grades`` runs it). CI passed at the same commit in a fresh clone
+with an empty HOME, in 25 minutes.
+
 Release 1.3
 -----------
 

@@ -124,8 +124,9 @@ Result
 run with its first reset in traffic moved by 0 to 31 cycles, one whole
 cadence of 32 cycles, at both periods, on the design, on the planted fault,
 and on a core released one edge late
-(``tests/cases/reset_release/third_stage.patch``). On the bench of this
-release:
+(``tests/cases/reset_release/third_stage.patch``). It gave the same result
+on the bench of commit 5f8c744 and on release 1.3.1's bench (commit 9b53693,
+with the survivors' stimulus):
 
 ==========  ==================  ======================  =====================
 period      design passes       one edge early caught   one edge late caught

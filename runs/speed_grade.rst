@@ -304,7 +304,10 @@ after the slices' pins were brought to one arrival (79.2 ps in release 1.2);
 between the loop's endpoints 46.5 ps against 42.3 ps. The top's tree came
 out about 80 ps deeper than in release 1.2 in the second and third trials,
 and its registers average 396.7 ps at SS in flat timing; the cause in the
-tree builder was not found.
+tree builder was not found. Release 1.3.1 traced it (*Runs*, the top's clock
+tree in releases 1.2 and 1.3): 396.7 ps is a late mean and 280.8 ps a midway
+mean, the registers came 89.5 ps later like for like, and the figure of about
+80 ps matches no like-for-like measure of the top's registers.
 
 The top's IR drop is 1.96% of its 2.2% (release 1.2: 1.87%), and the
 workload's power 191.8 mW (182.5 mW), each about 5% more with the

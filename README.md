@@ -21,39 +21,49 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.3, commit 2423ef6.** Release 1.3 adds the faster speed grade:
-the layout is signed off at a core period of 0.888 ns (1.125 GHz), and it
-meets the 1.0625 GHz grade (0.941 ns) as it stands, since setup slack only
-grows with the period, hold does not depend on it, and every port budget is
-a time. Its base replaces release 1.2's as the base that goes to masks, and
-the ECO revision (`make eco`) and metal step A1 (`make metal`, ten spare
-gates and new M1 to M3 masks) are made again on it; REVISION at `0x07` reads
-`0x00` in the base, `0x01` in A1 and `0x10` in the ECO revision. A whole
-sign-off from a fresh clone beside the locked files, with an empty build
-folder (`make signoff`, then `make handoff`), gave:
+**Release 1.3.1, commit e82b842.** Release 1.3.1 is a verification release
+of release 1.3: the RTL, constraints, flow and layouts are release 1.3's, and
+its final DEFs equal release 1.3's (SHA-256). The bench now probes every core
+reset, so that it catches the planted fault that release 1.3's locked bench
+missed at 0.888 ns, and better tests answer the survivors of release 1.3's
+mutant draw (*Release notes*). The layout is signed off at a core period of
+0.888 ns (1.125 GHz), and it meets the 1.0625 GHz grade (0.941 ns) as it
+stands, since setup slack only grows with the period, hold does not depend on
+it, and every port budget is a time. The ECO revision (`make eco`) and metal
+step A1 (`make metal`, ten spare gates and new M1 to M3 masks) are made on
+the same base; REVISION at `0x07` reads `0x00` in the base, `0x01` in A1 and
+`0x10` in the ECO revision. A whole sign-off from a fresh clone beside the
+locked files, with an empty build folder, at the release bars (`make
+THREADS=7 signoff SIGNOFF_ARGS=--release`, then `make handoff`), gave:
 
 | configuration | build | verdict |
 |---|---|---|
 | `signoff/lane_pair.toml` | all | SIGNOFF PASS |
 | `signoff/reorder_crossbar.toml` | all | SIGNOFF PASS |
-| `signoff/rx_pma.toml` | base (A0) | SIGNOFF OPEN: `faults`, one planted fault that the locked bench misses at 0.888 ns |
+| `signoff/rx_pma.toml` | base (A0) | SIGNOFF PASS |
 | `signoff/rx_pma_eco.toml` | ECO revision (B0) | SIGNOFF PASS |
 | `signoff/rx_pma_a1.toml` | metal step A1 | SIGNOFF PASS |
 
-Every other check of the top passed, and so did the project's own checks of
-all three builds and the hand-off read-back (*Runs*, release run). The
-figures below come from that run and from the project's checks on the same
-layouts, which the development build of commit 5f9e634 (ECO at commit
-0513c49) made bit for bit. CI (`.ci/run`) passed in a fresh clone with an empty HOME at commit 0caae2f,
-in 27 minutes; later commits change records only.
+`signoff/pending` is empty. The project's own checks of all three builds and
+the hand-off read-back passed (*Runs*, release run). The layout figures below
+are release 1.3's, from its release run at commit 2423ef6 and the project's
+checks on the same layouts, which this run made again bit for bit. CI
+(`.ci/run`) passed in a fresh clone with an empty HOME at commit 9b53693, in
+25 minutes; the commits after it change records and documents only.
 
 | grade | core clock | SerDes lanes | 1x800G throughput | run |
 |---|---|---|---|---|
 | 1.125 GHz | 0.888 ns | up to 112.5 Gb/s | 900.9 Gb/s | sign-off bench, `make bench-grades` |
 | 1.0625 GHz | 0.941 ns | 106.25 Gb/s | 850.16 Gb/s | `make bench-grades` |
 
-Releases 1.0, 1.1 and 1.2 stand at commits b35eca2, 208a294 and 08f7dec and
-build from them (*Release notes*).
+The bench catches all twelve planted faults at both grades (`make
+bench-faults`), and a core that leaves reset one edge early or late at every
+phase of the SerDes word cadence at both grades (`make bench-release-sweep`,
+outside CI because of its ten minutes).
+
+Release 1.3 stands at commit 2423ef6, with the top SIGNOFF OPEN on the fault
+that this release closes. Releases 1.0, 1.1 and 1.2 stand at commits
+b35eca2, 208a294 and 08f7dec and build from them (*Release notes*).
 
 The base revision's RTL was frozen at commit 565a5bd. Two changes followed
 the freeze: the crossbar's selects were factored, because its global route
@@ -82,6 +92,7 @@ faster grade asked for more.
 | latency beyond FIFO residency | at most 14 cycles | at most 13 cycles | bench `+test=cadence` |
 | skew 100 ns | absorbed: 112.5 words at 1.125 GHz | 118 words (104.8 ns at 0.888 ns) run clean | bench `+test=skew_limit` |
 | resets at any time | pass at 0.888 ns | `+test=resets` and `reset_sweep` pass in every build | sign-off `bench` |
+| core reset release | the first word taken at the fourth edge | every core reset of every run probed; a release one edge early or late caught at all 32 cadence phases at both grades | bench, `make bench-release-sweep` |
 | REVISION at `0x07` | A0 `0x00`, A1 `0x01`, B0 `0x10`; writes ignored | read after each reset, during and after a mode write, and written, in every build | bench, `+test=resets`, `reset_sweep`, `mode_write` |
 | flat setup and hold | not negative | +42.1 ps / +9.9 ps base and A1, +42.1 ps / +8.7 ps ECO (release 1.2: +22.2 / +9.3) | `make check-flat-timing`, `-eco` |
 | clock skew across the hierarchy | at most 100 ps | 82.4 ps base and A1, 86.5 ps ECO, flat | `make check-flat-timing` |
@@ -97,8 +108,9 @@ faster grade asked for more.
 | scan | chains of at most 256 | 87 chains, all shift, spare flip-flops on none | `make check-scan-rx_pma` |
 | ECO size | at most 300 cells added or moved in the top, none in a partition | 276 added, 10 moved, 37 resized in place, 82 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
 | A1 | spare cells and metal only | 0 cells added, removed, moved or resized; 24 nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
-| planted faults | each fails the bench | 7 of 8 in the base RTL, 4 of 4 in REVISION of the ECO revision and A1; `reset_first_stage` missed at 0.888 ns (*Open items*) | sign-off `faults` of the top, the ECO revision and A1 |
-| REVISION mutants | caught, or listed | 26 of 26 caught | `make bench-revision-mutants` |
+| planted faults | each fails the bench, at both grades | 8 of 8 in the base RTL, 4 of 4 in REVISION of the ECO revision and A1, at 0.888 and 0.941 ns | sign-off `faults` of the top, the ECO revision and A1; `make bench-faults` |
+| mutants of the sign-off's draw | 26 of 30 and 14 of 20 | top, ECO and A1 30 of 30 and 19 of 20 each (release 1.3: 29 and 18), slice 28 of 30 and 20 of 20 (28 and 17), crossbar 30 of 30 | sign-off `mutants` |
+| REVISION mutants | caught, or listed | 26 of 26 caught (bench of release 1.3.1, commit 9b53693) | `make bench-revision-mutants` |
 | ECO in 1x800G | cycle for cycle as the base | identical | bench, every build |
 | cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 15,596, crossbar 24,439, top 9,062 own | sign-off `placement` |
 | power, workload | recorded; about 6% over release 1.2 with the frequency | 191.8 mW, of which the top's own 9.6 mW (release 1.2: 182.5 mW) | sign-off `power` |
@@ -108,48 +120,50 @@ Timing and power that rest on the SRAM's typical-only view are estimates.
 
 ## Open items
 
-One row stands in `signoff/pending`, and the top's sign-off is therefore
-SIGNOFF OPEN, not PASS:
-
-- `rx_pma:faults:reset_first_stage`: the locked bench misses this planted
-  fault at 0.888 ns. With the core reset synchronizer's first stage left
-  unreset, the core leaves reset one cycle early. `+test=resets +seed=11`
-  caught it at 0.941 ns and does not see it at 0.888 ns, where its first
-  reset of 40.0 ns ends at another phase of the clock and of the SerDes
-  words (not traced further). Seeds 13 and 15 of the same run catch it and
-  pass without it; the bench is locked for this release and holds the
-  twelve runs that the sign-off allows, so the miss stays listed for a later
-  job (*Runs*, faster speed grade, section Resets at 0.888 ns).
-
-The crosstalk bound is the project's own check (`make check-crosstalk*`),
-since the sign-off has none and the router's noise cures are off; all three
-builds pass it.
+Nothing stands in `signoff/pending`, and every configuration signs off at
+the release bars. The crosstalk bound is the project's own check (`make
+check-crosstalk*`), since the sign-off has none and the router's noise cures
+are off; all three builds pass it.
 
 These limits and weaknesses remain, each within its bar:
 
 - The crosstalk bound passes with little room: setup +5.2 ps in the base and
   A1 (the slices' lock unit, `offset[3]` to `offset[2]`, through its full
   adders) and +3.2 ps in the ECO revision (the read loop). The ECO's group
-  conditions cost the loop 65.8 ps with coupling counted twice, more than
-  the 45 ps that the loop table holds back; the base's loop kept 69.0 ps.
+  conditions cost the loop 65.8 ps with coupling counted twice; the loop
+  table now holds 66 ps back for them and the base keeps 69.0 ps, so 3 ps
+  are left.
 - The top's hold at FF is +7.5 ps, 0.1 ps under release 1.2's, on
   `u_pair_2`'s `lane_number` into the crossbar (*Runs*, faster speed grade).
   The hand-off read-back's least margin is +2.2 ps, the hold of
-  `serdes_valid[6]` at FF in the views, against +4.3 ps in release 1.2.
-- The top's clock tree came out about 80 ps deeper than in release 1.2, and
-  the skews are 82.4 ps across the hierarchy and 46.5 ps between the read
-  loop's endpoints, within 100 and 50 ps; the cause in the tree builder was
-  not found.
+  `serdes_valid[6]` at FF without the input drivers that the constraints
+  assume, counted from the midpoint of the view's insertion delay; with the
+  drivers every SerDes input holds by at least +11.1 ps.
+- The top's clock tree is deeper than in release 1.2: its registers sit
+  89.5 ps later on average at SS in flat timing (370.3 against 280.8 ps,
+  midway arrivals), because the tree builder balanced them against the
+  slices, whose views give about 50 ps more insertion since the slice's clock
+  root moved beside its pin and its latency aim added a BUFx2 in front of it
+  (*Runs*, the top's clock tree in releases 1.2 and 1.3). The skews are
+  82.4 ps across the hierarchy and 46.5 ps between the read loop's
+  endpoints, within 100 and 50 ps. The fix is left to a later release.
 - The ECO revision adds or moves 286 cells of the 300 allowed: 276 added and
   10 base cells moved by its legalization; it also resizes 37 base cells in
   place.
-- The REVISION mutants of B0 and A1 are the project's own draw, 26 of 26
-  caught; the sign-off's draw still holds none there.
+- The REVISION mutants of B0 and A1 are the project's own draw; the
+  sign-off's draw holds none there.
 - The lock unit's restructuring is proven equal to release 1.2's by Yosys
   with the clock gate cell taken as a plain gate on both sides.
-- Mutants that survive the sign-off's draw: slice 2 of 30 and 3 of 20 in
-  control logic, crossbar 0 of 30, top and ECO 1 of 30 and 2 of 20
-  (*Testbench*, `tb/README.rst`, section Mutants).
+- Mutants that survive the sign-off's draw cannot be reached at the ports,
+  by reasons that are argued and not proven: the SRAM's write enable during
+  a restart (top and ECO), and in the slice the comparators' `window_ready`
+  and the SRAM's read enable (*Testbench*, `tb/README.rst`, section
+  Mutants). An offset wrap at position 1 stuck at 0 is probably invisible
+  too, since position 1 can only wrap at exactly 25.
+- The bench's release probe overflows the gearboxes on purpose, with bursts
+  beyond the SerDes cadence, and the paused resets rewrite the spacing twice
+  to keep the model's lock units in step with the block's, because the
+  handshake's reload cycle is not seen at the ports.
 - The slice places 15,596 cells against 21,000, because P = 25 is the
   largest marker search.
 - Timing, power and drop through the SRAMs rest on their typical-only view and
@@ -163,7 +177,8 @@ These limits and weaknesses remain, each within its bar:
   come out the same.
 - The records of release 1.2's trials name development commits that the
   history does not keep; their changes stand in commits 9d9d59f to 61bf030.
-  Every figure of release 1.3's records names a commit of this history.
+  Every figure of release 1.3's and 1.3.1's records names a commit of this
+  history.
 
 ## Using the repository
 
