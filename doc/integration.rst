@@ -320,12 +320,11 @@ output into a start sequencer (*Runs*, ECO on the routed top).
 Open items
 ----------
 
-In release 1.3's release run the slice, the crossbar, the ECO revision and
-A1 signed off, and the top's sign-off is SIGNOFF OPEN on one item: the
-locked bench misses the planted fault ``reset_first_stage`` (the core reset
-synchronizer's first stage left unreset) at 0.888 ns, which stands in
-``signoff/pending``. Every other check of the top passed. What the runs did
-not check, or left within their bars, is:
+In release 1.3.1's release run (commit e82b842) all five configurations
+signed off at the release bars, with nothing pending. Its layouts and views
+are release 1.3's, bit for bit, and its bench now catches the planted fault
+``reset_first_stage`` that release 1.3's locked bench missed at 0.888 ns.
+What the runs did not check, or left within their bars, is:
 
 ================================  ==========================================
 item                              figure
