@@ -147,9 +147,15 @@ foreach bterm [$block getBTerms] {
 }
 note "ports: $behind_buffers new loads moved behind the port's buffer"
 
-# Hang each new flip-flop on the nearest leaf of its own clock. The update
-# takes any net of the same clock, which can be the branch to a partition's
-# clock pin, far earlier than the registers' leaves.
+# Hang each new flip-flop on a leaf of its own clock near the latency of the
+# registers that it serves. The update takes any net of the same clock, which
+# can be the branch to a partition's clock pin, far earlier than the
+# registers' leaves; and the nearest leaf can be far later than the
+# sequencers that the flip-flop feeds, which in release 1.3 cost the ECO
+# 20 ps in the crosstalk bound. Among the leaves within ECO_LEAF_REACH um of
+# the nearest, the one whose clock arrives nearest the mean arrival at the
+# clock pins of the base's registers in the flip-flop's fan-out is taken, late
+# at SS; a flip-flop that feeds no base register takes the nearest leaf.
 proc clock_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 30} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -197,7 +203,9 @@ foreach inst [$block getInsts] {
     }
   }
   if {$leaf && $driver ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
-    dict set leaves [$net getName] [list [clock_root $net] {*}[$driver getLocation]]
+    set driver_pin [$driver getName]/[[[$driver findITerm Y] getMTerm] getName]
+    set leaf_arrival [get_property [get_pins $driver_pin] arrival_max_rise]
+    dict set leaves [$net getName] [list [clock_root $net] {*}[$driver getLocation] $leaf_arrival]
   }
 }
 set rehung 0
@@ -207,7 +215,7 @@ foreach inst [$block getInsts] {
   }
   set clock [$inst findITerm CLK]
   set net [$clock getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
+  if {$net eq "NULL"} {
     continue
   }
   set gated 0
@@ -221,19 +229,45 @@ foreach inst [$block getInsts] {
   }
   set root [clock_root $net]
   lassign [$inst getLocation] x y
-  set best ""
+  set candidates {}
   dict for {name entry} $leaves {
-    lassign $entry leaf_root leaf_x leaf_y
+    lassign $entry leaf_root leaf_x leaf_y leaf_arrival
     if {$leaf_root ne $root} {
       continue
     }
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $name $distance]
+    lappend candidates [list $name [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf_arrival]
+  }
+  if {![llength $candidates]} {
+    error "eco: no leaf of $root for [$inst getName]"
+  }
+  set candidates [lsort -integer -index 1 $candidates]
+  set nearest [lindex $candidates 0]
+  # the base's registers of the same clock that the flip-flop feeds, and their
+  # clocks' mean
+  set served {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach end [get_fanout -from [get_pins [$inst getName]/[[$output getMTerm] getName]] -endpoints_only -flat] {
+      set cell [$block findInst [get_full_name [get_cells -of_objects $end]]]
+      if {$cell ne "NULL" && [dict exists $base_cells [$cell getName]] && [$cell findITerm CLK] ne "NULL"
+          && [[$cell findITerm CLK] getNet] ne "NULL" && [clock_root [[$cell findITerm CLK] getNet]] eq $root} {
+        lappend served [get_property [get_pins [$cell getName]/CLK] arrival_max_rise]
+      }
     }
   }
-  if {$best eq ""} {
-    error "eco: no leaf of $root for [$inst getName]"
+  set best $nearest
+  if {[llength $served]} {
+    set aim [expr {[tcl::mathop::+ {*}$served] / double([llength $served])}]
+    set reach [expr {[lindex $nearest 1] + round($::env(ECO_LEAF_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    foreach candidate $candidates {
+      if {[lindex $candidate 1] <= $reach && abs([lindex $candidate 2] - $aim) < abs([lindex $best 2] - $aim)} {
+        set best $candidate
+      }
+    }
+    note [format "clock: %s on %s at %.1f ps, its %d served registers at %.1f ps (the nearest leaf at %.1f ps)" \
+      [$inst getName] [lindex $best 0] [lindex $best 2] [llength $served] $aim [lindex $nearest 2]]
   }
   $clock disconnect
   $clock connect [$block findNet [lindex $best 0]]

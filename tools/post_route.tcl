@@ -41,4 +41,43 @@ note_coupled "nets: [join [lmap {kind count} $coupled_changes {string cat $kind 
 read_plain_parasitics
 note_coupled [format "coupling counted once: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner" \
   [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+
+# The SerDes inputs' hold counted without the input drivers (the
+# specification, Clock trees for the hierarchy, step 5). The constraints put a
+# BUFx4 at each input, which adds some picoseconds at FF that the chip's own
+# cells may not; the views, and the hand-off read-back from them, count the
+# inputs without it. Where SERDES_HOLD_MARGIN is set, the constraints are read
+# again without the drivers (PARTITION_VIEWS, as the views are written) in a
+# mode of their own, which drops the flow's, and hold is repaired to that
+# margin at the ends that the SerDes inputs reach, every other hold check left
+# out. This is the stage's last step: the stage writes its database next.
+if {[info exists ::env(SERDES_HOLD_MARGIN)]} {
+  set ::env(PARTITION_VIEWS) 1
+  read_sdc -mode views $::env(FLOW_SDC)
+  unset ::env(PARTITION_VIEWS)
+  set_propagated_clock [all_clocks]
+  source $::env(PROJECT_DIR)/flow/dont_use.tcl
+  set serdes [get_ports {serdes_data[*] serdes_valid[*]}]
+  set others {}
+  foreach port [all_inputs] {
+    if {![string match serdes_* [get_full_name $port]]} {
+      lappend others $port
+    }
+  }
+  set_false_path -hold -from $others
+  set_false_path -hold -from [all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set_false_path -hold -from [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  note_coupled [format "SerDes inputs without drivers: hold %.1f ps at the fast corner before, margin %s ps" \
+    [worst_slack -min -corner fast] $::env(SERDES_HOLD_MARGIN)]
+  repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(SERDES_HOLD_MARGIN) \
+    -hold_args $hold_args -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  note_coupled [format "SerDes inputs without drivers: hold %.1f ps at the fast corner after" \
+    [worst_slack -min -corner fast]]
+}
 close $::coupled_log
+unset ::coupled_log
