@@ -188,7 +188,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # Each stage saves its database and reruns when the stage before it, or one of
 # its own files or settings, changes. The clock tree waits for the placement
 # checks.
-CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_FILES = flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_root.tcl
 CTS_FILES_rx_pma = flow/rx_pma/cts_post.tcl
 GRT_FILES = flow/route.mk flow/grt_pre.tcl
 ROUTE_FILES = flow/route.mk flow/coupling.mk $(PNR_POST_ROUTE_TCL) $(PNR_COUPLED_REPAIR_TCL)
@@ -203,12 +203,15 @@ FINAL_DEPS_rx_pma := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.done)
 # partitions' routed views
 corner_libs = $(if $(filter rx_pma,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(VIEW_DIR)/$(level)_$(2).lib),$(EXTRA_LIBS_$(1)))
 
+# the tree builder's options of a level: its own, or those of every level
+cts_args = $(if $(PNR_CTS_ARGS_$(1)),$(PNR_CTS_ARGS_$(1)),$(PNR_CTS_ARGS))
+
 define route_rules
-SETTINGS_cts-$(1) := $(PNR_CTS_ARGS)
+SETTINGS_cts-$(1) := $(call cts_args,$(1))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/placed.def $(call hashes,$(CTS_FILES) $(CTS_FILES_$(1))) $(call setting,cts-$(1))
 	@echo "== clock tree of $(1)"
-	$(call orfs,$(1)) CTS_TOOL_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts
+	$(call orfs,$(1)) CTS_TOOL_ARGS="$(call cts_args,$(1))" do-4_1_cts do-4_cts
 	touch $$@
 
 $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done $(call hashes,$(GRT_FILES))

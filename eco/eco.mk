@@ -68,6 +68,11 @@ include flow/coupling.mk
 # read control, in the threshold of the port buffers before it.
 export ECO_HELD_REPEATER := BUFx6f_ASAP7_75t_SL
 
+# A new flip-flop may take a leaf up to this much farther, in um, than the
+# nearest leaf of its clock, where that leaf's clock comes nearer the clock of
+# the registers that it serves (tools/eco.tcl).
+export ECO_LEAF_REACH := 30
+
 # The margin in ps of the stage's steps against crosstalk after its repair
 # with coupling counted, in its own timing. That timing reads the partitions
 # through their views, and the crosstalk bound, flat, read the same ECO
@@ -82,7 +87,7 @@ ECO_COUPLED_HOLD_MARGIN := 0
 
 # The specification's bound on cells added or moved in the top
 ECO_MOST_CELLS := 300
-SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(ECO_HELD_REPEATER) | $(ECO_COUPLED_MARGIN) | $(ECO_COUPLED_HOLD_MARGIN)
+SETTINGS_eco := $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_MOST_CELLS) | $(ECO_LEAF_REACH) | $(THREADS) | $(DONT_USE) | $(HOLD_CELLS) | $(PNR_PARTS) | $(ECO_HELD_REPEATER) | $(ECO_COUPLED_MARGIN) | $(ECO_COUPLED_HOLD_MARGIN)
 ECO_FILES := eco/flow/scan_netlist.py scripts/scan_shift.py $(ECO_TCL) $(PNR_COUPLED_REPAIR_TCL) flow/route.mk \
   flow/coupling.mk flow/upper_layers_rc.tcl flow/final_report.tcl scripts/gds_pins.py
 

@@ -16,124 +16,23 @@ proc register_mean {block} {
   return [expr {$total / $registers}]
 }
 
-# The tree's root beside the clock pin. The tree builder puts its root buffer
-# where its first level balances best, which in release 1.2's slice was the
-# middle of the core, about 70 um from the northern SRAMs, whose branches
-# start at the root; the slice's clock pin is on the north edge beside the
-# SRAM columns, where release 1.1's root stood. With CLOCK_ROOT_AT_PIN, the
-# root buffer, found as the buffer that the clock port drives, moves to the
-# row and site nearest the pin, and the detailed placement at the end of this
-# step legalizes it. The tree below it stays as built.
+# The tree's root beside the clock pin. In the slice the pin is on the north
+# edge beside the SRAM columns, whose branches start at the root
+# (flow/clock_root.tcl). The top moves its root before its own steps.
+source $::env(PROJECT_DIR)/flow/clock_root.tcl
 if {[info exists ::env(CLOCK_ROOT_AT_PIN)] && $::env(CLOCK_ROOT_AT_PIN)} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set clock_bterm [$block findBTerm clk]
-  set root_inst ""
-  foreach iterm [[$clock_bterm getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set root_inst [$iterm getInst]
-    }
-  }
-  if {$root_inst eq ""} {
-    error "clock: the clock port drives no tree buffer"
-  }
-  set pin_box [$clock_bterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  # the free site nearest the pin: rows stop at the SRAMs, which stand under
-  # the pin
-  set width [[$root_inst getMaster] getWidth]
-  set nearest ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site [[$row getSite] getWidth]
-    if {[$box xMax] - [$box xMin] < $width} {
-      continue
-    }
-    set x [expr {$pin_x - $width / 2}]
-    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
-    set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
-    set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 2]} {
-      set nearest [list $row $x $distance]
-    }
-  }
-  if {$nearest eq ""} {
-    error "clock: no row takes the root buffer"
-  }
-  lassign $nearest row x
-  set box [$row getBBox]
-  lassign [$root_inst getLocation] old_x old_y
-  $root_inst setOrient [$row getOrient]
-  $root_inst setLocation $x [$box yMin]
-  $root_inst setPlacementStatus PLACED
-  puts [format "clock: root buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside the clock pin" \
-    [$root_inst getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
-    [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  clock_root_at_pin $block clk
 }
 
-# Bring a partition's insertion delay up to CLOCK_LATENCY_TARGET with buffers
-# between the clock port and the tree, so that every partition has the same
-# and the top's tree can aim at one figure. Each step keeps the buffer that
-# comes nearest without passing the target by more than the tolerance.
-if {[info exists ::env(CLOCK_LATENCY_TARGET)]} {
-  set target $::env(CLOCK_LATENCY_TARGET)
-  set tolerance 3.0
-  estimate_parasitics -placement
-  set mean [register_mean $block]
-  puts "clock: registers at [format %.1f $mean] ps on average, aimed at $target ps"
-  set port [lindex [[$block findBTerm clk] getNet] 0]
-  for {set step 0} {$step < 6 && $mean < $target - $tolerance} {incr step} {
-    set root_loads [lmap iterm [$port getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    lassign [[[lindex $root_loads 0] getInst] getLocation] x y
-    set net [odb::dbNet_create $block clock_pad_$step]
-    $net setSigType CLOCK
-    foreach iterm $root_loads {
-      $iterm connect $net
-    }
-    set best ""
-    foreach name $::env(CLOCK_PAD_CELLS) {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $name] clock_pad_buffer_$step]
-      foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} {
-          $pin connect $port
-        } elseif {[$pin isOutputSignal]} {
-          $pin connect $net
-        }
-      }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      estimate_parasitics -placement
-      set reached [register_mean $block]
-      odb::dbInst_destroy $buffer
-      if {$reached > $target + $tolerance} {
-        continue
-      }
-      if {$best eq "" || $reached > [lindex $best 1]} {
-        set best [list $name $reached]
-      }
-    }
-    if {$best eq ""} {
-      foreach iterm $root_loads {
-        $iterm connect $port
-      }
-      odb::dbNet_destroy $net
-      break
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $best 0]] clock_pad_buffer_$step]
-    foreach pin [$buffer getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect $port
-      } elseif {[$pin isOutputSignal]} {
-        $pin connect $net
-      }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    estimate_parasitics -placement
-    set mean [register_mean $block]
-    puts "clock: [lindex $best 0] at the root brings the registers to [format %.1f $mean] ps"
-  }
-}
+# No pad to a fixed latency. Each partition keeps the insertion delay that
+# its own tree needs: the root beside the pin and, in the slice, the SRAM
+# branches' lead of the registers. Release 1.3 padded both partitions to
+# 225 ps late at SS, met against a BUFx4 at the clock pin that the chip's tree
+# does not have; that put a BUFx2 in front of the slice's root and about 50 ps
+# into the slices' views, which the top's tree then balanced all of its
+# registers against (runs/clock_tree.rst). The top balances partitions of
+# unequal insertion with designed delay at their pins
+# (flow/rx_pma/cts_post.tcl).
 
 # Give each SRAM a branch of its own off the register tree, taken near the
 # tree's root: a chain of tree buffers toward the SRAM, whose length and last

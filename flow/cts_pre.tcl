@@ -28,3 +28,22 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock for the tree"
+
+# Take the clock pins that a designed chain feeds off the clock too
+# (CHAIN_CLOCK_PINS, instance/pin), so that the tree builder neither balances
+# nor reaches them. The top's hook feeds each from the root with a chain of
+# its own (flow/rx_pma/cts_post.tcl).
+set ::chain_clock_pins {}
+if {[info exists ::env(CHAIN_CLOCK_PINS)]} {
+  foreach name $::env(CHAIN_CLOCK_PINS) {
+    lassign [split $name /] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+      error "clock: no connected pin $name for a chain"
+    }
+    set iterm [$inst findITerm $pin_name]
+    lappend ::chain_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  puts "clock: [llength $::chain_clock_pins] clock pins taken off the clock for chains of their own"
+}

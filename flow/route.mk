@@ -62,11 +62,3 @@ export GRT_LAYER_ADJUSTMENT = 0.1
 endif
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# Both partitions reach their registers this late, in ps, late at the slow
-# corner, so that the top's tree aims at one insertion delay.
-ifneq ($(DESIGN_NAME),rx_pma)
-export CLOCK_LATENCY_TARGET = 225
-endif
-export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R

@@ -28,9 +28,15 @@ proc fail {text} {
 
 # Check the inputs. The parasitics are those that flat timing read, and the
 # top reads its partitions through their views.
-set db $build/$level/flow/results/asap7/$level/base/6_final.odb
+# STAGE names an earlier saved stage of the layout flow (4_cts for the tree
+# step's database), which is timed on estimated wires, with no routed wire.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+set db $build/$level/flow/results/asap7/$level/base/$stage.odb
 set spef $build/checks/flat_timing/final/$level.spef
-set inputs [list $db $spef $::env(SDC_FILE)]
+set inputs [list $db $::env(SDC_FILE)]
+if {$stage eq "6_final"} {
+  lappend inputs $spef
+}
 set lefs [list $platform/lef/fakeregfile_128x64.lef]
 set libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
 if {$level eq "rx_pma"} {
@@ -69,8 +75,15 @@ read_db $db
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $spef
-note "$level of $build at the $corner corner: [file tail $db], parasitics of flat timing, $drivers port drivers"
+if {$stage eq "6_final"} {
+  read_spef $spef
+  note "$level of $build at the $corner corner: [file tail $db], parasitics of flat timing, $drivers port drivers"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  note "$level of $build at the $corner corner: [file tail $db], estimated wires, $drivers port drivers"
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -70,23 +70,31 @@ export SPARE_FLOPS = clk 4 reg_clk 4
 # buffer what a limit or a path needs.
 export GPL_KEEP_OVERFLOW = 0
 
-# clock tree: the crossbar clocked later than the tree gives, in ps late at
-# the slow corner, by a chain of CROSSBAR_CLOCK_CELLS at its clock pin. The
-# crossbar's outputs reach the edge_out registers beside it with little more
-# than its clock-to-output; 20 ps holds them with a handful of delay cells,
-# where 40 ps spent twice the skew and no lag needed about one delay cell a bit
-# (runs/top_cells.rst).
+# Clock tree by design (flow/rx_pma/cts_post.tcl): the root beside the clk
+# port, the slices' pins at one arrival, and the crossbar's pin fed from the
+# root by a chain of its own in the north channel. The tree builder neither
+# reaches nor balances the crossbar's pin.
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/rx_pma/cts_post.tcl
+export CLOCK_ROOT_AT_PIN = 1
+export CHAIN_CLOCK_PINS = u_crossbar/clk
+
+# The crossbar's registers come this much later than the slices' latest, in
+# ps late at the slow corner. The crossbar's outputs reach the edge_out
+# registers beside it with little more than its clock-to-output; 20 ps holds
+# them with a handful of delay cells, where 40 ps spent twice the skew and no
+# lag needed about one delay cell a bit (runs/top_cells.rst). The chain is the
+# one of these lengths and cells that comes nearest its aim with a slew of at
+# most CROSSBAR_CLOCK_MAX_SLEW at the pin.
 export CROSSBAR_CLOCK_DELAY = 20
-export CROSSBAR_CLOCK_CHAIN_LENGTHS = 1 2 3
-export CROSSBAR_CLOCK_CELLS = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CROSSBAR_CLOCK_CHAIN_LENGTHS = 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
+export CROSSBAR_CLOCK_CELLS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R
 export CROSSBAR_CLOCK_MAX_SLEW = 45
 
 # The slices' clock pins brought to the latest slice's arrival, within this
 # many ps, by chains of these cells at the earlier slices' pins, so that the
-# read loop's endpoints in different slices stay well within their 50 ps
-# (flow/rx_pma/cts_post.tcl).
+# read loop's endpoints in different slices stay well within their 50 ps.
 export SLICE_CLOCK_CELLS = BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export SLICE_CLOCK_CHAIN_LENGTHS = 1 2 3
 export SLICE_CLOCK_TOLERANCE = 4
 
 # Repair before routing keeps no hold margin. The estimated wires read the
@@ -114,6 +122,13 @@ export READ_CONTROL_SETUP_MARGIN = 400
 # its hold at FF stays at release 1.0's figure (+10.3 ps), which the earlier
 # padding had left; the partitions keep 5 ps.
 export ROUTED_HOLD_MARGIN = 11
+
+# The SerDes inputs hold by this much at FF counted without the input drivers
+# that the constraints assume (tools/post_route.tcl), so that the hand-off
+# read-back, which counts them so from the midpoint of the view's insertion,
+# keeps at least release 1.2's +4.3 ps wherever that midpoint falls within
+# 2.7 ps before the reference register.
+export SERDES_HOLD_MARGIN = 7
 
 # Port buffers in the regular threshold. At the top they are a fifth of the
 # cells: in the fast threshold, which the partitions' ports take, they put

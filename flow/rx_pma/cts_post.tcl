@@ -1,21 +1,38 @@
-# Clock tree completion of the top
-
-# The crossbar's outputs reach the edge_out registers beside it with little
-# more than the crossbar's own clock-to-output, so that the tree as built
-# leaves these 800 paths short of hold. Clock the crossbar later instead, by
-# a short chain of buffers at its clock pin, and let those paths meet hold on
-# their own. Each trial chain is timed, and the one nearest the aim, with a
-# sharp edge at the pin, is kept.
+# Clock tree completion of the top: the tree by design
+#
+# The specification, section Clock trees for the hierarchy, plans the top's
+# tree for partitions of unequal insertion delay, none of them padded:
+#
+# 1. The root buffer stands beside the clk port on the north edge.
+# 2. The slices' clock pins come to one arrival: each slice that the tree
+#    reaches earlier than the latest gets a short chain at its pin.
+# 3. The crossbar's clock pin, which the tree builder did not reach (its pin
+#    was taken off the clock by flow/cts_pre.tcl, CHAIN_CLOCK_PINS), is fed
+#    from the root by a chain in the north channel. Its arrival is derived
+#    from the slices' pin arrival and the two views' most insertion delay,
+#    with the crossbar's lag on top, so that the crossbar's registers come
+#    CROSSBAR_CLOCK_DELAY ps after the slices' latest.
+#
+# Every step finds the port, the pins and the buffers by query, and each
+# chain is the trial, among lengths and cells, nearest its aim with a sharp
+# edge at the pin. Arrivals are late at the slow corner on estimated wires.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set crossbar_pin [[$block findInst u_crossbar] findITerm clk]
-set tree_net [$crossbar_pin getNet]
-lassign [$crossbar_pin getAvgXY] found pin_x pin_y
+source $::env(PROJECT_DIR)/flow/clock_root.tcl
 
-# Build a chain of cells at the pin, and return them.
-proc crossbar_chain {block db tree_net crossbar_pin masters pin_x pin_y prefix} {
+proc late_at {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+proc slew_at {name} {
+  return [get_property [sta::find_pin $name] slew_max_rise]
+}
+
+# A chain of cells from a net to a pin, laid evenly from (from_x, from_y) to
+# the pin, and its removal.
+proc clock_chain {block db input pin masters from_x from_y prefix} {
+  lassign [$pin getAvgXY] found pin_x pin_y
   set cells {}
-  set input $tree_net
+  set length [llength $masters]
   set step 0
   foreach master $masters {
     set cell [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$step]
@@ -23,19 +40,18 @@ proc crossbar_chain {block db tree_net crossbar_pin masters pin_x pin_y prefix} 
     $output setSigType CLOCK
     [$cell findITerm A] connect $input
     [$cell findITerm Y] connect $output
-    $cell setLocation [expr {$pin_x - 1000 * ($step + 1)}] [expr {$pin_y + 1000}]
+    incr step
+    $cell setLocation [expr {round($from_x + ($pin_x - $from_x) * $step / double($length + 1))}] \
+      [expr {round($from_y + ($pin_y - $from_y) * $step / double($length + 1))}]
     $cell setPlacementStatus PLACED
     lappend cells $cell
     set input $output
-    incr step
   }
-  $crossbar_pin connect $input
+  $pin connect $input
   return $cells
 }
-
-# Take a chain out again, and put the pin back on the tree.
-proc crossbar_unchain {tree_net crossbar_pin cells} {
-  $crossbar_pin connect $tree_net
+proc clock_unchain {input pin cells} {
+  $pin connect $input
   foreach cell [lreverse $cells] {
     set net [[$cell findITerm Y] getNet]
     odb::dbInst_destroy $cell
@@ -43,98 +59,125 @@ proc crossbar_unchain {tree_net crossbar_pin cells} {
   }
 }
 
-if {$::env(CROSSBAR_CLOCK_DELAY) <= 0} {
-  puts "clock: the crossbar is clocked as the tree gives"
-  source $::env(PROJECT_DIR)/flow/cts_post.tcl
-  return
+# The chain among CELLS and LENGTHS whose arrival at the pin comes nearest
+# the aim with a slew of at most CROSSBAR_CLOCK_MAX_SLEW, and that passes the
+# aim by no more than over (ps): {length master arrival}, or "".
+proc nearest_chain {block db input pin name cells lengths from_x from_y aim over} {
+  set best ""
+  foreach length $lengths {
+    foreach master $cells {
+      set trial [clock_chain $block $db $input $pin [lrepeat $length $master] $from_x $from_y clock_trial]
+      estimate_parasitics -placement
+      set reached [late_at $name]
+      set sharp [expr {[slew_at $name] <= $::env(CROSSBAR_CLOCK_MAX_SLEW)}]
+      set error [expr {abs($reached - $aim)}]
+      if {$sharp && $reached <= $aim + $over && ($best eq "" || $error < [lindex $best 3])} {
+        set best [list $length $master $reached $error]
+      }
+      clock_unchain $input $pin $trial
+    }
+  }
+  return $best
 }
 
-estimate_parasitics -placement
-set tree_arrival [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]
-set target [expr {$tree_arrival + $::env(CROSSBAR_CLOCK_DELAY)}]
-puts "clock: the tree reaches the crossbar at [format %.1f $tree_arrival] ps, aimed at [format %.1f $target] ps"
-
-# Try chains of each length and cell.
-set best ""
-foreach length $::env(CROSSBAR_CLOCK_CHAIN_LENGTHS) {
-  foreach master $::env(CROSSBAR_CLOCK_CELLS) {
-    set cells [crossbar_chain $block $db $tree_net $crossbar_pin [lrepeat $length $master] $pin_x $pin_y crossbar_clock_trial]
-    estimate_parasitics -placement
-    set pin [sta::find_pin u_crossbar/clk]
-    set arrival [get_property $pin arrival_max_rise]
-    set sharp [expr {[get_property $pin slew_max_rise] <= $::env(CROSSBAR_CLOCK_MAX_SLEW)}]
-    set error [expr {abs($arrival - $target)}]
-    if {$sharp && ($best eq "" || $error < [lindex $best 2])} {
-      set best [list $length $master $error]
+# The most insertion delay of a partition's slow view at the sharpest edge,
+# rise, as the view gives it (the latest register without derate).
+proc view_most_insertion {master} {
+  foreach path $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[file tail $path] ne "${master}_slow.lib"} {
+      continue
     }
-    crossbar_unchain $tree_net $crossbar_pin $cells
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set at [string first "timing_type : max_clock_tree_path;" $text [string first {pin("clk")} $text]]
+    if {$at < 0 || ![regexp -start $at {cell_rise\([^)]*\) *\{\s*values\("([0-9.]+)} $text all value]} {
+      error "clock: no most insertion delay at the clock pin of $path"
+    }
+    return $value
+  }
+  error "clock: no slow view of $master among ADDITIONAL_SLOW_LIBS"
+}
+
+# 1. The root beside the clk port.
+set root [clock_root_at_pin $block clk]
+set root_net [[$root findITerm Y] getNet]
+lassign [[$root findITerm Y] getAvgXY] found root_x root_y
+estimate_parasitics -placement
+
+# 2. The slices' clock pins at one arrival. The read loop's endpoints in
+# different slices count the spread against their 50 ps. Each slice that the
+# tree reaches more than SLICE_CLOCK_TOLERANCE ps before the latest gets the
+# chain of SLICE_CLOCK_CELLS at its pin that comes nearest the latest's
+# arrival without passing it by more than the tolerance.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lane_pair"} {
+    lappend slice_pins [$inst findITerm clk]
   }
 }
+if {![llength $slice_pins]} {
+  error "clock: no slice found"
+}
+set latest 0.0
+foreach pin $slice_pins {
+  set latest [expr {max($latest, [late_at [[$pin getInst] getName]/clk])}]
+}
+foreach pin $slice_pins {
+  set name [[$pin getInst] getName]
+  set arrival [late_at $name/clk]
+  if {$arrival >= $latest - $::env(SLICE_CLOCK_TOLERANCE)} {
+    puts [format "clock: %s reached at %.1f ps, the latest slice at %.1f ps" $name $arrival $latest]
+    continue
+  }
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  set best [nearest_chain $block $db $net $pin $name/clk $::env(SLICE_CLOCK_CELLS) \
+    $::env(SLICE_CLOCK_CHAIN_LENGTHS) $x [expr {$y + 1000}] $latest $::env(SLICE_CLOCK_TOLERANCE)]
+  if {$best eq "" || [lindex $best 3] >= $latest - $arrival} {
+    puts [format "clock: %s reached at %.1f ps, no chain comes nearer the latest slice at %.1f ps" $name $arrival $latest]
+    continue
+  }
+  lassign $best length master
+  clock_chain $block $db $net $pin [lrepeat $length $master] $x [expr {$y + 1000}] ${name}_clock_delay
+  estimate_parasitics -placement
+  puts [format "clock: %s reached at %.1f ps, behind %d of %s at %.1f ps, the latest slice at %.1f ps" \
+    $name $arrival $length $master [late_at $name/clk] $latest]
+}
+set slices 0.0
+foreach pin $slice_pins {
+  set slices [expr {max($slices, [late_at [[$pin getInst] getName]/clk])}]
+}
+
+# 3. The crossbar's pin, fed from the root by a designed chain. Its view
+# gives less insertion delay than the slices', so its pin comes later than
+# theirs by the difference, and later again by the lag, which holds the 800
+# paths from the crossbar's outputs into the edge_out registers beside it.
+set crossbar_pin ""
+foreach entry $::chain_clock_pins {
+  lassign $entry iterm old_net
+  if {[[$iterm getInst] getName] eq "u_crossbar"} {
+    set crossbar_pin $iterm
+  }
+}
+if {$crossbar_pin eq ""} {
+  error "clock: the crossbar's clock pin was not taken off the tree (CHAIN_CLOCK_PINS)"
+}
+set slice_insertion [view_most_insertion lane_pair]
+set crossbar_insertion [view_most_insertion reorder_crossbar]
+set aim [expr {$slices + $slice_insertion - $crossbar_insertion + $::env(CROSSBAR_CLOCK_DELAY)}]
+puts [format "clock: the slices' pins at %.1f ps, most insertion %.1f ps, the crossbar's %.1f ps, lag %.1f ps: the crossbar's pin aimed at %.1f ps" \
+  $slices $slice_insertion $crossbar_insertion $::env(CROSSBAR_CLOCK_DELAY) $aim]
+set best [nearest_chain $block $db $root_net $crossbar_pin u_crossbar/clk $::env(CROSSBAR_CLOCK_CELLS) \
+  $::env(CROSSBAR_CLOCK_CHAIN_LENGTHS) $root_x $root_y $aim 1000]
 if {$best eq ""} {
   error "clock: no chain clocks the crossbar within the slew limit"
 }
-
-# Build the chain that came nearest.
 lassign $best length master
-crossbar_chain $block $db $tree_net $crossbar_pin [lrepeat $length $master] $pin_x $pin_y crossbar_clock_delay
+clock_chain $block $db $root_net $crossbar_pin [lrepeat $length $master] $root_x $root_y crossbar_clock_delay
 estimate_parasitics -placement
-puts "clock: the crossbar behind $length of $master at\
-  [format %.1f [get_property [sta::find_pin u_crossbar/clk] arrival_max_rise]] ps"
-
-# The slices' clock pins at one arrival. The tree reaches the four slices at
-# different times, and the read loop's endpoints in different slices count
-# that spread against their 50 ps (flat timing of the layouts of release
-# 1.3's second trial: the slices' registers at 367.0 to 382.2 ps on average,
-# 48.1 ps between the loop's endpoints). Each slice that the tree reaches
-# more than SLICE_CLOCK_TOLERANCE ps before the latest gets the chain of
-# SLICE_CLOCK_CELLS at its pin that comes nearest the latest's arrival
-# without passing it by more than the tolerance, with a sharp edge.
-if {[info exists ::env(SLICE_CLOCK_CELLS)]} {
-  set slice_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lane_pair"} {
-      lappend slice_pins [$inst findITerm clk]
-    }
-  }
-  estimate_parasitics -placement
-  set latest 0.0
-  foreach pin $slice_pins {
-    set latest [expr {max($latest, [get_property [sta::find_pin [[$pin getInst] getName]/clk] arrival_max_rise])}]
-  }
-  foreach pin $slice_pins {
-    set name [[$pin getInst] getName]
-    set arrival [get_property [sta::find_pin $name/clk] arrival_max_rise]
-    if {$arrival >= $latest - $::env(SLICE_CLOCK_TOLERANCE)} {
-      puts [format "clock: %s reached at %.1f ps, the latest slice at %.1f ps" $name $arrival $latest]
-      continue
-    }
-    set net [$pin getNet]
-    lassign [$pin getAvgXY] found x y
-    set best ""
-    foreach length $::env(CROSSBAR_CLOCK_CHAIN_LENGTHS) {
-      foreach master $::env(SLICE_CLOCK_CELLS) {
-        set cells [crossbar_chain $block $db $net $pin [lrepeat $length $master] $x $y slice_clock_trial]
-        estimate_parasitics -placement
-        set reached [get_property [sta::find_pin $name/clk] arrival_max_rise]
-        set sharp [expr {[get_property [sta::find_pin $name/clk] slew_max_rise] <= $::env(CROSSBAR_CLOCK_MAX_SLEW)}]
-        set error [expr {abs($reached - $latest)}]
-        if {$sharp && $reached <= $latest + $::env(SLICE_CLOCK_TOLERANCE) && ($best eq "" || $error < [lindex $best 2])} {
-          set best [list $length $master $error]
-        }
-        crossbar_unchain $net $pin $cells
-      }
-    }
-    if {$best eq "" || [lindex $best 2] >= $latest - $arrival} {
-      puts [format "clock: %s reached at %.1f ps, no chain comes nearer the latest slice at %.1f ps" $name $arrival $latest]
-      continue
-    }
-    lassign $best length master
-    crossbar_chain $block $db $net $pin [lrepeat $length $master] $x $y ${name}_clock_delay
-    estimate_parasitics -placement
-    puts [format "clock: %s reached at %.1f ps, behind %d of %s at %.1f ps, the latest slice at %.1f ps" \
-      $name $arrival $length $master [get_property [sta::find_pin $name/clk] arrival_max_rise] $latest]
-  }
-}
+puts [format "clock: the crossbar behind %d of %s from the root at %.1f ps, %.1f ps from the aim" \
+  $length $master [late_at u_crossbar/clk] [expr {[late_at u_crossbar/clk] - $aim}]]
 
 source $::env(PROJECT_DIR)/flow/cts_post.tcl
 
