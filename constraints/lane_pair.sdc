@@ -58,38 +58,39 @@ set outside [at_mean_arrival clk]
 # 5 ps. The specification's budgets section gives the figures:
 #
 #   ports                               spent  slack  budget
-#   serdes_data, serdes_valid           328.7  233.8     445
-#   core_rst_n, spacing, relock, ...    405.1  240.7     525
-#   read_enable                         526.1  133.8     595
-#   lane_ready (output)                 609.0  133.8     675
-#   ram_rdata (output)                  335.9  288.1     480
-#   status flags (output)               673.7   66.8     705
+#   serdes_data, serdes_valid           256.3  318.8     415
+#   core_rst_n, spacing, relock, ...    369.1  231.8     485
+#   read_enable                         512.3  115.6     570
+#   lane_ready (output)                 621.5  115.6     680
+#   ram_rdata (output)                  336.5  254.2     465
+#   status flags (output)               647.9  103.2     700
 #
 # An output's delay counts the 30 ps of setup uncertainty that the timer adds
-# again. The read_enable and lane_ready budgets hold the ECO revision's group
-# logic, whose flat figures they come from.
+# again. Every figure is the ECO revision's, whose group logic in the top the
+# read_enable, lane_ready and status budgets hold, and whose figures are the
+# larger for the other groups too.
 
 # SerDes words from the top's edge registers
-set_input_delay {*}$outside -max 445 [get_ports {serdes_data[*] serdes_valid[*]}]
+set_input_delay {*}$outside -max 415 [get_ports {serdes_data[*] serdes_valid[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {serdes_data[*] serdes_valid[*]}]
 
 # configuration, restarts and reset from the top's core registers
-set_input_delay {*}$outside -max 525 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
+set_input_delay {*}$outside -max 485 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {core_rst_n spacing[*] relock deskew_restart[*]}]
 
 # read loop
-set_output_delay {*}$outside -max 675 [get_ports {lane_ready[*]}]
+set_output_delay {*}$outside -max 680 [get_ports {lane_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lane_ready[*]}]
-set_input_delay {*}$outside -max 595 [get_ports {read_enable[*]}]
+set_input_delay {*}$outside -max 570 [get_ports {read_enable[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {read_enable[*]}]
 
 # SRAM read data to the crossbar's input registers
-set_output_delay {*}$outside -max 480 [get_ports {ram_rdata[*]}]
+set_output_delay {*}$outside -max 465 [get_ports {ram_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ram_rdata[*]}]
 
 # status registers to the top and the crossbar
 set status [get_ports {marker_seen[*] lock[*] lane_number[*] gearbox_overflow[*] fifo_overflow[*] pair_error[*]}]
-set_output_delay {*}$outside -max 705 $status
+set_output_delay {*}$outside -max 700 $status
 set_output_delay {*}$outside -min 0 $status
 
 # scan, with the top's 2 ns and as much again for the wires of the top in shift
@@ -99,7 +100,14 @@ if {$mode eq "shift"} {
   set scan_budget [expr {$period / 2}]
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
+# The top feeds every scan input straight from its own scan_in port through
+# one port buffer, with no register between, and the partition's registers
+# come later than the top's at FF. Flat timing of release 1.4's first layouts
+# read those inputs at the pin 0 to 10 ps after the partition's mean clock
+# arrival, early, and the crosstalk bound, with the coupling left out, missed
+# hold by up to 6.6 ps on them against the 40 ps that the other inputs keep:
+# the scan inputs are held from the mean clock arrival itself.
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 
 # A chain's output passes straight to the top's scan output pin, so in func it
 # leaves the top's half period and 150 ps for the top's wires.

@@ -53,34 +53,35 @@ set outside [at_mean_arrival clk]
 # 5 ps. The specification's budgets section gives the figures:
 #
 #   ports                               spent  slack  budget
-#   ram_rdata                           446.1  288.1     590
-#   lane_number                         197.2  516.1     455
-#   core_rst_n, mode                    238.6  376.9     425
-#   xbar_data (output)                  106.6  619.8     415
-#   map_error (output)                  715.4   20.2     725
+#   ram_rdata                           452.0  254.2     580
+#   lane_number                          91.1  617.3     400
+#   core_rst_n, mode                    104.5  458.5     335
+#   xbar_data (output)                  185.7  441.5     405
+#   map_error (output)                  693.7   77.6     730
 #
 # An output's delay counts the 30 ps of setup uncertainty that the timer adds
 # again. The map_error budget holds the ECO revision's group logic, whose flat
-# figures it comes from.
+# figures it comes from, as do those of ram_rdata and core_rst_n and mode;
+# lane_number and xbar_data take the base's, the larger there.
 
 # SRAM read data from the slices
-set_input_delay {*}$outside -max 590 [get_ports {ram_rdata[*]}]
+set_input_delay {*}$outside -max 580 [get_ports {ram_rdata[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {ram_rdata[*]}]
 
 # lane numbers from the slices
-set_input_delay {*}$outside -max 455 [get_ports {lane_number[*]}]
+set_input_delay {*}$outside -max 400 [get_ports {lane_number[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {lane_number[*]}]
 
 # mode and reset from the top's core registers
-set_input_delay {*}$outside -max 425 [get_ports {core_rst_n mode[*]}]
+set_input_delay {*}$outside -max 335 [get_ports {core_rst_n mode[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {core_rst_n mode[*]}]
 
 # logical lanes to the top's edge registers
-set_output_delay {*}$outside -max 415 [get_ports {xbar_data[*]}]
+set_output_delay {*}$outside -max 405 [get_ports {xbar_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {xbar_data[*]}]
 
 # map errors to the read control
-set_output_delay {*}$outside -max 725 [get_ports {map_error[*]}]
+set_output_delay {*}$outside -max 730 [get_ports {map_error[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {map_error[*]}]
 
 # scan, with the top's 2 ns and as much again for the wires of the top in shift
@@ -90,7 +91,14 @@ if {$mode eq "shift"} {
   set scan_budget [expr {$period / 2}]
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
+# The top feeds every scan input straight from its own scan_in port through
+# one port buffer, with no register between, and the partition's registers
+# come later than the top's at FF. Flat timing of release 1.4's first layouts
+# read those inputs at the pin 0 to 10 ps after the partition's mean clock
+# arrival, early, and the crosstalk bound, with the coupling left out, missed
+# hold by up to 6.6 ps on them against the 40 ps that the other inputs keep:
+# the scan inputs are held from the mean clock arrival itself.
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 
 # A chain's output passes straight to the top's scan output pin, so in func it
 # leaves the top's half period and 150 ps for the top's wires.
