@@ -148,7 +148,7 @@ eco-views: $(ECO)/views/rx_pma.lef
 # Outputs go to build/checks under names that end in _eco.
 ECO_CHECKS := check-scan-rx_pma_eco check-four-state-eco check-four-state-netlist-eco check-flat-timing-eco \
   check-crosstalk-eco check-cell-mix-eco check-pin-order-rx_pma_eco check-ir-sum-eco \
-  check-view-corners-eco
+  check-view-corners-eco check-budgets-eco
 
 .PHONY: eco-checks $(ECO_CHECKS)
 eco-checks:
@@ -253,3 +253,9 @@ test-frozen-except:
 eco-frozen-except: $(ECO)/layout.done
 	python3 eco/flow/frozen_except.py signoff/rx_pma_eco.toml $(ECO_REPORTS)/removed_cells.txt \
 	  --moved $(ECO_REPORTS)/moved_cells.txt
+
+# The ECO revision's flat layout must spend less than every port budget too.
+.PHONY: check-budgets-eco
+check-budgets-eco: port-budgets-eco
+	@echo "== port budgets against the ECO revision's flat layout"
+	python3 scripts/check_budgets.py $(CHECKS)/port_budgets/eco/summary.txt $(BUDGET_SDCS)

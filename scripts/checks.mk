@@ -14,7 +14,7 @@ CHECK_ABSTRACTS := build/lane_pair/abstract/lane_pair.lef build/reorder_crossbar
 OWN_CHECKS := check-scan-lane_pair check-scan-reorder_crossbar check-scan-rx_pma \
   check-four-state check-four-state-netlist check-flat-timing check-crosstalk check-cell-mix \
   check-pin-order-lane_pair check-pin-order-reorder_crossbar check-pin-order-rx_pma check-ir-sum \
-  check-view-corners
+  check-view-corners check-budgets
 
 # Run every check, and report each that fails.
 .PHONY: own-checks
@@ -104,6 +104,27 @@ port-budgets: $(foreach level,$(CHECK_LEVELS),$(FLAT_LEVELS)/$(level).spef)
 	$(call flat_env,$(CHECKS)/port_budgets/base,$(call flat_list,$(FLAT_LEVELS),spef)) SDC_FILE=constraints/rx_pma.sdc \
 	$(PNR_CMD) scripts/port_budgets.tcl > $(CHECKS)/port_budgets/base.log 2>&1 || { grep "^port budgets:" $(CHECKS)/port_budgets/base.log; exit 1; }
 	@cat $(CHECKS)/port_budgets/base/summary.txt
+
+# The final layouts must spend less than every port budget that the
+# partitions' constraints set.
+BUDGET_SDCS := --sdc lane_pair=constraints/lane_pair.sdc --sdc reorder_crossbar=constraints/reorder_crossbar.sdc
+
+.PHONY: check-budgets test-check-budgets
+check-budgets: port-budgets
+	@echo "== port budgets against the flat layout"
+	python3 scripts/check_budgets.py $(CHECKS)/port_budgets/base/summary.txt $(BUDGET_SDCS)
+
+# It must fail on a summary with a group over its budget and one missing.
+test-check-budgets:
+	@echo "== port budgets against a bad summary, which the check must fail"
+	@if python3 scripts/check_budgets.py tests/cases/budgets_bad/summary.txt $(BUDGET_SDCS) > $(CHECKS)/budgets_bad.log 2>&1; then \
+	  echo "budgets: passed a bad summary"; exit 1; \
+	fi
+	@grep -q "lane_pair out status spends 705.0 ps, over its budget of 700 ps" $(CHECKS)/budgets_bad.log \
+	  || { echo "budgets: missed the group over its budget"; cat $(CHECKS)/budgets_bad.log; exit 1; }
+	@grep -q "reorder_crossbar out map_error: not in the summary" $(CHECKS)/budgets_bad.log \
+	  || { echo "budgets: missed the missing group"; cat $(CHECKS)/budgets_bad.log; exit 1; }
+	@echo "budgets: the bad summary fails"
 
 # ---------------------------------------------------------------- crosstalk
 

@@ -20,12 +20,32 @@ except = [
   "u_register_port.u_config_crossing.clear_stall_held*",
   "u_register_port.u_register_file.clear_stall_word*",
   # removed cells: written by eco/flow/frozen_except.py from the ECO's removed_cells.txt
-  "_07943_",
-  "_07944_",
-  "_08078_",
-  "_08086_",
-  "_08108_",
-  "_08115_",
+  "_07936_",
+  "_07937_",
+  "_08046_",
+  "_08052_",
+  "_08083_",
+  "_08090_",
+  "_08102_",
+  "_08104_",
+  "_08107_",
+  "_08109_",
+  "_08110_",
+  "_08112_",
+  "_08113_",
+  "_08117_",
+  "_08119_",
+  "_08122_",
+  "_08124_",
+  "_08127_",
+  "_08517_",
+  "_08518_",
+  "_08519_",
+  "_08520_",
+  "_08521_",
+  "_08522_",
+  "_08523_",
+  "_08524_",
   "_08525_",
   "_08526_",
   "_08527_",
@@ -33,86 +53,68 @@ except = [
   "_08529_",
   "_08530_",
   "_08531_",
-  "_08532_",
-  "_08533_",
-  "_08535_",
-  "_08536_",
-  "_08537_",
-  "_08538_",
-  "_08540_",
-  "_08541_",
-  "_08542_",
-  "_08554_",
-  "_08555_",
-  "_08556_",
-  "_08559_",
-  "_08560_",
-  "_08561_",
-  "_08574_",
-  "_08577_",
-  "_08578_",
-  "_08579_",
-  "_08591_",
-  "_08593_",
-  "_08594_",
-  "_08595_",
-  "_08611_",
-  "_08627_",
-  "_08628_",
-  "_08629_",
-  "_08643_",
-  "_08644_",
-  "_08645_",
-  "_08657_",
-  "_08659_",
-  "_08660_",
-  "_08661_",
+  "_08546_",
+  "_08547_",
+  "_08549_",
+  "_08551_",
+  "_08566_",
+  "_08567_",
+  "_08568_",
+  "_08585_",
+  "_08586_",
+  "_08587_",
+  "_08602_",
+  "_08603_",
+  "_08604_",
+  "_08620_",
+  "_08621_",
+  "_08622_",
+  "_08638_",
+  "_08651_",
+  "_08652_",
+  "_08653_",
+  "_08668_",
+  "_08669_",
+  "_08672_",
+  "_08673_",
+  "_08674_",
+  "_08675_",
+  "_08677_",
+  "_08678_",
+  "_08679_",
   "_08680_",
-  "_08681_",
-  "_08682_",
-  "_08683_",
-  "_08684_",
+  "_08686_",
+  "_08687_",
   "_08688_",
   "_08689_",
-  "_08690_",
+  "_08691_",
   "_08692_",
-  "_08693_",
   "_08694_",
   "_08695_",
   "_08696_",
+  "_08697_",
   "_08698_",
   "_08699_",
   "_08700_",
   "_08701_",
   "_08702_",
-  "_08703_",
-  "_08704_",
-  "_08705_",
-  "_08707_",
-  "_08708_",
+  "remap7703",
+  "remap7704",
+  # moved cells
+  "_07360_",
+  "_07888_",
+  "_07890_",
+  "_08501_",
+  "_08503_",
+  "_08552_",
   "_08709_",
   "_08710_",
-  "_08712_",
-  "_08713_",
-  "_08714_",
-  "_08715_",
-  "_08717_",
-  "_08718_",
-  "_08719_",
-  "_08720_",
-  "_08722_",
-  "hold7577",
-  # moved cells
-  "_07101_",
-  "_07368_",
-  "_08446_",
-  "_08503_",
-  "_08557_",
-  "_08589_",
-  "_08604_",
-  "_08730_",
-  "load_slew6234",
-  "load_slew7454",
+  "_08740_",
+  "load_slew6556",
+  "load_slew6567",
+  "load_slew6568",
+  "load_slew7727",
+  "load_slew7776",
   # end of the removed cells
 ]
 reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes without moving any other cell"
