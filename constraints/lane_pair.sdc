@@ -101,11 +101,9 @@ if {$mode eq "shift"} {
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 # The top feeds every scan input straight from its own scan_in port through
-# one port buffer, with no register between, and the partition's registers
-# come later than the top's at FF. Flat timing of release 1.4's first layouts
-# read those inputs at the pin 0 to 10 ps after the partition's mean clock
-# arrival, early, and the crosstalk bound, with the coupling left out, missed
-# hold by up to 6.6 ps on them against the 40 ps that the other inputs keep:
+# one port buffer, with no register between. On release 1.4's first layouts
+# the crosstalk bound, with the coupling left out, missed hold by up to 6.6 ps
+# on seven of them while they were held with the 40 ps of the other inputs, so
 # the scan inputs are held from the mean clock arrival itself.
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 

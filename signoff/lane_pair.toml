@@ -30,38 +30,38 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # specification derives them.
 [[timing.port]]
 name = ["read_enable*"]
-input_ns = [0.04, 0.595]
+input_ns = [0.04, 0.570]
 
 [[timing.port]]
 name = ["serdes_*"]
-input_ns = [0.04, 0.445]
+input_ns = [0.04, 0.415]
 
 [[timing.port]]
 name = ["core_rst_n", "spacing*", "relock", "deskew_restart*"]
-input_ns = [0.04, 0.525]
+input_ns = [0.04, 0.485]
 
 [[timing.port]]
 name = ["lane_ready*"]
-output_ns = [0.0, 0.675]
+output_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["ram_rdata*"]
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]
 name = ["marker_seen*", "lock*", "lane_number*", "gearbox_overflow*", "fifo_overflow*", "pair_error*"]
-output_ns = [0.0, 0.705]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.04, 0.444]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.04, 4.0]
+input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

@@ -30,34 +30,34 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # Port budgets from the top's floorplan, as the specification derives them.
 [[timing.port]]
 name = ["ram_rdata*"]
-input_ns = [0.04, 0.590]
+input_ns = [0.04, 0.580]
 
 [[timing.port]]
 name = ["lane_number*"]
-input_ns = [0.04, 0.455]
+input_ns = [0.04, 0.400]
 
 [[timing.port]]
 name = ["core_rst_n", "mode*"]
-input_ns = [0.04, 0.425]
+input_ns = [0.04, 0.335]
 
 [[timing.port]]
 name = ["xbar_data*"]
-output_ns = [0.0, 0.415]
+output_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = ["map_error*"]
-output_ns = [0.0, 0.725]
+output_ns = [0.0, 0.730]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.04, 0.444]
+input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.04, 4.0]
+input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
