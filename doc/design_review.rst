@@ -8,7 +8,8 @@ section on spare cells and the metal-only change of release 1.2 was read in
 the same way (DR-16 to DR-19), and so was its section on the faster speed
 grade of release 1.3 (DR-20 to DR-24). Release 1.3.1 changes the bench and
 no part of the architecture, and corrects DR-21 to the cost that release 1.3
-measured. The table
+measured. The plan's section on the clock trees of the hierarchy, release
+1.4, was read in the same way (DR-25 to DR-29). The table
 keeps the result: the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Bench runs are named by their
 plus-arguments, as the sign-off names them.
@@ -274,3 +275,83 @@ plus-arguments, as the sign-off names them.
        in core cycles follow the run's period, every reset edge comes a
        quarter period after a rising edge, and the fault runner runs at both
        grades (``make bench-faults``).
+   * - DR-25
+     - serious
+     - The plan kept the partitions' fixed latency aim of 225 ps and changed
+       only the drive that it is judged with. The unpadded slice reaches
+       205.6 ps with the root at its pin, and less with the top's stronger
+       drive, so the pad loop still adds 20 to 25 ps, the slice's views stay
+       near 220 ps and the top's registers near 335 ps midway, over the 300 ps
+       target.
+     - No partition is padded. Each keeps the insertion delay that its own
+       tree needs, and the top balances partitions of unequal insertion with
+       designed delay at their pins. The specification derives the top's
+       latency (about 292 ps midway) from the unpadded slice's view and the
+       top's trunk before the first trial.
+     - *Specification*, clock trees of the hierarchy; the slice's views
+       (148.4 to 189.1 ps at SS), the trial on release 1.3's placed top with
+       the new views (306.0 ps late, estimated) and flat timing of the final
+       layouts (277.2 ps midway): ``make check-flat-timing``,
+       ``scripts/clock_tree_levels.tcl``, ``scripts/clock_tree_trial.tcl``;
+       *Runs*, the top's clock tree, release 1.4
+   * - DR-26
+     - serious
+     - The plan counted the crossbar's route west to x = 77.5 um and back as
+       a cost. It is the crossbar's balancing delay, since its view gives
+       less insertion than the slices'. A direct feed with only the 20 ps lag
+       would reach the crossbar about 80 ps early, which spends most of the
+       100 ps skew budget and that much hold on the 800 paths into
+       ``edge_out``.
+     - The crossbar's pin is left out of the tree builder's sinks and fed
+       from the root by a chain in the north channel, whose arrival is the
+       slices' pin arrival plus the difference of the views' most insertion
+       plus the 20 ps lag. Its cells count in the clock power and its paths
+       are checked at FF.
+     - the top's clock tree hook (``flow/rx_pma/cts_post.tcl``), whose log
+       gives the aim and the chain; flat timing's skew (57.7 ps) and hold at
+       FF; the top's sign-off ``slack``; the clock power trace by class
+   * - DR-27
+     - serious
+     - The read-back's margin is a SerDes input's hold without the input
+       driver (about 3 ps in both releases) plus the offset of the view's
+       insertion midpoint from the budgets' register. A shallower tree does
+       not move the first term, and a shorter crossbar lag (30.6 to 20 ps)
+       would move the midpoint about 3 ps earlier and fail the read-back at
+       about -1 ps.
+     - The routed repair of the top holds the SerDes inputs by at least 7 ps
+       counted without the drivers, in timing read again without them. The
+       specification states that the lag and the SRAM lead move the midpoint
+       by half of any change.
+     - the top's route stage, which logs the SerDes inputs' hold without
+       drivers before and after its repair; ``make handoff``, whose
+       read-back gives the least margin (+15.3 ps base, +17.8 ps on the SerDes
+       inputs); ``scripts/clock_tree_levels.tcl`` with the views' drivers
+       left out (7.8 ps, midpoint 10.0 ps after the register)
+   * - DR-28
+     - serious
+     - The plan asked the clock power to fall with the depth. Release 1.2's
+       shallower tree had 181 cells and 4,469 um of wire, against 149 cells
+       and 3,905 um in release 1.3, and the crossbar's chain adds cells. The
+       total has no headroom against 191.8 mW, so the target could be missed
+       by a correct tree.
+     - Clock power is traced by class in each level and must not rise. The
+       slices lose their pad buffer, and the top's leaf count stays near
+       release 1.3's.
+     - the power trace by class of every level against release 1.3
+       (*Runs*, clock power by class); the sign-off's ``power`` of every
+       level
+   * - DR-29
+     - lesser
+     - The budgets are derived from the flat layouts that the budgets
+       themselves shape, and the ECO's new flip-flops join the nearest leaf,
+       which in release 1.3 was 60 ps later than the sequencer's and cost
+       20 ps in the crosstalk bound. The plan also said that no figure falls
+       and that a figure that falls is named.
+     - The budgets come from the new base and its ECO, and the final layouts
+       are checked to spend less than them. The ECO's flip-flops join leaves
+       near their registers' latency. A figure must not get worse, and where
+       one does, the record names its trade.
+     - ``make check-budgets`` and ``check-budgets-eco``, with a bad case
+       (``make test-check-budgets``); the ECO stage's log, which names each
+       new flip-flop's leaf and its served registers' clock; the release
+       record's table against release 1.3

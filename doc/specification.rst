@@ -320,34 +320,37 @@ final multiplexer waits for ``read_enable``.
 The loop's budget at the slow corner, in ps, at the core period of 0.888 ns.
 The items come from the worst loop path of the crosstalk bound of the
 project's own checks, which counts every coupling capacitance twice, on
-release 1.3's base layouts (``u_pair_0`` ``lane_ready[0]`` to the read
-pointer of FIFO 1 of ``u_pair_3``, +69.0 ps, commit 2423ef6), rounded up,
-with the OCV derates in them. The ECO revision's group conditions cost the
-loop 65.8 ps there (+69.0 ps in the base against +3.2 ps in the ECO revision),
-and the table holds 66 ps back for them, so the base must leave the loop at
-least +66 ps in the crosstalk bound before the ECO runs on it. Nothing else is
-left over:
+release 1.4's base layouts (``u_pair_0`` ``lane_ready[1]`` to the read
+pointer of its own FIFO 3, +96.3 ps, commit 3c5e036), rounded up, with the
+OCV derates in them. The ECO revision's group conditions cost the loop
+70.3 ps there (+96.3 ps in the base against +26.0 ps in the ECO revision),
+and the table holds 71 ps back for them, so the base must leave the loop at
+least +71 ps in the crosstalk bound before the ECO runs on it:
 
 =========================================================  ======
 item                                                       budget
 =========================================================  ======
-source slice, clock to output pin                             161
-top, across the floorplan and the AND                         374
-sink slice, input pin to the register                         171
-register setup                                                 44
-sink's clock ahead of the source's register                    42
+source slice, clock to output pin                             107
+top, across the floorplan and the AND                         415
+sink slice, input pin to the register                         190
+register setup                                                 26
+sink's clock ahead of the source's register                    25
 setup uncertainty                                              30
-gate level of the functional change                            66
+gate level of the functional change                            71
+left over                                                      24
 **total**                                                   **888**
 =========================================================  ======
 
-The first layouts at this period (commit 63b9e97) held 45 ps for the
-functional change, the cost that release 1.2 gave at 0.941 ns (+84.5 ps in
-the base against +39.0 ps in the ECO revision), with 13 ps of margin. Release
-1.3 measured 65.8 ps, so that table is replaced by this one.
-
-Release 1.2 gave the loop 941 ps with a source share of 180, a top share of
-260 and a sink share of 230 ps, with every coupling counted once.
+Release 1.3's table, from its worst loop path (+69.0 ps, commit 2423ef6),
+gave the source slice 161, the top 374, the sink slice 171, the setup 44 and
+the clock skew 42 ps, and held 66 ps for the functional change, which cost
+65.8 ps there, with nothing left over. In release 1.4 the partitions'
+registers sit with the top's (*Clock trees of the hierarchy*), so the loop's
+endpoints in different slices are 24.8 ps apart in flat timing rather than
+46.5 ps. The first layouts at this period (commit 63b9e97) held 45 ps for the
+functional change, the cost that release 1.2 gave at 0.941 ns. Release 1.2
+gave the loop 941 ps with a source share of 180, a top share of 260 and a sink
+share of 230 ps, with every coupling counted once.
 
 The endpoints of the loop in different slices are therefore held to 50 ps of
 skew, tighter than the 100 ps allowed across the hierarchy, and the loop's
@@ -459,6 +462,65 @@ Crossings between the clocks are the register port's request and acknowledge,
 each through a two-stage synchronizer, the configuration and snapshot words
 that they qualify, and the core's synchronized reset, which reaches the
 register domain through a two-stage synchronizer. Nothing else crosses.
+
+Clock trees of the hierarchy
+----------------------------
+
+Each level builds its own tree, and no partition is padded to a latency aim.
+A partition's insertion delay is what its tree needs from its clock pin on
+the north edge. In the slice the root buffer stands beside the pin, next to
+the SRAM columns, and each SRAM's clock is a branch of its own that starts at
+the root and leads the registers' mean by 30 ps at SS. The crossbar has no
+SRAMs. The views of the routed partitions give these insertion delays, least
+to most, rise at the sharpest edge, in ps:
+
+==============  ===============  ===============  ===============  ===============
+view            SS               FF               SS, release 1.3  FF, release 1.3
+==============  ===============  ===============  ===============  ===============
+slice           148.4 to 189.1   84.4 to 117.1    172.9 to 231.2   98.1 to 142.4
+crossbar        113.7 to 133.3   70.0 to 86.0     155.2 to 174.7   92.9 to 105.9
+top             237.8 to 305.0   143.7 to 187.6   281.3 to 366.8   169.2 to 242.1
+==============  ===============  ===============  ===============  ===============
+
+The top's tree is built by design:
+
+1. The root buffer stands beside the ``clk`` port on the north edge.
+2. The tree builder balances the top's registers against the slices' clock
+   pins, each counted with the slice view's insertion delay, within 30 ps of
+   skew. The crossbar's pin is left out of the tree.
+3. The slices' pins come to one arrival. A slice that the tree reaches more
+   than 4 ps before the latest gets a short chain of buffers at its pin.
+4. The crossbar's pin is fed from the root by a chain of buffers in the north
+   channel. Its arrival is the slices' pin arrival, plus the slice view's most
+   insertion delay less the crossbar view's, plus the crossbar's lag of
+   20 ps. The lag holds the 800 paths from the crossbar's outputs into the
+   ``edge_out`` registers beside it.
+
+The top's registers therefore sit at about the slices' pin arrival plus the
+slice's most insertion delay. With the root beside the port, release 1.2's
+tree reached the slices' pins at 101.7 to 109.2 ps late at SS, about 104 ps
+without derates, and the unpadded slice's first view gave a most insertion
+delay of 188.4 ps. The top's registers were then expected at a midway mean of
+about 104 + 188 = 292 ps at SS, which must be at most 300 ps. The built tree
+gives 277.2 ps in flat timing, with the slices' pins at 105.3 to 110.1 ps and
+the crossbar's at 182.6 ps late at SS, behind seven buffers.
+
+The skew across the hierarchy must stay within 100 ps and the skew between
+the read loop's endpoints in different slices within 50 ps. Flat timing of
+the final layouts gives 57.7 ps and 24.8 ps.
+
+The SerDes inputs are held at FF by at least 7 ps counted without the input
+drivers that the constraints assume, because the chip's own cells drive them
+and the timing views leave the drivers out. The hand-off read-back counts each
+input's hold from the midpoint of the top view's least and most insertion
+delay, so its margin is that hold plus the midpoint's distance from the
+register nearest the mean clock arrival (165.6 ps against 155.6 ps at FF).
+The crossbar's lag and the SRAM branches' lead each move the midpoint by half
+of any change to them. The read-back's least margin must be at least +4.3 ps.
+
+No level's clock power may rise from release to release. It is traced by
+class in each level: leaf buffers, trunk, partition feeds and chains, clock
+gates, register clock pins and wire.
 
 Scan and clock gating
 ---------------------
@@ -679,33 +741,41 @@ partition's registers at SS, and the flat slack through the group's pins.
 Each budget is that delay plus half of that slack, so that the partition and
 its surroundings keep half each, the larger figure of the base and the ECO
 revision, rounded to 5 ps. An output's budget holds the 30 ps of setup
-uncertainty that the partition's timer adds again. The figures come from the
-flat netlists and parasitics of release 1.2's release run (commit 08f7dec)
-read with the top's constraints at 0.888 ns (commit 63b9e97), in ps:
+uncertainty that the partition's timer adds again. Release 1.4 derives them
+again, since every partition's insertion delay moved (*Clock trees of the
+hierarchy*). The figures come from the first layouts of release 1.4 and their
+ECO revision (commit eb9c5bf, built with release 1.3's budgets), in ps:
 
 ====================  ===========================================================  ===  =====  =====  ======  ======
-partition             ports                                                        dir  spent  slack  budget  in 1.2
+partition             ports                                                        dir  spent  slack  budget  in 1.3
 ====================  ===========================================================  ===  =====  =====  ======  ======
-``lane_pair``         ``serdes_data``, ``serdes_valid``                            in   328.7  233.8  445     570
-``lane_pair``         ``core_rst_n``, ``spacing``, ``relock``, ``deskew_restart``  in   405.1  240.7  525     570
-``lane_pair``         ``read_enable``                                              in   526.1  133.8  595     711
-``lane_pair``         ``lane_ready``                                               out  609.0  133.8  675     731
-``lane_pair``         ``ram_rdata``                                                out  335.9  288.1  480     611
-``lane_pair``         status flags                                                 out  673.7  66.8   705     711
-``reorder_crossbar``  ``ram_rdata``                                                in   446.1  288.1  590     770
-``reorder_crossbar``  ``lane_number``                                              in   197.2  516.1  455     670
-``reorder_crossbar``  ``core_rst_n``, ``mode``                                     in   238.6  376.9  425     570
-``reorder_crossbar``  ``xbar_data``                                                out  106.6  619.8  415     711
-``reorder_crossbar``  ``map_error``                                                out  715.4  20.2   725     711
+``lane_pair``         ``serdes_data``, ``serdes_valid``                            in   256.3  318.8  415     445
+``lane_pair``         ``core_rst_n``, ``spacing``, ``relock``, ``deskew_restart``  in   369.1  231.8  485     525
+``lane_pair``         ``read_enable``                                              in   512.3  115.6  570     595
+``lane_pair``         ``lane_ready``                                               out  621.5  115.6  680     675
+``lane_pair``         ``ram_rdata``                                                out  336.5  254.2  465     480
+``lane_pair``         status flags                                                 out  647.9  103.2  700     705
+``reorder_crossbar``  ``ram_rdata``                                                in   452.0  254.2  580     590
+``reorder_crossbar``  ``lane_number``                                              in   91.1   617.3  400     455
+``reorder_crossbar``  ``core_rst_n``, ``mode``                                     in   104.5  458.5  335     425
+``reorder_crossbar``  ``xbar_data``                                                out  185.7  441.5  405     415
+``reorder_crossbar``  ``map_error``                                                out  693.7  77.6   730     725
 ====================  ===========================================================  ===  =====  =====  ======  ======
 
 The spent delay and slack shown are those of the revision whose budget is the
-larger. ``read_enable``, ``lane_ready``, the status flags and ``map_error``
-take the ECO revision's, whose group logic in the top they hold; the other
-groups' budgets differ by at most 9.3 ps between the revisions. The budgets move no flat
-figure: flat timing and the crosstalk bound read only the top's constraints.
-In ``func`` the scan ports of every level get half the core period, 444 ps,
-and a partition's scan outputs 150 ps more for the top's wires.
+larger: the base's for ``lane_number`` and ``xbar_data``, the ECO revision's
+for the rest. The budgets move no flat figure, since flat timing and the
+crosstalk bound read only the top's constraints. The final layouts must spend
+less than every budget, in the base and in the ECO revision (``make
+check-budgets`` and ``make check-budgets-eco``, in each build's own checks).
+
+Every other input of a partition is held with 40 ps of external delay from
+its mean clock arrival, since a register of the top or of another partition
+drives it. The scan inputs are held from the mean clock arrival itself, because the
+top feeds them straight from its ``scan_in`` ports through one port buffer.
+Held with 40 ps, seven of them missed hold by up to 6.6 ps in the crosstalk
+bound of release 1.4's first layouts. In ``func`` the scan ports of every level get half the core period,
+444 ps, and a partition's scan outputs 150 ps more for the top's wires.
 
 
 Spare cells

@@ -124,6 +124,8 @@ names from that run's ECO, whose layout the next run made again bit for bit,
 and commit 2423ef6 holds them. The first run was stopped during the own
 checks, after A1's sign-off.
 
+Release 1.2
+-----------
 
 Release 1.2 stands at commit 08f7dec. A whole run from a fresh clone beside
 the locked limits, with an empty build folder, on another machine than the run
