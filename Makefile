@@ -335,9 +335,10 @@ test-handoff-check:
 
 # ---------------------------------------------------------------- pictures
 
-# Each level's routed layout without its power grid and fill, and the
-# crossbar's congestion after global routing, for the documents
-PICTURES := $(foreach level,$(LEVELS),doc/images/$(level).png) doc/images/crossbar_congestion.png doc/images/rx_pma_spares.png
+# Each level's routed layout without its power grid and fill, the top's clock
+# tree, and the crossbar's congestion after global routing, for the documents
+PICTURES := $(foreach level,$(LEVELS),doc/images/$(level).png) doc/images/crossbar_congestion.png doc/images/rx_pma_spares.png \
+  doc/images/rx_pma_clock_tree.png
 CROSSBAR_DIE = $$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000}' $(BUILD)/reorder_crossbar/final/reorder_crossbar.def)
 
 .PHONY: pictures
@@ -349,6 +350,18 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)
 	  --die $(CROSSBAR_DIE) -o doc/images/crossbar_congestion.png
 	python3 scripts/spares_map.py $(BUILD)/rx_pma/final/rx_pma.def $(addprefix --lef ,$(ABSTRACTS)) \
 	  -o doc/images/rx_pma_spares.png
+	$(MAKE) --no-print-directory clock-tree-picture
+
+# The top's clock tree of clk over its partitions, from the routed top and the
+# partitions' views in CLOCK_PICTURE_BUILD (an earlier release's build folder
+# to draw instead)
+CLOCK_PICTURE_BUILD ?= $(BUILD)
+CLOCK_PICTURE ?= doc/images/rx_pma_clock_tree.png
+
+.PHONY: clock-tree-picture
+clock-tree-picture:
+	@echo "== clock tree picture of rx_pma from $(CLOCK_PICTURE_BUILD)"
+	python3 scripts/clock_tree_picture.py --build $(CLOCK_PICTURE_BUILD) --platform $(PLATFORM_DIR) -o $(CLOCK_PICTURE)
 
 # ---------------------------------------------------------------- sign-off
 

@@ -116,7 +116,10 @@ faster grade asked for more.
 | power, workload | recorded; about 6% over release 1.2 with the frequency | 191.8 mW, of which the top's own 9.6 mW (release 1.2: 182.5 mW) | sign-off `power` |
 
 Timing and power that rest on the SRAM's typical-only view are estimates.
-`doc/images/rx_pma_spares.png` maps the top's spare cells.
+`doc/images/rx_pma_spares.png` maps the top's spare cells, and
+`doc/images/rx_pma_clock_tree.png` draws the top's routed clock tree of `clk`
+with its root buffer and the designed delay chains at the crossbar's and the
+slices' clock pins.
 
 ## Open items
 
@@ -207,7 +210,8 @@ names a particular tool.
 | `make port-budgets`, `make port-budgets-eco` | the partitions' port budgets as flat timing spends them, from which the specification derives the budgets |
 | `make check-loop-room` | the base's read loop with coupling counted twice keeps 66 ps for the ECO; the ECO stage waits for it |
 | `make bench-revision-mutants` | mutants in the REVISION logic of B0 and A1 under the bench |
-| `make pictures` | the layout pictures, the top's spare map and the crossbar's congestion map in `doc/images` |
+| `make pictures` | the layout pictures, the top's spare map and clock tree, and the crossbar's congestion map in `doc/images` |
+| `make clock-tree-picture` | the top's clock tree alone, from the build folder `CLOCK_PICTURE_BUILD` into `CLOCK_PICTURE` |
 | `make model` | the Murphi models of the deskew start and the read loop, both revisions (outside CI) |
 
 `build/` is a scratch folder. Each stage reruns when the content of its
