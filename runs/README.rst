@@ -339,10 +339,10 @@ the stage did not produce the figure.
      - -
      - -
      - -
-   * - :doc:`power_trace`, releases 1.0 and 1.1
-     - rx_pma
-     - b35eca2 and 208a294
-     - power at the workload, traced by cell
+   * - :doc:`power_trace`, releases 1.0 and 1.1, and release 1.3 by level
+     - rx_pma, every level in 1.3
+     - b35eca2 and 208a294, 2423ef6
+     - power at the workload, traced by cell and by clock class
      - -
      - -
      - -

@@ -160,3 +160,97 @@ What was not traced
 - Release 1.2 was not traced, since no build of it with a power check
   existed. Its spare flip-flops will appear as a class of their own in the
   register table, and their clock load in the leaf buffers.
+
+Clock power by level
+--------------------
+
+``make power-trace-levels`` runs the same trace on the power check of every
+level, the slice, the crossbar and the top, and sorts each level's clock
+power into classes:
+
+=====================  ======================================================
+class                  cells and power
+=====================  ======================================================
+leaf buffers           tree cells that drive register clock pins
+trunk                  the root and the tree cells above the leaves
+feeds and chains       at the top, tree cells that reach only partition clock
+                       pins, and the designed chains at the crossbar's pin
+                       (``crossbar_clock_delay_*``) and at the slices' pins
+                       (``u_pair_N_clock_delay_*``); in the slice, the SRAM
+                       branches (``sram_clock_buffer_*``); in release 1.3, the
+                       pad buffer in front of each partition's root
+                       (``clock_pad_buffer_*``)
+clock gates            the integrated clock gates
+wire                   switching power of the clock nets' wire capacitance
+register clock pins    the registers' internal power at their clock pin
+=====================  ======================================================
+
+A clock cell's switching power is split between the pins on its net and the
+net's wire in proportion to their capacitance. The timer computes it from
+their sum, so the split is exact, and the other classes keep the switching
+into pins. The first five classes must add up to the sign-off's clock group
+and the registers to its sequential group, within 1 uW at every level, or
+the target fails. The totals count each level as often as the top places
+it, the slice four times, as the sign-off adds the partitions into the top's
+macro power. A level needs the views of the macros that its layout holds
+(the slice's SRAMs, the top's partitions) among the power check's
+``macro*.lib``. The crossbar holds no macro and needs none.
+
+::
+
+   make power-trace-levels POWER_BUILD=<build> POWER_LABEL="<name>" \
+     POWER_BEFORE=<earlier build> POWER_BEFORE_LABEL="<earlier name>"
+
+Each level and build is a job of its own on one thread, ``THREADS`` at a
+time. The crossbar takes five to six minutes, two passes of the timer's
+power computation, the slice about a minute and the top 15 s. The tables
+and the comparison go to ``build/checks/power_trace/levels/summary.txt``.
+
+Release 1.3's sign-off run, traced as both builds, agreed with the sign-off
+at every level::
+
+   power trace: after lane_pair clock group 1868.8 uW by class, sign-off 1868.8 uW, agree
+   power trace: after lane_pair sequential group 3557.4 uW by class, sign-off 3557.4 uW, agree
+   power trace: after reorder_crossbar clock group 1892.7 uW by class, sign-off 1892.7 uW, agree
+   power trace: after reorder_crossbar sequential group 5445.9 uW by class, sign-off 5445.9 uW, agree
+   power trace: after rx_pma clock group 2046.2 uW by class, sign-off 2046.2 uW, agree
+   power trace: after rx_pma sequential group 4660.5 uW by class, sign-off 4660.6 uW, agree
+
+Its clock power by level, in uW at the workload, with the cells of each
+class in parentheses:
+
+====================  ===============  ================  ===============  ==========
+class                 lane_pair        reorder_crossbar  rx_pma           all levels
+====================  ===============  ================  ===============  ==========
+leaf buffers          1,024.7 (195)    1,364.3 (115)     1,268.6 (112)    6,731.8
+trunk                 357.2 (36)       251.1 (12)        430.4 (47)       2,110.2
+feeds and chains      220.0 (29)       2.4 (1)           55.8 (9)         938.2
+clock gates           31.6 (26)        0.0               0.1 (2)          126.3
+wire                  235.4            274.9             291.3            1,507.8
+**clock group**       1,868.8          1,892.7           2,046.2          11,414.3
+register clock pins   1,576.1 (2,730)  2,474.0 (2,160)   2,441.2 (2,194)  11,219.8
+**clock power**       3,445.0          4,366.7           4,487.5          22,634.1
+====================  ===============  ================  ===============  ==========
+
+The feeds and chains split as follows. In the slice, the four SRAM branches
+take 215.1 uW (28 buffers) and the pad 4.9 uW. The crossbar's pad takes
+2.4 uW. At the top, the buffers that reach only the slices' pins take
+38.5 uW (5), the one that reaches only the crossbar's chain 7.1 uW, the
+crossbar's chain 7.0 uW (1) and the chains at ``u_pair_2`` and ``u_pair_3``
+3.3 uW (2). The top's ``reg_clk`` tree takes 13.8 uW of the leaf and trunk
+classes, and its 66 registers 5.0 uW at their clock pins.
+
+What the levels do not trace
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAMs' internal power at their clock pins is in the macro group, not
+  among the register clock pins.
+- The switching power of the net from the clock port to the first cell has
+  no driving cell in the timer and is in no group.
+- A buffer's internal power depends on its load and slew, and stays with
+  its class. Only switching power is split off as wire.
+- The totals take each slice's power from the slice's own sign-off run under
+  its own activity, not from the four slices in the top.
+- The chains and pads are found by name. Under another name, a chain that
+  reaches only partition pins still counts as a feed, but a pad would count
+  as trunk.

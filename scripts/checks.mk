@@ -246,7 +246,7 @@ power_trace_run = @echo "== clock and register power of rx_pma in $(1)"; \
 	mkdir -p $(2); \
 	SIGNOFF=$(1)/signoff/rx_pma OUT=$(2) PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" THREADS=$(THREADS) \
 	CLOCK_PORTS="clk reg_clk" $(TIMER) scripts/power_trace.tcl 2>&1 | tee $(2)/run.log | grep "^power trace:"; \
-	grep -q "^power trace: wrote" $(2)/run.log
+	grep -q "^power trace: .*, wrote" $(2)/run.log
 
 .PHONY: power-trace
 power-trace:
@@ -256,6 +256,41 @@ power-trace:
 	  --label "$(POWER_LABEL)" $(if $(POWER_BEFORE),--before $(POWER_TRACE)/before/power_trace.tsv $(POWER_BEFORE)/signoff/rx_pma/report.json --before-label "$(POWER_BEFORE_LABEL)") \
 	  > $(POWER_TRACE)/summary.txt || { cat $(POWER_TRACE)/summary.txt; exit 1; }
 	@cat $(POWER_TRACE)/summary.txt
+
+# The clock power of every level by class: leaf buffers, trunk, feeds and
+# chains, clock gates, the clock nets' wire and the registers' clock pins,
+# each level on the sign-off's power check of POWER_BUILD, and of
+# POWER_BEFORE where it is given, with the totals of the whole block.
+POWER_LEVELS := $(POWER_TRACE)/levels
+POWER_CLOCK_PORTS_lane_pair := clk
+POWER_CLOCK_PORTS_reorder_crossbar := clk
+POWER_CLOCK_PORTS_rx_pma := clk reg_clk
+
+# The timer computes power on one thread, and the crossbar takes over two
+# minutes a pass, so each level and build runs as a job of its own on one
+# thread, THREADS of them at a time.
+power_level_tsv = $(foreach level,$(CHECK_LEVELS),$(POWER_LEVELS)/$(1)/$(level)/power_trace.tsv)
+power_level_run = $(patsubst %/,%,$(dir $*))
+power_level_build = $(if $(filter before,$(power_level_run)),$(POWER_BEFORE),$(POWER_BUILD))
+
+$(POWER_LEVELS)/%/power_trace.tsv: FORCE
+	@echo "== clock and register power of $(notdir $*) in $(power_level_build), $(power_level_run)"
+	@mkdir -p $(@D)
+	@rm -f $@
+	@SIGNOFF=$(power_level_build)/signoff/$(notdir $*) OUT=$(@D) PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" \
+	  THREADS=1 CLOCK_PORTS="$(POWER_CLOCK_PORTS_$(notdir $*))" $(TIMER) scripts/power_trace.tcl 2>&1 \
+	  | tee $(@D)/run.log | grep "^power trace:" | sed -u "s/^power trace:/power trace: $(power_level_run)/"; \
+	grep -q "^power trace: .*, wrote" $(@D)/run.log
+
+.PHONY: power-trace-levels
+power-trace-levels:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j$(THREADS) \
+	  $(call power_level_tsv,after) $(if $(POWER_BEFORE),$(call power_level_tsv,before))
+	python3 scripts/power_levels.py --levels "$(CHECK_LEVELS)" \
+	  --after "$(POWER_LABEL)" $(POWER_LEVELS)/after $(POWER_BUILD)/signoff \
+	  $(if $(POWER_BEFORE),--before "$(POWER_BEFORE_LABEL)" $(POWER_LEVELS)/before $(POWER_BEFORE)/signoff) \
+	  > $(POWER_LEVELS)/summary.txt || { cat $(POWER_LEVELS)/summary.txt; exit 1; }
+	@cat $(POWER_LEVELS)/summary.txt
 
 # Hold of the top's SerDes input paths at FF, each split into its data delay
 # and its capture register's clock offset against the mean clock arrival, in
@@ -339,7 +374,9 @@ test-spare-power:
 	@echo "spare power: failed the bad input, as it must: $$(grep FAIL $(BUILD)/spare_power_bad.log)"
 
 # The trace must fail where its inputs are missing and where its groups do not
-# add up to the sign-off's figures.
+# add up to the sign-off's figures: at the top, and by level where a slice's
+# classes fall short of its clock group, the crossbar's table is missing, and
+# a layout holds an SRAM without its view.
 POWER_BAD := tests/cases/power_trace_bad
 
 .PHONY: test-power-trace
@@ -360,7 +397,27 @@ test-power-trace:
 	else \
 	  echo "power_trace_groups: failed the bad input, as it must: $$(grep -m1 FAIL $(POWER_TRACE)/bad/groups.log)"; \
 	fi; \
-	echo "$$((2 - failed)) passed, $$failed failed"; \
+	if python3 scripts/power_levels.py --levels "$(CHECK_LEVELS)" --after bad $(POWER_BAD)/levels $(POWER_BAD)/levels \
+	  > $(POWER_TRACE)/bad/levels.log 2>&1 \
+	  || ! grep -q "FAIL after lane_pair: clock group: the classes add up to" $(POWER_TRACE)/bad/levels.log \
+	  || ! grep -q "FAIL after reorder_crossbar: no table" $(POWER_TRACE)/bad/levels.log \
+	  || ! grep -q "after rx_pma clock group .* agree" $(POWER_TRACE)/bad/levels.log; then \
+	  echo "power_trace_levels: missed its bad input"; cat $(POWER_TRACE)/bad/levels.log; failed=$$((failed + 1)); \
+	else \
+	  echo "power_trace_levels: failed the bad input, as it must:"; grep FAIL $(POWER_TRACE)/bad/levels.log; \
+	fi; \
+	rm -rf $(POWER_TRACE)/bad/sram_without_view; \
+	if ! OUT=$(POWER_TRACE)/bad/sram_without_view PLATFORM_DIR=$(CHECK_PLATFORM) \
+	  $(TIMER) $(POWER_BAD)/sram_layout.tcl > $(POWER_TRACE)/bad/sram_layout.log 2>&1; then \
+	  echo "power_trace_views: could not write its bad input"; tail -5 $(POWER_TRACE)/bad/sram_layout.log; failed=$$((failed + 1)); \
+	elif SIGNOFF=$(POWER_TRACE)/bad/sram_without_view OUT=$(POWER_TRACE)/bad/views PLATFORM_DIR=$(CHECK_PLATFORM) VT="$(VT)" \
+	  THREADS=1 CLOCK_PORTS=clk $(TIMER) scripts/power_trace.tcl > $(POWER_TRACE)/bad/views.log 2>&1 \
+	  || ! grep -q "FAIL missing input: a view of fakeregfile_128x64" $(POWER_TRACE)/bad/views.log; then \
+	  echo "power_trace_views: missed its bad input"; failed=$$((failed + 1)); \
+	else \
+	  echo "power_trace_views: failed the bad input, as it must: $$(grep -m1 FAIL $(POWER_TRACE)/bad/views.log)"; \
+	fi; \
+	echo "$$((4 - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------- failing cases

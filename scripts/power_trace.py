@@ -10,7 +10,7 @@ import sys
 
 COLUMNS = ["kind", "name", "cell", "clock", "internal_uw", "switching_uw", "leakage_uw", "clock_pin_uw",
            "input_slew_ps", "data_slew_ps", "driver", "pin_cap_ff", "wire_cap_ff", "loads", "activity", "buffers",
-           "buffer_power_uw", "sinks", "partition_cap_ff", "output_slew_ps"]
+           "buffer_power_uw", "sinks", "macro_cap_ff", "output_slew_ps"]
 NUMBERS = COLUMNS[4:10] + COLUMNS[11:]
 GROUPS = {"clock": "clock_power_mw", "sequential": "sequential_power_mw"}
 # agreement with the sign-off's group figures, in microwatts
@@ -19,9 +19,12 @@ CLOCK_SLEW_BINS = [12.0, 14.0, 16.0, 18.0]
 DATA_SLEW_BINS = [10.0, 15.0, 20.0, 30.0]
 
 
+class TraceFailure(Exception):
+    pass
+
+
 def fail(text):
-    print(f"power trace: FAIL {text}")
-    sys.exit(1)
+    raise TraceFailure(text)
 
 
 def read_table(path):
@@ -38,7 +41,7 @@ def read_table(path):
             try:
                 if row[0] == "total":
                     totals[row[1]] = float(row[4])
-                elif row[0] in ("buffer", "gate", "register") and len(row) == len(COLUMNS):
+                elif row[0] in ("buffer", "gate", "macro", "register") and len(row) == len(COLUMNS):
                     cell = dict(zip(COLUMNS, row))
                     for column in NUMBERS:
                         cell[column] = float(cell[column])
@@ -91,7 +94,7 @@ def clock_classes(cells):
             continue
         elif not reaches_registers(name):
             classes[name] = "partition clock feed"
-        elif cell["sinks"] > 0 or cell["partition_cap_ff"] > 0:
+        elif cell["sinks"] > 0 or cell["macro_cap_ff"] > 0:
             classes[name] = "leaf buffers"
         else:
             classes[name] = "root and trunk buffers"
@@ -134,14 +137,16 @@ def summarize(cells):
         row["wire cap"] += cell["wire_cap_ff"]
         row["input slew"] += cell["input_slew_ps"]
         row["data slew"] += cell["data_slew_ps"]
-        row["partition cap"] += cell["partition_cap_ff"]
-        if cell["partition_cap_ff"] > 0:
-            share = cell["partition_cap_ff"] / (cell["pin_cap_ff"] + cell["wire_cap_ff"])
+        row["partition cap"] += cell["macro_cap_ff"]
+        if cell["macro_cap_ff"] > 0:
+            share = cell["macro_cap_ff"] / (cell["pin_cap_ff"] + cell["wire_cap_ff"])
             row["partition switching"] += cell["switching_uw"] * share
         row["cell " + cell["cell"]] += 1
 
     classes = clock_classes(cells)
     for name, cell in cells.items():
+        if cell["kind"] == "macro":
+            continue
         if cell["kind"] == "register":
             add("registers", module(name), cell)
             add("registers by clock pin slew", bin_label(cell["input_slew_ps"], CLOCK_SLEW_BINS), cell)
@@ -233,15 +238,7 @@ def print_register_change(before, after):
               f"{row['pin before']:8.0f} {row['pin after']:8.0f} {row['buffer power']:14.1f}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("table", help="power_trace.tsv of the build")
-    parser.add_argument("report", help="the build's sign-off report.json of the top")
-    parser.add_argument("--before", nargs=2, metavar=("TABLE", "REPORT"), help="an earlier build's table and report")
-    parser.add_argument("--label", default="after")
-    parser.add_argument("--before-label", default="before")
-    args = parser.parse_args()
-
+def trace(args):
     print(f"power trace: reading {args.table}")
     totals, cells = read_table(args.table)
     check_totals(args.label, totals, cells, args.report)
@@ -256,6 +253,20 @@ def main():
     if args.before:
         print_change(before_rows, rows)
         print_register_change(before_cells, cells)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("table", help="power_trace.tsv of the build")
+    parser.add_argument("report", help="the build's sign-off report.json of the top")
+    parser.add_argument("--before", nargs=2, metavar=("TABLE", "REPORT"), help="an earlier build's table and report")
+    parser.add_argument("--label", default="after")
+    parser.add_argument("--before-label", default="before")
+    try:
+        trace(parser.parse_args())
+    except TraceFailure as failure:
+        print(f"power trace: FAIL {failure}")
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,17 +1,20 @@
-# Clock and register power of the top, cell by cell
+# Clock and register power of a level, cell by cell
 
 set signoff $::env(SIGNOFF)
 set out $::env(OUT)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
 file mkdir $out
+set level [file tail $signoff]
+set start [clock seconds]
 
 proc note {text} {
-  puts "power trace: $text"
+  puts "power trace: $::level, $text"
   flush stdout
 }
 
-# Every input must be there, or the trace fails.
+# Every input must be there, or the trace fails. The views of macros and
+# partitions are checked once the layout shows which the level holds.
 set inputs [list $signoff/layout/final.odb $signoff/parasitics/TT.spef $signoff/power/ports.sdc \
   $signoff/activity/activity.tcl $signoff/report.json]
 set missing {}
@@ -20,10 +23,6 @@ foreach path $inputs {
     lappend missing $path
   }
 }
-set partition_libs [lsort [glob -nocomplain $signoff/power/macro*.lib]]
-if {![llength $partition_libs]} {
-  lappend missing "$signoff/power/macro*.lib"
-}
 if {[llength $missing]} {
   foreach path $missing {
     note "FAIL missing input: $path"
@@ -31,8 +30,8 @@ if {[llength $missing]} {
   exit 1
 }
 
-# Read the typical corner as the power check does, with the partitions' and
-# the SRAM's views that it wrote beside its own run.
+# Read the typical corner as the power check does, with the views of the
+# SRAM and of the partitions that it wrote beside its own run.
 note "reading the typical libraries and the layout that $signoff holds"
 suppress_message STA 1212
 foreach vt $::env(VT) {
@@ -40,10 +39,29 @@ foreach vt $::env(VT) {
     read_liberty $file
   }
 }
-foreach file $partition_libs {
+foreach file [lsort [glob -nocomplain $signoff/power/macro*.lib]] {
   read_liberty $file
 }
 read_db $signoff/layout/final.odb
+
+# Find the macros, each of which needs its view
+set macros {}
+set unviewed {}
+foreach inst [sta::network_leaf_instances] {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if {[$master isBlock]} {
+    dict set macros [get_full_name $inst] $inst
+    if {[$inst liberty_cell] eq "NULL"} {
+      dict set unviewed [$master getName] 1
+    }
+  }
+}
+foreach master [dict keys $unviewed] {
+  note "FAIL missing input: a view of $master in $signoff/power/macro*.lib"
+}
+if {[dict size $unviewed]} {
+  exit 1
+}
 
 # Take the divider that the parasitics name, since instance names hold slashes.
 note "reading the extracted parasitics"
@@ -68,37 +86,36 @@ namespace eval ::so {}
 source $signoff/activity/activity.tcl
 set scene [sta::cmd_scene]
 
-# Find the partitions and the registers
+# Find the registers
 set block [ord::get_db_block]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set partitions [$inst getName] 1
-  }
-}
 set registers {}
 foreach inst [all_registers -cells] {
   set name [get_full_name $inst]
-  if {![dict exists $partitions $name]} {
+  if {![dict exists $macros $name]} {
     dict set registers $name $inst
   }
 }
 
 # Walk each clock from its port through buffers and gates to the clock pins
-# of registers and partitions. Every cell on the way is in the clock group.
+# of registers and macros. Every cell on the way is in the clock group.
 set clock_cells {}
 set register_clock_pins {}
-set partition_clock_pins {}
+set macro_clock_pins {}
 foreach port $::env(CLOCK_PORTS) {
-  set nets [get_nets [[[$block findBTerm $port] getNet] getName]]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    note "FAIL no clock port $port"
+    exit 1
+  }
+  set nets [get_nets [[$bterm getNet] getName]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set inst [$pin instance]
       set name [get_full_name $inst]
-      if {[dict exists $partitions $name]} {
-        dict set partition_clock_pins [get_full_name $pin] $port
+      if {[dict exists $macros $name]} {
+        dict lappend macro_clock_pins $name $pin $port
       } elseif {[dict exists $registers $name]} {
         dict set register_clock_pins [get_full_name $pin] $port
       } elseif {![dict exists $clock_cells $name]} {
@@ -113,7 +130,7 @@ foreach port $::env(CLOCK_PORTS) {
   }
 }
 note "[dict size $clock_cells] clock cells, [dict size $registers] registers,\
-  [dict size $partition_clock_pins] partition clock pins"
+  [dict size $macro_clock_pins] of [dict size $macros] macros on the clock"
 
 proc slew {pin} {
   format %.2f [expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -132,9 +149,9 @@ proc microwatts {values} {
 }
 
 # Describe the net that an output drives: pin and wire load, loads, buffers
-# among them with their own power, and partition clock pins on it.
+# among them with their own power, and macro pins on it.
 proc output_net {inst} {
-  global scene partitions
+  global scene macros
   set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
   set net [$output net]
   if {$net eq "NULL"} {
@@ -143,15 +160,15 @@ proc output_net {inst} {
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set buffers 0
   set buffer_power 0.0
-  set partition_cap 0.0
+  set macro_cap 0.0
   set sinks 0
   foreach load $loads {
     if {[dict exists $::register_clock_pins [get_full_name $load]]} {
       incr sinks
     }
     set cell [[$load instance] liberty_cell]
-    if {[dict exists $partitions [get_full_name [$load instance]]]} {
-      set partition_cap [expr {$partition_cap + 1000.0 * [get_property [$load liberty_port] capacitance]}]
+    if {[dict exists $macros [get_full_name [$load instance]]]} {
+      set macro_cap [expr {$macro_cap + 1000.0 * [get_property [$load liberty_port] capacitance]}]
     } elseif {$cell ne "NULL" && [get_property $cell is_buffer]} {
       incr buffers
       set buffer_power [expr {$buffer_power + [lindex [sta::instance_power [$load instance] $scene] 3]}]
@@ -160,10 +177,11 @@ proc output_net {inst} {
   list [format %.3f [expr {1e15 * [$net pin_capacitance $scene max]}]] \
     [format %.3f [expr {1e15 * [$net wire_capacitance $scene max]}]] \
     [llength $loads] [lindex [get_property $output activity] 0] \
-    $buffers [format %.4f [expr {$buffer_power * 1e6}]] $sinks [format %.3f $partition_cap] [slew $output]
+    $buffers [format %.4f [expr {$buffer_power * 1e6}]] $sinks [format %.3f $macro_cap] [slew $output]
 }
 
-# Power of every cell, and the totals of the groups that the power check gives
+# Power of every cell, and the totals of the groups that the power check
+# gives. The macros are a group of their own there.
 note "computing power of every cell"
 set totals [dict create clock 0.0 sequential 0.0]
 foreach inst [sta::network_leaf_instances] {
@@ -171,14 +189,14 @@ foreach inst [sta::network_leaf_instances] {
   set power [lindex [sta::instance_power $inst $scene] 3]
   if {[dict exists $clock_cells $name]} {
     dict set totals clock [expr {[dict get $totals clock] + $power}]
-  } elseif {[dict exists $registers $name] || [dict exists $partitions $name]} {
+  } elseif {[dict exists $registers $name]} {
     dict set totals sequential [expr {[dict get $totals sequential] + $power}]
   }
 }
 
 set table [open $out/power_trace.tsv w]
 puts $table [join {kind name cell clock internal_uw switching_uw leakage_uw clock_pin_uw input_slew_ps data_slew_ps \
-  driver pin_cap_ff wire_cap_ff loads activity buffers buffer_power_uw sinks partition_cap_ff output_slew_ps} \t]
+  driver pin_cap_ff wire_cap_ff loads activity buffers buffer_power_uw sinks macro_cap_ff output_slew_ps} \t]
 puts $table "total\tclock\t-\t-\t[microwatts [dict get $totals clock]]"
 puts $table "total\tsequential\t-\t-\t[microwatts [dict get $totals sequential]]"
 
@@ -190,6 +208,22 @@ dict for {name entry} $clock_cells {
   lassign [sta::instance_power $inst $scene] internal switching leakage
   puts $table [join [list $kind $name [get_property $inst ref_name] $port {*}[microwatts [list $internal $switching $leakage]] 0 \
     [slew $clock_input] 0 [driver $clock_input] {*}[output_net $inst]] \t]
+}
+
+# macros, with the drivers of every clock pin and the slew at the first
+dict for {name inst} $macros {
+  if {![dict exists $macro_clock_pins $name]} {
+    note "FAIL macro $name has no clock pin on the tree"
+    exit 1
+  }
+  set drivers {}
+  foreach {clock_pin port} [dict get $macro_clock_pins $name] {
+    lappend drivers [driver $clock_pin]
+  }
+  lassign [dict get $macro_clock_pins $name] clock_pin port
+  lassign [sta::instance_power $inst $scene] internal switching leakage
+  puts $table [join [list macro $name [get_property $inst ref_name] $port {*}[microwatts [list $internal $switching $leakage]] 0 \
+    [slew $clock_pin] 0 [join [lsort -unique $drivers] ,] 0 0 0 0 0 0 0 0 0] \t]
 }
 
 # registers, first with the workload's activity
@@ -230,4 +264,4 @@ dict for {name inst} $registers {
   puts $table [join [list register $name {*}[lrange $row 0 4] $clock_pin_power {*}[lrange $row 5 end]] \t]
 }
 close $table
-note "wrote $out/power_trace.tsv"
+note "wrote $out/power_trace.tsv in [expr {[clock seconds] - $start}] s"

@@ -200,6 +200,7 @@ names a particular tool.
 | `make metal` | metal step A1: spare gates of the base's routed top connected by metal alone |
 | `make signoff` | every level, the ECO and A1 again from nothing, `signoff run` on each, and the project's own checks of each build |
 | `make own-checks`, `make eco-checks`, `make metal-checks` | scan shift, four-state simulation, flat timing, crosstalk bound, cell mix, pin order, IR sum and the timing views' corner order of each build |
+| `make power-trace`, `make power-trace-levels` | the top's clock and register power cell by cell, and every level's clock power by class with the block's totals, each on a build's sign-off power check (`POWER_BUILD`) and against an earlier build (`POWER_BEFORE`) |
 | `make spare-power`, `make serdes-hold` | the spare cells' power by level from the sign-off runs, and the top's SerDes hold paths split into data delay and capture clock offset |
 | `make bench-rx_pma_a1`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its twelve planted faults at both speed grades |
 | `make bench-release-sweep` | the core reset's release moved over a whole word cadence at both grades, on the design and on a core released one edge early or late (about ten minutes, outside CI) |
