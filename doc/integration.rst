@@ -131,35 +131,39 @@ in ps:
 =========  ========  ==============  ==============  ==============
 revision   clock     SS              TT              FF
 =========  ========  ==============  ==============  ==============
-base       clk       281 to 367      210 to 287      169 to 242
-base       reg_clk   89 to 100       66 to 72        52 to 59
-ECO        clk       282 to 371      210 to 290      169 to 245
-ECO        reg_clk   89 to 100       66 to 72        52 to 59
+base       clk       238 to 305      178 to 224      144 to 188
+base       reg_clk   63 to 80        47 to 57        38 to 44
+ECO        clk       238 to 306      178 to 224      144 to 189
+ECO        reg_clk   63 to 80        48 to 57        39 to 44
 =========  ========  ==============  ==============  ==============
 
-Each cell gives the least and the most insertion. The most insertion of
-``clk`` is at the crossbar's registers, which are clocked about 20 ps later
-than the top's at SS so that the crossbar's outputs hold into ``edge_out``
-(*Runs*, the top's own cells). The sign-off measured these mean arrivals at
-the port registers, in ps:
+Each cell gives the least and the most insertion (release 1.3: ``clk`` 281
+to 367 ps at SS and 169 to 242 ps at FF). The most insertion of ``clk`` is at
+the crossbar's registers, which are clocked about 20 ps after the slices' at
+SS so that the crossbar's outputs hold into ``edge_out``, and the least at
+the slices' SRAMs, whose clocks lead the slices' registers by about 30 ps.
+The sign-off measured these mean arrivals at the port registers, in ps:
 
 =========  ========  ======  ======  ======
 revision   clock     SS      TT      FF
 =========  ========  ======  ======  ======
-base       clk       380.9   292.6   243.1
-base       reg_clk   104.9   77.1    61.9
-ECO        clk       383.4   294.7   245.0
-ECO        reg_clk   105.1   77.2    62.0
+base       clk       281.6   214.9   178.1
+base       reg_clk   79.1    57.5    45.8
+ECO        clk       283.5   216.4   179.4
+ECO        reg_clk   79.6    57.9    46.2
 =========  ========  ======  ======  ======
 
-That mean is the reference of every port budget below. The ECO's new
-flip-flops hang on existing leaves of the tree, and no clock buffer is added
-or moved. They move the mean arrival of ``clk`` at the port registers by
-2.5 ps at SS, and the clock skew among the top's registers from 25.4 ps to
-26.8 ps. Across the hierarchy, timed flat, the skew is 82.4 ps in the base
-and 86.5 ps in the ECO revision. The top's tree reaches its registers about
-65 ps later than release 1.2's did. The chip's tree must
-balance each clock port against the registers that it faces across the edge.
+That mean is the reference of every port budget below. Release 1.4 builds
+the top's tree for its partitions, none of which is padded: the root stands
+beside the ``clk`` port, the slices' clock pins are reached together at about
+110 ps at SS, and the crossbar's pin through a chain of seven buffers from
+the root. The top's registers come about 100 ps earlier than in release 1.3,
+at 281.6 ps at SS. The ECO's new flip-flops hang on existing leaves of the
+tree near the clock of the registers that they serve, and no clock buffer is
+added or moved. Across the hierarchy, timed flat, the skew is 57.7 ps in the
+base and 57.9 ps in the ECO revision, and between the read loop's endpoints
+in different slices 24.8 and 24.9 ps. The chip's tree must balance each clock
+port against the registers that it faces across the edge.
 
 Resets
 ------
@@ -215,13 +219,18 @@ the same 444 ps. The other budgets are the same for both grades.
 
 The read-back of the hand-off found every port of all three builds within
 these budgets at every corner, without the allowance of half the insertion
-spread. In release 1.3's release run the least margin is the hold of
-``serdes_valid[6]`` at FF, +2.2 ps in every build, with the views written at
-0.888 ns (*Runs*, release run). The read-back leaves out the input drivers
-that the constraints assume and counts the port's arrival from the midpoint
-of the view's insertion delay. With the drivers, every SerDes input holds by
-at least +11.1 ps in the top's own timing, as in release 1.2 (*Runs*, the
-top's clock tree in releases 1.2 and 1.3).
+spread. In release 1.4's release run the least margin is the hold of
+``reg_wdata[3]`` at FF, +15.3 ps in the base and the ECO revision and
++15.5 ps in A1 (at ``reg_wdata[9]``), and the least on a SerDes input is
++17.8 ps at ``serdes_data[951]`` in every build (release 1.3: +2.2 ps at
+``serdes_valid[6]``). The read-back leaves out the input drivers that the
+constraints assume and counts the port's arrival from the midpoint of the
+view's insertion delay. Its margin on a SerDes input is therefore that
+input's hold without a driver, which the layout holds at 7 ps or more, plus
+the midpoint's distance from the register nearest the mean clock arrival,
+10.0 ps at FF. With the drivers, every SerDes input holds by at least
++11.1 ps in the top's own timing, as in releases 1.2 and 1.3 (*Runs*, the
+top's clock tree).
 
 Scan
 ----
@@ -267,8 +276,8 @@ signals.
 =========  ===========  ==========  ==========  ========================
 revision   top          slice       crossbar    slice and top
 =========  ===========  ==========  ==========  ========================
-base       1.96%        0.31%       0.17%       2.27%
-ECO        1.96%        0.31%       0.17%       2.27%
+base       1.95%        0.31%       0.20%       2.26%
+ECO        1.95%        0.31%       0.20%       2.26%
 =========  ===========  ==========  ==========  ========================
 
 The drops are static, at the workload's power, with each SRAM counted at
@@ -278,9 +287,10 @@ last column is the sum that ``make check-ir-sum`` and
 of the base, so only its top has a drop of its own.
 
 At the sign-off's workload (1x800G traffic at 1.125 GHz, TT) the base
-revision draws 191.8 mW and the ECO revision 191.8 mW. Each slice takes
-42.1 mW, of which 32.9 mW in its four SRAMs, the crossbar 13.9 mW and the
-top's own cells 9.6 mW, of which 2.0 mW in its clock tree. Release 1.2 drew
+revision draws 190.8 mW and the ECO revision 190.9 mW (release 1.3:
+191.8 mW in both). Each slice takes 41.9 mW, of which 32.9 mW in its four
+SRAMs, the crossbar 13.7 mW and the top's own cells 9.5 mW, of which
+2.0 mW in its clock tree. Release 1.2 drew
 182.5 mW at 1.0625 GHz; the 5% more follows the frequency. At the slower
 grade the block draws about what release 1.2 drew (*Release notes*).
 
@@ -296,26 +306,27 @@ sticky flag per port group, set when the group runs and a read is withheld.
 The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
-The change is made on the base's routed layout by ``make eco``. It added
-276 cells, 21 of them flip-flops and eight REVISION tie cells, removed the 82
-base cells that the change no longer uses, resized 37 base cells in place,
-moved 10 base cells in its legalization, and rerouted 1,303 nets. No pin,
-macro, partition, spare cell or clock buffer moved.
+The change is made on the base's routed layout by ``make eco``. On release
+1.4's base it added 256 cells, 21 of them flip-flops and eight REVISION tie
+cells, removed the 80 base cells that the change no longer uses, resized 48
+base cells in place and moved 14 in its legalization, and changed the pins
+of 507 nets. No pin, macro, partition, spare cell or clock buffer moved.
 
 =============================  ==============  ==============  ==============
 figure                         base            ECO             A1
 =============================  ==============  ==============  ==============
-setup, SS                      +94.8 ps        +119.1 ps       +94.8 ps
-hold, FF                       +7.5 ps         +8.5 ps         +7.5 ps
-read loop, SS, flat            +194.9 ps       +106.4 ps       +194.5 ps
-crosstalk bound, setup / hold  +5.2 / +6.1     +3.2 / +6.1     +5.2 / +6.1
-power, workload                191.8 mW        191.8 mW        191.8 mW
+setup, SS                      +136.9 ps       +118.8 ps       +136.9 ps
+hold, FF                       +9.9 ps         +8.6 ps         +9.9 ps
+read loop, SS, flat            +194.9 ps       +117.3 ps       +194.9 ps
+crosstalk bound, setup / hold  +20.5 / +6.1    +12.8 / +6.4    +20.5 / +6.1
+power, workload                190.8 mW        190.9 mW        190.8 mW
 =============================  ==============  ==============  ==============
 
 The ECO revision signs off with the same limits as the base. Its group logic
 adds two gate levels between ``lane_ready`` and ``read_enable``, so the read
-loop keeps less of its cycle, and its worst setup path runs from a slice's
-output into a start sequencer (*Runs*, ECO on the routed top).
+loop keeps less of its cycle, and its worst setup path runs from one of its
+new group registers into a slice's ``read_enable`` (*Runs*, ECO on the
+routed top).
 
 Open items
 ----------

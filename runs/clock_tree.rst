@@ -1,5 +1,5 @@
-The top's clock tree in releases 1.2 and 1.3
-============================================
+The top's clock tree
+====================
 
 The core clock enters the top at ``clk`` on the north edge, at (149.5,
 148.8) um. The tree step builds one tree from it to the top's 2,128
@@ -391,3 +391,224 @@ the base's tree, were not walked, and no figure was made at TT. Whether the
 chip's drivers at the SerDes inputs give the 9 to 11 ps that the
 constraints' BUFx4 gives was not checked. A fix, such as a latency aim of
 the slice that leaves out its port driver, is left to a later job.
+
+Release 1.4: the trees built for the hierarchy
+----------------------------------------------
+
+Release 1.4 takes the pad out of both partitions and builds the top's tree by
+design (*Specification*, clock trees of the hierarchy). The partitions keep
+the trees that they need: the slice's root beside its pin, with the SRAM
+branches taken from it, and no buffer in front of it. The top's root stands
+beside the ``clk`` port, the tree builder balances the top's registers
+against the slices' pins at a skew limit of 30 ps, the slices' pins come to
+one arrival, and the crossbar's pin is fed from the root by a chain in the
+north channel whose arrival is derived from the slices' pin arrival and the
+two views' most insertion, with the 20 ps lag on top. Release 1.4 here is
+the development build at commit 7f91c21, whose layouts are those of commit
+3c5e036 (the later commits change no layout, and the final DEFs were compared
+by SHA-256).
+
+Trials
+~~~~~~
+
+Every idea was judged at the tree step or at placement before any route.
+The registers' mean is late at SS on estimated wires right after the tree
+builder, before the root moves to the port, unless the row says otherwise.
+
+========================================  ===============================  ==================  ==============================
+trial                                     where                            registers' mean     result
+========================================  ===============================  ==================  ==============================
+slice without its pad                     slice's tree step                view 148.0 to       kept: the pad's BUFx2 and
+                                                                           188.4 ps at SS      34 ps before the root gone
+release 1.3's views                       1.3's placed top                 407.5               as release 1.3's tree step
+unpadded views, crossbar a sink           1.3's placed top                 306.0               the derivation's 292 ps
+                                                                                               midway, about 306 late
+unpadded views, crossbar off the tree     1.3's placed top                 349.2               slices' pins at 128 to 143 ps
+skew limit 25 ps                          1.4's placed top, first          376.0; 338.8 with   the builder's reserve for
+                                                                           the root moved      routing took the whole
+                                                                                               limit; ten buffers deep
+skew limit 30 ps                          the same                         305.5; 305.9 with   kept: eight buffers deep,
+                                                                           the root moved      277.2 ps midway once routed
+skew limit 35 and 40 ps                   the same                         302.5               the same depth as 30 ps
+skew limit 50 ps                          the same                         337.3               the slices' pins spread
+                                                                                               108 to 125 ps
+clusters of 32 within 24 um               the same                         325.0               84 leaves, slews to 29 ps
+BUFx16f beside BUFx12f                    the same                         338.3               eleven deep
+buffers at most 60 or 100 um apart        the same                         342.7, 367.4        deeper
+clock wires priced on M6 or M7            the same                         as on M5            the builder prices trunks by
+                                                                                               their routing layers
+routed hold margin 11 ps in partitions    the whole flow                   305.3 midway,       dropped: 369 cells in each
+                                                                           routed              slice and 193 in the
+                                                                                               crossbar, over 300 ps
+slice's root at its balance point, SRAM   the whole flow                   slice view 134.9    dropped: read loop +181.9 ps,
+branches from the pin                                                      to 178.0 ps; top    loop room 54.4 ps, coupled
+                                                                           273.4 midway        hold +3.7 ps
+SRAM branches of BUFx2 in place of        the whole flow                   slice view 141.6    dropped: slice's clock group
+BUFx4f                                                                     to 187.5 ps; top    30 uW under release 1.3's,
+                                                                           275.1 midway        but flat setup +25.0 ps, loop
+                                                                                               room 57.7 ps, coupled hold
+                                                                                               -0.9 ps on the new top
+========================================  ===============================  ==================  ==============================
+
+The tree builder's result moves with the placement it starts from. On the
+placement of the second layouts, whose partitions had the re-derived budgets,
+a limit of 30 ps gave 349.9 ps and 40 ps gave 308.6 ps in the same trial,
+while the layouts kept (limit 30 ps) came out at 305.9 ps on their own
+placement. A layout is repeated exactly from the same inputs, so the kept
+layout is what a release run builds, but another synthesis of the top would
+need its tree judged again.
+
+The second trial of the slice kept the root where the tree builder balanced
+its first level and started the SRAM branches at the pin, to take out the
+20 ps that the root pays to drive its first level from the north edge. The
+slice's view came out 11 ps shorter, but the root's place moved the
+``lane_ready`` registers to later leaves: the read loop's launch came 47.8 ps
+after its capture in the other slice, and the loop lost 13 ps in flat timing
+and 42 ps in the crosstalk bound. It was dropped, and the slice keeps its root
+at the pin.
+
+The SRAM branches are delay lines ahead of a strong last cell, and were tried
+with BUFx2 in place of BUFx4f to take the slice's clock group under release
+1.3's: it fell to 1,838.7 uW against 1,868.8 uW. The slice's views moved by a
+few ps, the top's synthesis and placement with them, and the new top's read
+loop came out 47 ps longer across the floorplan, behind a slew repair buffer
+that drives 39 fF at a 215 ps slew. It lost the read loop's room for the ECO
+(57.7 ps against 71 ps), flat setup (+25.0 ps) and the crosstalk bound's hold
+(-0.9 ps on ``scan_in[71]`` into the crossbar), so it was dropped, and the
+slice's clock group stays 2.0 uW over release 1.3's (*Runs*, clock power by
+class).
+
+A routed hold margin of 11 ps in the partitions was tried so that the
+crossbar would keep release 1.3's +10.8 ps of hold. Their own repair read
+many more ends under 11 ps than the sign-off does, and added 562 delay cells,
+and the top's tree, built on the new views, came out 28 ps later. The
+partitions keep 5 ps, and the crossbar's hold of +9.2 ps is the trade.
+
+The routed tree
+~~~~~~~~~~~~~~~
+
+Release 1.4, as the release 1.2 and 1.3 tables above:
+
+=====  ====  ========  ======================================  ======  =====
+level  nets  wire, um  loads                                   SS      FF
+=====  ====  ========  ======================================  ======  =====
+0      1     1.2       root BUFx16f                            5.5     3.0
+1      1     194.6     3 BUFx12f, chain's first BUFx4f         45.7    28.8
+2      4     152.8     5 BUFx12f, chain                        80.1    50.3
+3      6     168.0     1 BUFx12f, chain, 4 slice pins          97.0    58.4
+4      2     2.8       1 BUFx12f, chain                        116.7   70.1
+5      2     181.3     3 BUFx12f, chain                        158.3   98.4
+6      4     250.2     8 BUFx12f, chain                        204.3   128.9
+7      9     465.8     53 BUFx12f, chain                       264.4   167.9
+8      54    1,028.1   58 BUFx12f, 808 registers, crossbar pin 265.5   166.8
+9      58    1,131.6   1,320 registers                         297.5   184.8
+=====  ====  ========  ======================================  ======  =====
+
+The tree has 140 cells and 3,576.5 um of routed wire (release 1.3: 149 and
+3,904.9 um; release 1.2: 181 and 4,469.0 um), and its registers lie behind 8
+or 9 buffers (1.3: 10 or 11). The root stands at (149.5, 148.4) um, beside
+the port at (149.5, 148.8) um, and its input arrives at 5.5 ps at SS. Level
+3's single BUFx12f and its fanout of two at level 4 are the tree builder's
+trunk to the south strip through the channel beside the crossbar. The
+crossbar's chain is seven BUFx4f in the north channel between x = 149.4 and
+150.0 um, at 35.7 to 150.6 ps at their inputs:
+
+   clock: the slices' pins at 114.6 ps, most insertion 189.1 ps, the crossbar's 133.3 ps, lag 20.0 ps: the crossbar's pin aimed at 190.4 ps
+   clock: the crossbar behind 7 of BUFx4f_ASAP7_75t_L from the root at 186.2 ps, -4.2 ps from the aim
+
+No slice needed a chain: the tree reached them within 4.6 ps at the tree
+step (109.9 to 114.6 ps), and the hook's tolerance is 4 ps with no chain
+coming nearer. Routed, the slices' pins lie at 105.3 to 110.1 ps at SS.
+
+The tree step's summary of ``clk``, on estimated wires, before the hook:
+133 clock buffers, 110 leaf buffers, path depth 3 to 9, and a skew of
+19.7 ps in the built tree (release 1.3: 146, 111, 3 to 11 and 21.7 ps). The
+tree builder put its root at (149.0, 148.2) um, so the hook moved it by
+0.1 um. The hook's last lines::
+
+   clock: registers at 300.5 ps on average, SRAMs aimed at 270.5 ps
+
+Partitions' pins
+~~~~~~~~~~~~~~~~
+
+The pins stand where they stood in releases 1.2 and 1.3. Net level and late
+arrival at SS, and the view's insertion delay at SS, rise, at the sharpest
+edge:
+
+==========  ==============  ==============  ================  ==============  ================
+pin         place, um       1.3: level, SS  1.3: insertion    1.4: level, SS  1.4: insertion
+==========  ==============  ==============  ================  ==============  ================
+u_pair_0    (22.9, 138.6)   3, 147.2        172.9 to 231.2    3, 108.8        148.4 to 189.1
+u_pair_1    (84.4, 138.6)   3, 143.5        172.9 to 231.2    3, 110.1        148.4 to 189.1
+u_crossbar  (149.6, 138.6)  5, 215.5        155.2 to 174.7    8, 182.6        113.7 to 133.3
+u_pair_2    (214.7, 138.6)  4, 153.6        172.9 to 231.2    3, 109.1        148.4 to 189.1
+u_pair_3    (276.2, 138.6)  4, 152.5        172.9 to 231.2    3, 105.3        148.4 to 189.1
+==========  ==============  ==============  ================  ==============  ================
+
+Each slice's pin plus its view's most insertion lands at 294.4 to 299.2 ps,
+and the crossbar's at 315.9 ps, against the top's registers at 292.9 to
+312.5 ps late at SS. In flat timing the slices' registers have mean arrivals
+of 296.6 to 303.1 ps and the crossbar's 324.0 ps, against the top's 298.4 ps
+(``make port-budgets``): the crossbar's registers come 21 to 27 ps after the
+slices', where the lag asks 20 ps.
+
+Figures of the three releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================================  =================  =================  =====================
+figure                                               release 1.2        release 1.3        release 1.4
+===================================================  =================  =================  =====================
+top's registers, late at SS, least                   290.8              388.7              292.9
+top's registers, late at SS, mean                    302.4              396.7              298.4
+top's registers, late at SS, most                    319.2              414.4              312.5
+top's registers, midway mean at SS / FF              280.8 / 177.4      370.3 / 234.0      277.2 / 173.6
+sign-off's mean clock arrival, SS / FF               283.2 / 180.1      380.9 / 243.1      281.6 / 178.1
+top's registers as built, estimated, late mean       308.0              407.5              300.5
+tree cells, routed                                   181                149                140
+leaf buffers                                         124                111                110
+buffers in front of the registers                    9 or 10            10 or 11           8 or 9
+routed wire of the tree                              4,469.0 um         3,904.9 um         3,576.5 um
+root buffer BUFx16f, place                           (146.8, 147.8) um  (181.5, 126.8) um  (149.5, 148.4) um
+wire from the port to the root                       4.5 um             53.6 um            1.2 um
+root's input, late at SS                             6.4                22.3               5.5
+slices' pins, late at SS                             101.7 to 109.2     143.5 to 153.6     105.3 to 110.1
+crossbar's pin, late at SS                           125.6              215.5              182.6
+crossbar's feed                                      BUFx6f behind      BUFx4f behind      7 BUFx4f from the
+                                                     the tree           the tree           root, 177.1
+slices' balancing chains                             none               BUFx2 at 2 slices  none
+slice view's insertion at SS                         134.2 to 182.0     172.9 to 231.2     148.4 to 189.1
+crossbar view's insertion at SS                      160.0 to 185.2     155.2 to 174.7     113.7 to 133.3
+top view's insertion at SS                           -                  281.3 to 366.8     237.8 to 305.0
+slices' registers, late mean at SS, flat             285.0 to 292.6     379.1 to 390.3     296.6 to 303.1
+crossbar's registers, late mean at SS, flat          321.1              404.6              324.0
+skew across the hierarchy, flat                      79.2               82.4               57.7
+skew between the read loop's endpoints, flat         42.3               46.5               24.8
+least read-back margin at FF                         +4.3               +2.2               +15.3, SerDes +17.8
+least SerDes hold at FF, with drivers                +11.1              +11.1              +11.1
+least SerDes hold at FF, without drivers             +3.2               +2.9               +7.8
+===================================================  =================  =================  =====================
+
+Times are in ps. Release 1.4's figures come from the development build of
+the final layouts: the level tables and pins from
+``scripts/clock_tree_levels.tcl`` as below, the flat means from ``make
+port-budgets``, the skews from ``make check-flat-timing``, the sign-off's mean
+arrival from the top's sign-off report, and the read-back from ``make
+handoff``. Release 1.2's skews come from its release record (the run at commit 6bb4830).
+
+The read-back's least margin is now the hold of ``reg_wdata[3]`` on
+``reg_clk``; the least SerDes input, ``serdes_data[951]``, holds by 7.8 ps
+without drivers, and the midpoint of the top view's insertion at FF (143.7 to
+187.6 ps, 165.6 ps) lies 10.0 ps after the register nearest the mean (155.6
+ps), which gives +17.8 ps. The routed repair holds every SerDes input by at
+least 7 ps without drivers, and logged 13.5 ps before and after it on these
+layouts, so it added nothing there.
+
+How release 1.4's figures were made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for releases 1.2 and 1.3 above, with ``TREE_BUILD`` the development build
+and the constraints of the working tree. ``STAGE=4_cts`` times the tree
+step's database on estimated wires instead of the routed one, for the
+trials on the placed top. The trials of the tree builder's options ran
+``scripts/clock_tree_trial.tcl`` on the placed top with ``CTS_ARGS`` changed
+and ``CHAIN_CLOCK_PINS=u_crossbar/clk``, at 2 threads, each under 15 seconds.

@@ -240,6 +240,51 @@ crossbar's chain 7.0 uW (1) and the chains at ``u_pair_2`` and ``u_pair_3``
 3.3 uW (2). The top's ``reg_clk`` tree takes 13.8 uW of the leaf and trunk
 classes, and its 66 registers 5.0 uW at their clock pins.
 
+Release 1.3 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-trace-levels`` on the sign-off runs of release 1.4's final
+layouts (the record run on the development build at commit 7f91c21) against
+release 1.3's release run, in uW at the workload. Every level agreed with its
+sign-off groups within 1 uW in both builds:
+
+====================  ==================  ==================  ==================  ==================
+class                 lane_pair           reorder_crossbar    rx_pma              all levels
+====================  ==================  ==================  ==================  ==================
+leaf buffers          1,024.7 / 1,039.1   1,364.3 / 1,361.0   1,268.6 / 1,298.2   6,731.8 / 6,815.7
+trunk                 357.2 / 361.0       251.1 / 216.0       430.4 / 318.1       2,110.2 / 1,978.1
+feeds and chains      220.0 / 198.1       2.4 / 0.0           55.8 / 77.1         938.2 / 869.7
+clock gates           31.6 / 31.6         0.0 / 0.0           0.1 / 0.1           126.3 / 126.6
+wire                  235.4 / 240.9       274.9 / 269.6       291.3 / 271.0       1,507.8 / 1,504.4
+**clock group**       1,868.8 / 1,870.8   1,892.7 / 1,846.7   2,046.2 / 1,964.5   11,414.3 / 11,294.5
+register clock pins   1,576.1 / 1,575.4   2,474.0 / 2,473.7   2,441.2 / 2,441.0   11,219.8 / 11,216.2
+**clock power**       3,445.0 / 3,446.2   4,366.7 / 4,320.4   4,487.5 / 4,405.5   22,634.1 / 22,510.7
+====================  ==================  ==================  ==================  ==================
+
+The block's clock group falls by 119.8 uW, the crossbar's by 46.0 uW and
+the top's by 81.7 uW. The slice's rises by 2.0 uW (0.1%), and its clock
+power with the register clock pins by 1.2 uW:
+
+- The pad buffer (4.9 uW) is gone, and the SRAM branches take 198.1 uW in
+  22 buffers against 215.1 uW in 28, since they now start at the root
+  without the pad's delay in front of them.
+- The tree builder's tree on the new placement, whose budgets changed,
+  has a second buffer at its first level (``clkbuf_1_1_0_clk``, 12.1 uW)
+  and its leaves draw 14.4 uW more with 7.3 uW more wire, which takes back
+  the rest.
+- SRAM branches of BUFx2 in place of BUFx4f brought the slice's group to
+  1,838.7 uW, but the top built on those views lost the read loop's room
+  for the ECO, so that layout was dropped (*Runs*, the top's clock tree,
+  release 1.4 trials).
+
+At the top, the trunk falls from 47 to 23 cells (the tree is eight or nine
+buffers deep, not ten or eleven), the crossbar's chain of seven BUFx4f takes
+25.0 uW against 7.0 uW for the single buffer of release 1.3 and 7.1 uW for
+the tree's buffer that fed it, and the slices' feed 52.1 uW (6 cells) against
+38.5 uW (5). Release 1.3's slice chains (3.3 uW) are gone, and the leaf count
+stays at 111 (112). The crossbar loses its pad (2.4 uW) and four trunk
+buffers.
+
 What the levels do not trace
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
