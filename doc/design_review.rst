@@ -338,8 +338,10 @@ plus-arguments, as the sign-off names them.
        slices lose their pad buffer, and the top's leaf count stays near
        release 1.3's.
      - the power trace by class of every level against release 1.3
-       (*Runs*, clock power by class); the sign-off's ``power`` of every
-       level
+       (``make power-trace-levels``; *Runs*, clock power by level); the
+       sign-off's ``power`` of every level. Not met: the slice's clock group
+       is 2.0 uW over release 1.3's, while the crossbar's falls 46.0 uW and
+       the top's 81.7 uW (*Release notes*, release 1.4)
    * - DR-29
      - lesser
      - The budgets are derived from the flat layouts that the budgets

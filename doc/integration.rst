@@ -13,12 +13,11 @@ the same outline, pins, power grid, clock tree and scan chains, so any of
 them can stand in the same place of the chip. Whatever this page does not
 mark as one build's holds for all.
 
-The figures on this page are those of release 1.2. They come from whole
-sign-off runs of the layouts of commit c543123, which the release run
-rebuilt from a fresh checkout beside the locked limits: every level, the ECO
-and A1 built from nothing, ``signoff run`` of the slice, the crossbar, the
-top, the ECO revision and A1, the project's own checks of each build, and
-``make handoff``.
+The figures on this page are those of release 1.4's candidate. They come
+from whole sign-off runs of its layouts, made again from a fresh checkout
+beside the locked limits: every level, the ECO and A1 built from nothing,
+``signoff run`` of the slice, the crossbar, the top, the ECO revision and A1,
+the project's own checks of each build, and ``make handoff``.
 
 Builds and REVISION
 -------------------
@@ -331,11 +330,14 @@ routed top).
 Open items
 ----------
 
-In release 1.3.1's release run (commit e82b842) all five configurations
-signed off at the release bars, with nothing pending. Its layouts and views
-are release 1.3's, bit for bit, and its bench now catches the planted fault
-``reset_first_stage`` that release 1.3's locked bench missed at 0.888 ns.
-What the runs did not check, or left within their bars, is:
+These notes give release 1.4's candidate (*Release notes*), whose release
+run signed off all five configurations at the release bars with nothing
+pending. It is not released: the slice's clock group draws 2.0 uW more than
+release 1.3's, where its plan asks for no rise, so release 1.3.1 (commit
+e82b842) stays the released base, and its views are those of release 1.3.
+The two differ in the clock insertion delays, mean arrivals and read-back
+margins above, and in nothing that the chip's pins, budgets or floorplan
+see. What the runs did not check, or left within their bars, is:
 
 ================================  ==========================================
 item                              figure
@@ -343,8 +345,8 @@ item                              figure
 crosstalk                         the project's own bound (coupling counted
                                   twice for setup, not at all for hold),
                                   not a sign-off check; all three builds
-                                  pass it, with setup +5.2 ps in the base
-                                  and A1 and +3.2 ps in the ECO revision
+                                  pass it, with setup +20.5 ps in the base
+                                  and A1 and +12.8 ps in the ECO revision
 SRAM timing and power             typical-only view, so the paths through
                                   the SRAMs, the power and the drop are
                                   estimates

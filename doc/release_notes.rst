@@ -1,6 +1,127 @@
 Release notes
 =============
 
+Release 1.4 (candidate)
+-----------------------
+
+Release 1.4 builds the clock trees for the hierarchy. It signs off at every
+level, and it meets every target of its plan but one: the slice's clock
+group draws 2.0 uW more than release 1.3's, where the plan asks for no rise
+in any level. Until that is met, release 1.3.1 stays the released base. The RTL, function,
+outline, pins and pin order, partitions, macros, spare-cell rule, layer plan
+and REVISION readings (A0 ``0x00``, A1 ``0x01``, B0 ``0x10``) are release
+1.3's, and the layout is signed off at 0.888 ns as before and meets 0.941 ns
+as it stands. The base, the ECO revision and A1 are all made again.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- No partition is padded to a latency aim. Release 1.3 put a buffer in
+  front of each partition's root to reach 225 ps against a port driver that
+  the chip does not have, and the top's tree then balanced every register of
+  its own against that. The slice's views now give 148.4 to 189.1 ps at SS
+  (release 1.3: 172.9 to 231.2 ps) and the crossbar's 113.7 to 133.3 ps
+  (155.2 to 174.7 ps).
+- The top's tree is built by design: its root beside the ``clk`` port, the
+  top's registers balanced against the slices' pins, the slices' pins at one
+  arrival, and the crossbar's pin fed from the root by a chain of seven
+  buffers in the north channel, whose arrival follows from the slices' pin
+  arrival and the two views' insertion with the 20 ps lag on top. The top's
+  registers sit at a midway mean of 277.2 ps at SS in flat timing (370.3 ps),
+  behind 8 or 9 buffers (10 or 11), and the tree has 140 cells (149).
+- The SerDes inputs are held by at least 7 ps at FF counted without the
+  input drivers that the constraints assume, as the views count them.
+- The partitions' port budgets are derived again from flat timing on the new
+  base and its ECO revision, and the final layouts are checked to spend less
+  than them (``make check-budgets``, ``check-budgets-eco``). The partitions
+  hold their scan inputs from the mean clock arrival, since the top feeds
+  them straight from its ports.
+- The ECO's new flip-flops join the leaf nearest the clock of the registers
+  that they serve, within 30 um of the nearest leaf.
+- The read loop's table holds 71 ps for the ECO's group conditions, their
+  cost on the new layouts, and ``make check-loop-room`` asks for it.
+- The clock power of every level is traced by class (``make
+  power-trace-levels``), and the top's routed clock tree has a picture
+  (``make clock-tree-picture``).
+
+Figures
+~~~~~~~
+
+RELEASE_SENTENCE Release 1.3's figures are those of its release run and
+the project's checks on the same layouts; a figure that got worse is named
+with its cause under *Known limitations*.
+
+======================================  =================  =================
+figure                                  release 1.3        release 1.4
+======================================  =================  =================
+top's registers, midway mean at SS      370.3 ps           277.2 ps
+slice view's insertion at SS            172.9 to 231.2 ps  148.4 to 189.1 ps
+crossbar view's insertion at SS         155.2 to 174.7 ps  113.7 to 133.3 ps
+top's clock tree cells, routed          149                140
+clock skew across levels, flat          82.4 ps            57.7 ps
+loop endpoint skew, flat                46.5 ps            24.8 ps
+hand-off read-back, least margin        +2.2 ps            +15.3 ps
+SerDes inputs' hold without drivers     +2.9 ps            +7.8 ps
+top's placed cells                      9,062              9,069
+slice placed cells                      15,596             15,611
+crossbar placed cells                   24,439             24,486
+setup at SS, slice                      +45.2 ps           +49.1 ps
+hold at FF, slice                       +9.9 ps            +11.2 ps
+setup at SS, crossbar                   +31.4 ps           +23.0 ps
+hold at FF, crossbar                    +10.8 ps           +9.2 ps
+setup at SS, top                        +94.8 ps           +136.9 ps
+hold at FF, top                         +7.5 ps            +9.9 ps
+setup at SS, ECO                        +119.1 ps          +118.8 ps
+hold at FF, ECO                         +8.5 ps            +8.6 ps
+ECO cells added, moved                  276, 10            256, 14
+ECO base cells removed, resized         82, 37             80, 48
+flat setup / hold                       +42.1 / +9.9 ps    +74.7 / +9.5 ps
+read loop, flat, base / ECO             +194.9 / +106.4    +194.9 / +117.3
+crosstalk bound, setup, base / ECO      +5.2 / +3.2        +20.5 / +12.8
+crosstalk bound, hold, base / ECO       +6.1 / +6.1        +6.1 / +6.4
+crosstalk bound, loop, base / ECO       +69.0 / +3.2       +96.3 / +26.0
+loop room asked before the ECO          66 ps              71 ps
+IR drop, slice plus top                 2.27%              2.26%
+SLVT share, all placed cells            4.1%               5.2%
+clock group, slice / crossbar / top     1,868.8 / 1,892.7  1,870.8 / 1,846.7
+                                        / 2,046.2 uW       / 1,964.5 uW
+clock group, whole block                11,414.3 uW        11,294.5 uW
+power, workload                         191.8 mW           190.8 mW
+======================================  =================  =================
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The slice's clock group draws 2.0 uW (0.1%) more than release 1.3's,
+  where the plan asks for no rise in any level. The pad and 17.0 uW of the
+  SRAM branches are gone, but the tree builder's tree on the new placement
+  has a second buffer at its first level (12.1 uW) and its leaves draw
+  14.4 uW more. SRAM branches of BUFx2 brought the slice 30 uW under release
+  1.3's, but the top built on those views lost the read loop's room for the
+  ECO, and that layout was dropped. The block's clock group falls by
+  119.8 uW.
+- The crossbar's setup at SS is +23.0 ps against +31.4 ps: its worst path is
+  the ``map_error`` output, a register, an inverter and the port buffer,
+  held to the re-derived budget of 730 ps (725 ps), and its registers are
+  clocked 5.4 ps after the crossbar's mean. The budget follows the
+  derivation that the plan asks for.
+- The crossbar's hold at FF is +9.2 ps against +10.8 ps, on a scan hop
+  between two leaves 16 ps apart, and flat hold is +9.5 ps against +9.9 ps
+  on the same hop. A routed hold margin of 11 ps in the partitions would
+  cover it but added 562 delay cells and moved the top's tree 28 ps later.
+- The ECO's setup at SS is +118.8 ps against +119.1 ps, now on a path from
+  its new ``group_bits[1]`` register into ``u_pair_0``'s ``read_enable``.
+- SLVT is 5.2% of the placed cells against 4.1%: the slice's repair after
+  its tree takes 1,190 cells in SLVT (916), most of them AO32x1 and delay
+  cells.
+- The tree builder's result moves with the top's placement, which moves
+  with the partitions' views, so a change to a partition must have the top's
+  tree judged again (*Runs*, the top's clock tree).
+- Those of release 1.3.1 that stay: the ECO near its bound (270 of 300),
+  the survivors of the mutant draw, the bench's probe bursts beyond the
+  cadence, and the SRAM's typical-only view.
+
+
 Release 1.3.1
 -------------
 

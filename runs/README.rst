@@ -680,3 +680,69 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`clock_tree`, release 1.4 first layouts
+     - all levels
+     - eb9c5bf
+     - partitions unpadded, the top's tree by design: top's registers 268.9 ps midway at SS, skews 58.7 / 20.4 ps; loop room 65.9 ps under 66 and the crosstalk bound's hold -6.6 ps on scan inputs into the partitions; port budgets derived from these layouts and their ECO
+     - +86.8 (top, flow)
+     - 0
+     - +11.1 (top, flow)
+     - 0
+     - 0
+     - 9,177 (top)
+     - 1,307.8 (top)
+   * - :doc:`clock_tree`, release 1.4 final layouts
+     - all levels
+     - 3c5e036
+     - budgets derived again, scan inputs held from the mean arrival: top's registers 277.2 ps midway, skews 57.7 / 24.8 ps, loop room 96.3 ps, crosstalk bound +20.5 / +6.1 ps, read-back +15.3 ps
+     - +23.0 to +136.9 (sign-off)
+     - 0
+     - +9.2 to +11.2
+     - 0
+     - 0
+     - 9,069 (top)
+     - 1,305.9 (top)
+   * - :doc:`clock_tree`, trial: routed hold margin 11 ps in the partitions
+     - all levels
+     - 3c5e036 with ``ROUTED_HOLD_MARGIN = 11``
+     - dropped: 369 delay cells in each slice and 193 in the crossbar, and the top's registers at 305.3 ps midway
+     - +109.0 (top, flow)
+     - 0
+     - +11.1 (top, flow)
+     - 0
+     - 0
+     - 9,646 (top)
+     - 1,370.6 (top)
+   * - :doc:`clock_tree`, trial: slice's root at its balance point
+     - all levels
+     - 3c5e036 with the SRAM branches from the pin
+     - dropped: slice view 134.9 to 178.0 ps and top 273.4 ps midway, but read loop +181.9 ps, loop room 54.4 ps, crosstalk hold +3.7 ps
+     - +74.3 (top, flow)
+     - 0
+     - +11.2 (top, flow)
+     - 0
+     - 0
+     - 9,343 (top)
+     - 1,330.8 (top)
+   * - :doc:`power_trace`, trial: SRAM branches of BUFx2
+     - all levels
+     - 7f91c21 with ``SRAM_CLOCK_TRUNK_CELL = BUFx2_ASAP7_75t_L``
+     - dropped: slice's clock group 1,838.7 uW (release 1.3: 1,868.8), but flat setup +25.0 ps, loop room 57.7 ps and crosstalk hold -0.9 ps on the new top
+     - +101.7 (top, flow)
+     - 0
+     - +11.2 (top, flow)
+     - 0
+     - 0
+     - 9,019 (top)
+     - 1,303.0 (top)
+   * - :doc:`power_trace`, release 1.4 record
+     - all five configurations
+     - 7f91c21
+     - ``signoff run --record`` on the development build: all five SIGNOFF PASS; clock power by class against release 1.3: slice +2.0 uW, crossbar -46.0 uW, top -81.7 uW, block -119.8 uW
+     - +23.0 to +136.9
+     - 0
+     - +8.6 to +11.2
+     - 0
+     - 0
+     - -
+     - -
