@@ -443,6 +443,8 @@ routed hold margin 11 ps in partitions    the whole flow                   305.3
 slice's root at its balance point, SRAM   the whole flow                   slice view 134.9    dropped: read loop +181.9 ps,
 branches from the pin                                                      to 178.0 ps; top    loop room 54.4 ps, coupled
                                                                            273.4 midway        hold +3.7 ps
+root beside the slice's pin before the    slice's tree step                skew 123 ps at SS   dropped: gated branches not
+tree, the builder on listed nets                                                               balanced, setup -5.6 ps
 SRAM branches of BUFx2 in place of        the whole flow                   slice view 141.6    dropped: slice's clock group
 BUFx4f                                                                     to 187.5 ps; top    30 uW under release 1.3's,
                                                                            275.1 midway        but flat setup +25.0 ps, loop
@@ -478,6 +480,17 @@ that drives 39 fF at a 215 ps slew. It lost the read loop's room for the ECO
 slice's clock group stays 2.0 uW over release 1.3's (*Runs*, clock power by
 class).
 
+The second attempt on the slice's clock power placed the root beside the pin
+before the tree, so that the tree builder would build its first level for a
+root that stands there, and gave the builder the root's net alone (commit
+a0217bb with the hook changed, not kept). The builder then built nothing
+behind the slice's 26 clock gates, whose registers saw 1,538 ps of slew.
+Given the root's net and every gate's output net, it built each net as a tree
+of its own and balanced none against the others: 123 ps of skew at SS and
+-5.6 ps of setup in the slice's own flow, with 16,919 cells. It was dropped at
+the tree step, as the closing notes of the sign-off warn for trees built on
+listed nets.
+
 A routed hold margin of 11 ps in the partitions was tried so that the
 crossbar would keep release 1.3's +10.8 ps of hold. Their own repair read
 many more ends under 11 ps than the sign-off does, and added 562 delay cells,
@@ -489,20 +502,20 @@ The routed tree
 
 Release 1.4, as the release 1.2 and 1.3 tables above:
 
-=====  ====  ========  ======================================  ======  =====
-level  nets  wire, um  loads                                   SS      FF
-=====  ====  ========  ======================================  ======  =====
-0      1     1.2       root BUFx16f                            5.5     3.0
-1      1     194.6     3 BUFx12f, chain's first BUFx4f         45.7    28.8
-2      4     152.8     5 BUFx12f, chain                        80.1    50.3
-3      6     168.0     1 BUFx12f, chain, 4 slice pins          97.0    58.4
-4      2     2.8       1 BUFx12f, chain                        116.7   70.1
-5      2     181.3     3 BUFx12f, chain                        158.3   98.4
-6      4     250.2     8 BUFx12f, chain                        204.3   128.9
-7      9     465.8     53 BUFx12f, chain                       264.4   167.9
-8      54    1,028.1   58 BUFx12f, 808 registers, crossbar pin 265.5   166.8
-9      58    1,131.6   1,320 registers                         297.5   184.8
-=====  ====  ========  ======================================  ======  =====
+=====  =====  ========  =======================================  =====  =====
+level  nets   wire, um  loads                                    SS     FF
+=====  =====  ========  =======================================  =====  =====
+0      1      1.2       root BUFx16f                             5.5    3.0
+1      1      194.6     3 BUFx12f, chain's first BUFx4f          45.7   28.8
+2      4      152.8     5 BUFx12f, chain                         80.1   50.3
+3      6      168.0     1 BUFx12f, chain, 4 slice pins           97.0   58.4
+4      2      2.8       1 BUFx12f, chain                         116.7  70.1
+5      2      181.3     3 BUFx12f, chain                         158.3  98.4
+6      4      250.2     8 BUFx12f, chain                         204.3  128.9
+7      9      465.8     53 BUFx12f, chain                        264.4  167.9
+8      54     1,028.1   58 BUFx12f, 808 registers, crossbar pin  265.5  166.8
+9      58     1,131.6   1,320 registers                          297.5  184.8
+=====  =====  ========  =======================================  =====  =====
 
 The tree has 140 cells and 3,576.5 um of routed wire (release 1.3: 149 and
 3,904.9 um; release 1.2: 181 and 4,469.0 um), and its registers lie behind 8

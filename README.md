@@ -143,8 +143,11 @@ noise cures are off; all three builds pass it.
   draw 14.4 uW more. SRAM branches of BUFx2 brought the slice 30 uW under,
   but the top built on those views lost flat setup (+25.0 ps), the read
   loop's room for the ECO (57.7 ps) and the crosstalk bound's hold
-  (-0.9 ps), and that layout was dropped (*Runs*, the top's clock tree). One
-  of the three attempts that the plan allows is spent.
+  (-0.9 ps), and that layout was dropped. A root placed beside the pin
+  before the tree, so that the tree builder builds its first level for it,
+  left the slice's clock gates unbalanced (123 ps of skew) and was dropped at
+  the tree step (*Runs*, the top's clock tree). Two of the three attempts
+  that the plan allows are spent.
 - The top's tree, and with it the read loop's room and the crosstalk bound,
   move with the top's synthesis and placement, which move with every change
   to a partition's views. The kept layout repeats exactly, but a change to a
