@@ -60,7 +60,10 @@ over the specification's 44,600 um2.
 .. image:: ../doc/images/crossbar_congestion.png
    :width: 120
 
-The map of attempt 3 shows 106 congested gcell edges, all within a few tracks.
+The map of attempt 3 showed 106 congested gcell edges, all within a few
+tracks. ``make pictures`` draws the map again from the current crossbar, so
+the picture is now release 1.4's candidate crossbar, with 8 congested gcell
+edges.
 
 Results
 -------
