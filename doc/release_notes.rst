@@ -47,9 +47,12 @@ What changed and why
 Figures
 ~~~~~~~
 
-RELEASE_SENTENCE Release 1.3's figures are those of its release run and
-the project's checks on the same layouts; a figure that got worse is named
-with its cause under *Known limitations*.
+The candidate stands at commit 404208c, where a whole sign-off from a fresh
+clone at the release bars gave SIGNOFF PASS for all five configurations, the
+slice, the crossbar, the top, the ECO revision and A1, with nothing pending,
+and the own checks and the hand-off read-back passed. Release 1.3's figures
+are those of its release run and the project's checks on the same layouts. A
+figure that got worse is named with its cause under *Known limitations*.
 
 ======================================  =================  =================
 figure                                  release 1.3        release 1.4

@@ -746,3 +746,14 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`release`, release 1.4 candidate
+     - all five configurations
+     - 404208c
+     - whole sign-off from a fresh clone at the release bars; all five SIGNOFF PASS with nothing pending, record compared, own checks and hand-off pass, final DEFs equal the development build's; not released, since the slice's clock group is 2.0 uW over release 1.3's
+     - +23.0 to +136.9
+     - 0
+     - +8.6 to +11.2
+     - 0
+     - 0
+     - -
+     - -

@@ -1,6 +1,44 @@
 Release run
 ===========
 
+Release 1.4 candidate
+---------------------
+
+Release 1.4's candidate stands at commit 404208c. A whole run from a fresh
+clone beside the locked limits, with an empty build folder, at the release
+bars: ``make THREADS=7 signoff SIGNOFF_ARGS=--release``, then ``make
+THREADS=7 handoff``. Every level, the ECO and A1 were built from nothing. The
+sign-off took 63 minutes and the hand-off 23 seconds::
+
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rx_pma_eco: 32 passed; not applicable: antenna, rebuilt
+   SIGNOFF PASS rx_pma_a1: 32 passed; not applicable: antenna, rebuilt
+   own checks: all pass
+   ECO checks: all pass
+   A1 checks: all pass
+   hand-off: passes (base, ECO revision and A1)
+
+``signoff/pending`` is empty. ``lock`` compared the locked bench, model and
+limits, and ``record`` compared every figure against ``runs/signoff.csv``,
+which the record run on the development build at commit 7f91c21 had renewed
+with ``--record``. The final DEFs of the slice, the crossbar, the top, the ECO
+revision and A1 have the same content (SHA-256) as the development build's.
+The own checks now include the port budgets against the final layouts, base
+and ECO, and the loop room of 71 ps, which the base passed with 96.3 ps. The
+hand-off read-back's least margin is +15.3 ps at ``reg_wdata[3]`` in the base
+and the ECO revision and +15.5 ps in A1, and on the SerDes inputs +17.8 ps at
+``serdes_data[951]`` in every build. The mutant draw is that of release
+1.3.1: top, ECO and A1 30 of 30 and 19 of 20 each, the slice 28 of 30 and 20
+of 20, the crossbar 30 of 30.
+
+The candidate is not released. Its slice's clock group draws 2.0 uW more
+than release 1.3's, where the plan asks for no rise in any level (*Runs*,
+clock power by level), so release 1.3.1 stays the released base. CI
+(``.ci/run``, empty HOME, fresh clone) passed at commit 7f91c21 in 24 minutes
+40 seconds.
+
 Release 1.3.1
 -------------
 

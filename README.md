@@ -48,13 +48,20 @@ THREADS=7 signoff SIGNOFF_ARGS=--release`, then `make handoff`), gave:
 
 | configuration | build | verdict |
 |---|---|---|
-| `signoff/lane_pair.toml` | all | VERDICT_LP |
-| `signoff/reorder_crossbar.toml` | all | VERDICT_XB |
-| `signoff/rx_pma.toml` | base (A0) | VERDICT_TOP |
-| `signoff/rx_pma_eco.toml` | ECO revision (B0) | VERDICT_ECO |
-| `signoff/rx_pma_a1.toml` | metal step A1 | VERDICT_A1 |
+| `signoff/lane_pair.toml` | all | SIGNOFF PASS |
+| `signoff/reorder_crossbar.toml` | all | SIGNOFF PASS |
+| `signoff/rx_pma.toml` | base (A0) | SIGNOFF PASS |
+| `signoff/rx_pma_eco.toml` | ECO revision (B0) | SIGNOFF PASS |
+| `signoff/rx_pma_a1.toml` | metal step A1 | SIGNOFF PASS |
 
-RELEASE_PARAGRAPH
+`signoff/pending` is empty, `lock` compared the locked bench and limits, and
+`record` compared every figure against `runs/signoff.csv` in each
+configuration. The project's own checks of all three builds and the hand-off
+read-back passed (*Runs*, release run). The run took 63 minutes and the
+hand-off 23 seconds, and its final DEFs equal those of the development build
+(SHA-256), from which the record and the figures below come. CI (`.ci/run`)
+passed in a fresh clone with an empty HOME at commit 7f91c21 in 25 minutes;
+the commits after it change records and documents only.
 
 | grade | core clock | SerDes lanes | 1x800G throughput | run |
 |---|---|---|---|---|
@@ -121,7 +128,7 @@ from the sign-off's `slack` check.
 | ECO size | at most 300 cells added or moved in the top, none in a partition | 256 added, 14 moved (270; 286), 48 resized in place, 80 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
 | A1 | spare cells and metal only | 0 cells added, removed, moved or resized; 23 nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
 | planted faults | each fails the bench, at both grades | 8 of 8 in the base RTL, 4 of 4 in REVISION of the ECO revision and A1 | sign-off `faults` |
-| mutants of the sign-off's draw | 26 of 30 and 14 of 20 | MUTANTS | sign-off `mutants` |
+| mutants of the sign-off's draw | 26 of 30 and 14 of 20 | top, ECO and A1 30 of 30 and 19 of 20 each, slice 28 of 30 and 20 of 20, crossbar 30 of 30, as in release 1.3.1 | sign-off `mutants` |
 | cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 15,611, crossbar 24,486, top 9,069 own | sign-off `placement` |
 
 Timing and power that rest on the SRAM's typical-only view are estimates.
