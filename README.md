@@ -32,9 +32,8 @@ the SerDes inputs are held without the drivers that the constraints assume
 across the hierarchy and 24.8 ps between the read loop's endpoints, and the
 hand-off read-back's least margin is +15.3 ps (+2.2 ps). The slice's clock
 group, however, draws 2.0 uW (0.1%) more than release 1.3's, where the plan
-asks for no rise in any level; one attempt to take it under (SRAM branches of
-BUFx2) cost the top its read loop's room for the ECO and was dropped, so the
-candidate is not released.
+asks for no rise in any level. Two attempts to take it under were dropped
+(*Open items*), so the candidate is not released.
 
 The layout is signed off at a core period of 0.888 ns (1.125 GHz), and it
 meets the 1.0625 GHz grade (0.941 ns) as it stands, since setup slack only
