@@ -303,7 +303,7 @@
    typedef enum logic [1:0] {
      ACCESS_IDLE,
      ACCESS_WAIT,
-@@ -47,6 +55,7 @@
+@@ -48,6 +56,7 @@
    logic        spacing_clk;
    logic [15:0] spacing_floor;
    logic [31:0] read_data;
@@ -311,7 +311,7 @@
  
    // acknowledge synchronizer
    bit_sync u_acknowledge_sync (
-@@ -116,9 +125,11 @@
+@@ -134,9 +143,11 @@
      if (!port_rst_n) begin
        clear_error_word <= 1'b0;
        clear_map_word <= 1'b0;
@@ -323,7 +323,7 @@
      end
    end
  
-@@ -164,6 +175,16 @@
+@@ -182,6 +193,16 @@
      end
    end
  
@@ -340,7 +340,7 @@
    // read data
    always_comb begin
      read_data = '0;
-@@ -187,6 +208,12 @@
+@@ -205,6 +226,12 @@
          ADDR_MAP: begin
            read_data[SERDES_LANES-1:0] = snapshot_map;
          end

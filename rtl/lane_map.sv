@@ -14,6 +14,7 @@ module lane_map
   localparam int NUMBER_WIDTH = 5;
 
   logic [PCS_LANES*NUMBER_WIDTH-1:0]      lane_number_reg;
+  logic [1:0]                             mode_delay;
   logic [SELECT_HIGH-1:0][1:0]            mode_reg;
   logic [PCS_LANES-1:0][NUMBER_WIDTH-1:0] target;
   logic [PCS_LANES-1:0]                   target_valid;
@@ -23,10 +24,15 @@ module lane_map
   logic [PCS_LANES-1:0]                   unselected;
 
   // Keep a copy of the mode for each block of physical lanes, so that no
-  // single register drives the targets of all 32 lanes.
+  // single register drives the targets of all 32 lanes. The mode takes one
+  // cycle more than the lane numbers: a change of the mode stops the reads
+  // one cycle after it, and the last row read before that passes the output
+  // registers two cycles after its read, so the selects must change no
+  // earlier than the third edge after the mode.
   always_ff @(posedge clk) begin
     lane_number_reg <= lane_number;
-    mode_reg <= {SELECT_HIGH{mode}};
+    mode_delay <= mode;
+    mode_reg <= {SELECT_HIGH{mode_delay}};
   end
 
   // Place each physical lane at its group's first logical lane plus its

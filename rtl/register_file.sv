@@ -35,6 +35,7 @@ module register_file
   } access_t;
 
   access_t     access;
+  logic        answered;
   logic        acknowledge_seen;
   logic        core_active;
   logic        port_rst_n;
@@ -68,7 +69,7 @@ module register_file
   // handshake phases
   assign handshake_start = ~request & ~acknowledge_seen;
   assign handshake_end = request & acknowledge_seen;
-  assign access_start = (access == ACCESS_WAIT) & handshake_start;
+  assign access_start = (access == ACCESS_WAIT) & handshake_start & reg_req;
 
   // Run the handshake continuously.
   always_ff @(posedge reg_clk) begin
@@ -81,24 +82,41 @@ module register_file
     end
   end
 
-  // An access rides on the first handshake that starts after it is taken.
+  // Remember that the request now high has been answered, until the host
+  // drops it. Neither reset clears this, so that a request that the host
+  // still holds after its acknowledge is not taken again when a reset ends;
+  // a host holds reg_req low for at least one edge between requests.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_req) begin
+      answered <= 1'b0;
+    end else if (port_rst_n && access == ACCESS_CARRY && handshake_end) begin
+      answered <= 1'b1;
+    end
+  end
+
+  // An access rides on the first handshake that starts after it is taken,
+  // and is given up without a strobe or an answer if the request falls first.
   always_ff @(posedge reg_clk) begin
     if (!port_rst_n) begin
       access <= ACCESS_IDLE;
     end else begin
       case (access)
         ACCESS_IDLE: begin
-          if (reg_req) begin
+          if (reg_req && !answered) begin
             access <= ACCESS_WAIT;
           end
         end
         ACCESS_WAIT: begin
-          if (handshake_start) begin
+          if (!reg_req) begin
+            access <= ACCESS_IDLE;
+          end else if (handshake_start) begin
             access <= ACCESS_CARRY;
           end
         end
         ACCESS_CARRY: begin
-          if (handshake_end) begin
+          if (!reg_req) begin
+            access <= ACCESS_IDLE;
+          end else if (handshake_end) begin
             access <= ACCESS_DONE;
           end
         end
@@ -199,7 +217,7 @@ module register_file
     if (!port_rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
-    end else if (access == ACCESS_CARRY && handshake_end) begin
+    end else if (access == ACCESS_CARRY && handshake_end && reg_req) begin
       reg_ack <= 1'b1;
       reg_rdata <= read_data;
     end else if (access == ACCESS_DONE && !reg_req) begin
