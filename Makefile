@@ -269,7 +269,6 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 # ---------------------------------------------------------------- ECO
 
 include eco/eco.mk
-include eco/metal.mk
 
 # ---------------------------------------------------------------- bench
 
@@ -277,7 +276,7 @@ include tb/bench.mk
 
 # ---------------------------------------------------------------- hand-off
 
-# For each build of the top (base, ECO revision and metal step A1): GDS,
+# For each build of the top (base and ECO revision): GDS,
 # abstract, Liberty of each corner, netlist, parasitics of each corner, the
 # constraints of each mode written out plain, the team's pin-order file, and
 # the pin-order files of the south edge for the SerDes wrapper and the RS-FEC
@@ -310,10 +309,9 @@ $(HANDOFF)/$(1).done: $(4)/rx_pma.lef $(call hashes,$(HANDOFF_FILES))
 endef
 $(eval $(call handoff_rules,base,$(call results,rx_pma),$(BUILD)/rx_pma/final,$(BUILD)/rx_pma/views))
 $(eval $(call handoff_rules,eco,$(ECO_RESULTS),$(ECO)/final,$(ECO)/views))
-$(eval $(call handoff_rules,a1,$(METAL_RESULTS),$(METAL)/final,$(METAL)/views))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/base.done $(HANDOFF)/eco.done $(HANDOFF)/a1.done
+handoff: $(HANDOFF)/base.done $(HANDOFF)/eco.done
 	@echo "== hand-off views of every build in $(HANDOFF)"
 
 # The read-back must fail on a hand-off whose views disagree.
@@ -365,25 +363,23 @@ clock-tree-picture:
 
 # ---------------------------------------------------------------- sign-off
 
-# Every level, the ECO and A1 again from nothing, partitions first, then the
-# top, then the ECO and the metal step on the top's routed database. Then the
-# sign-off of each, one at a time as each takes up to 36 GB, and the project's
-# own checks of every build. An ECO or metal step that fails leaves the base's
-# sign-off to run, and fails its own.
-SIGNOFF_CONFIGS := lane_pair reorder_crossbar rx_pma rx_pma_eco rx_pma_a1
+# Every level and the ECO again from nothing, partitions first, then the top,
+# then the ECO on the top's routed database. Then the sign-off of each, one at
+# a time as each takes up to 36 GB, and the project's own checks of both
+# builds. An ECO that fails leaves the base's sign-off to run, and fails its
+# own.
+SIGNOFF_CONFIGS := lane_pair reorder_crossbar rx_pma rx_pma_eco
 
 # Options of each sign-off run (--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-layouts
 signoff:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(METAL) $(BUILD)/sizes.done $(BUILD)/sizes.txt
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(ECO) $(BUILD)/sizes.done $(BUILD)/sizes.txt
 	$(MAKE) --no-print-directory signoff-layouts
 	status=0; \
 	echo "== ECO on the routed top"; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	echo "== metal step A1 on the routed top"; \
-	$(MAKE) --no-print-directory metal || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "== sign-off of $$config"; \
 	  signoff run signoff/$$config.toml $(SIGNOFF_ARGS) || status=1; \
@@ -392,8 +388,6 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	echo "== own checks of the ECO revision"; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	echo "== own checks of A1"; \
-	$(MAKE) --no-print-directory metal-checks || status=1; \
 	exit $$status
 
 signoff-layouts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.done)

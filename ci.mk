@@ -4,12 +4,11 @@ CI_OUT = $(BUILD)/ci
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_CORES := 8
 
-# function checks of every level, of the ECO revision and of A1, on their
-# patched RTL
+# function checks of every level and of the ECO revision, on its patched RTL
 .PHONY: ci-function
-ci-function: eco-rtl metal-rtl
+ci-function: eco-rtl
 	@mkdir -p $(CI_OUT)
-	for config in $(LEVELS) rx_pma_eco rx_pma_a1; do \
+	for config in $(LEVELS) rx_pma_eco; do \
 	  echo "== sign-off checks $(CI_CHECKS) of $$config"; \
 	  signoff run signoff/$$config.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$$config || exit 1; \
 	done
@@ -26,5 +25,5 @@ ci-early: place-lane_pair synth-reorder_crossbar synth-rx_pma
 	done
 
 .PHONY: ci
-ci: ci-function ci-place ci-early test-bench-grades test-equiv-restructure test-loop-room test-handoff-check test-frozen-except test-power-trace test-spare-power test-serdes-hold test-layer-changes test-view-corners test-check-budgets
+ci: ci-function ci-place ci-early test-bench-grades test-equiv-restructure test-loop-room test-handoff-check test-frozen-except test-power-trace test-spare-power test-serdes-hold test-view-corners test-check-budgets
 	@echo "== ci passes"

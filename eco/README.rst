@@ -118,7 +118,15 @@ name, because their meaning changed, and the registers behind them are proved.
 Metal step A1
 =============
 
-A1 is metal step 1 of the base revision. It reads ``0x01`` at REVISION
+A1 is a metal step of release 1.3.1's base and is not part of the build. The
+mended base of release 1.5 is a new set of masks, so A1's patch, stage,
+checks and sign-off settings (``metal.patch``, ``metal.mk``,
+``rx_pma_a1.toml``, ``tools/metal.tcl``, ``designs/rx_pma_a1.json`` and the
+planted faults in ``tests/cases/bench_faults_a1``) stay in the tree and run at
+commit e82b842, where the Makefile includes ``metal.mk`` and the sign-off
+settings stand in ``signoff/``.
+
+A1 is metal step 1 of that base. It reads ``0x01`` at REVISION
 (*Receive PMA interface*, section Registers) and is otherwise the base
 revision in every cycle. ``metal.patch`` adds the REVISION case to the read
 data of ``register_file.sv``, and ``make metal-rtl`` applies it to a copy of

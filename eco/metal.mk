@@ -1,5 +1,8 @@
 # Metal-only change A1 on the routed base top
 
+# The build no longer includes this file: A1 is release 1.3.1's metal step and
+# runs at commit e82b842 (eco/README.rst, section Metal step A1).
+
 # A1 takes the base's masks as made and changes its logic with spare cells
 # and metal alone. Its RTL is the frozen RTL with a patch, as the ECO's is.
 METAL := $(BUILD)/metal

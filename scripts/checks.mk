@@ -200,8 +200,6 @@ check-crosstalk-$(1): $(foreach level,$(CHECK_PARTITIONS),$(FLAT)/final/$(level)
 	@$$(call xtalk_run,$(XTALK)/$(1)/run,$$(call xtalk_list,$(XTALK)/$(1),v),$$(call xtalk_list,$(XTALK)/$(1),spef))
 endef
 
-# the metal-only revision A1, on the routed base top
-$(eval $(call crosstalk_revision,metal,build/metal/final/rx_pma.def,build/metal/flow/results/asap7/rx_pma/metal))
 
 # ---------------------------------------------------------------- floorplan targets
 
@@ -328,7 +326,7 @@ test-serdes-hold:
 # fast view and hides hold misses at the level above. Every delay arc must be
 # shorter at each faster corner: the partitions' routed views, which the top
 # reads, and the views of each build of the top, which go to hand-off.
-.PHONY: check-view-corners check-view-corners-eco check-view-corners-a1 test-view-corners
+.PHONY: check-view-corners check-view-corners-eco test-view-corners
 check-view-corners: $(foreach level,$(CHECK_LEVELS),build/$(level)/views/$(level).lef)
 	@echo "== corner order of the views of every level"
 	@for level in $(CHECK_LEVELS); do python3 scripts/view_corners.py build/$$level/views $$level || exit 1; done
@@ -336,10 +334,6 @@ check-view-corners: $(foreach level,$(CHECK_LEVELS),build/$(level)/views/$(level
 check-view-corners-eco: build/eco/views/rx_pma.lef
 	@echo "== corner order of the views of the ECO's rx_pma"
 	python3 scripts/view_corners.py build/eco/views rx_pma
-
-check-view-corners-a1: build/metal/views/rx_pma.lef
-	@echo "== corner order of the views of A1's rx_pma"
-	python3 scripts/view_corners.py build/metal/views rx_pma
 
 # It must fail on views whose fast corner carries a slow clock-to-output and
 # whose typical corner lacks an arc.
@@ -357,7 +351,7 @@ test-view-corners:
 
 # Power of the spare cells of every level and build, from the per-instance
 # table of each whole sign-off run in build/signoff.
-SPARE_POWER_RUNS := lane_pair reorder_crossbar rx_pma rx_pma_eco rx_pma_a1
+SPARE_POWER_RUNS := lane_pair reorder_crossbar rx_pma rx_pma_eco
 
 .PHONY: spare-power test-spare-power
 spare-power:

@@ -2,7 +2,7 @@
 
 BENCH_OUT := $(BUILD)/bench
 
-.PHONY: bench-rx_pma bench-rx_pma_eco bench-rx_pma_a1 bench-faults
+.PHONY: bench-rx_pma bench-rx_pma_eco bench-faults
 bench-rx_pma:
 	@echo "== bench runs of the base revision (A0)"
 	SIM_RUN=$(SIM_RUN) tb/run_bench.sh design.json --out $(BENCH_OUT)/rx_pma
@@ -11,13 +11,9 @@ bench-rx_pma_eco: eco-rtl
 	@echo "== bench runs of the ECO revision (B0)"
 	SIM_RUN=$(SIM_RUN) tb/run_bench.sh designs/rx_pma_eco.json --out $(BENCH_OUT)/rx_pma_eco
 
-bench-rx_pma_a1: metal-rtl
-	@echo "== bench runs of metal step A1"
-	SIM_RUN=$(SIM_RUN) tb/run_bench.sh designs/rx_pma_a1.json --out $(BENCH_OUT)/rx_pma_a1
-
 # Each fault builds the bench in Verilator, as the sign-off runs it, and
 # must fail its run at the core period of both speed grades.
-bench-faults: eco-rtl metal-rtl
+bench-faults: eco-rtl
 	@echo "== bench on planted faults at both speed grades"
 	tb/run_faults.sh --out $(BUILD)/bench_faults -j 2 -p $$(( ($(THREADS) + 1) / 2 )) --periods "$(GRADE_PERIODS)"
 
@@ -45,11 +41,11 @@ test-bench-grades: bench-grades
 	@grep -q "FAIL at 0.941 ns: 850.16 Gb/s" $(BENCH_OUT)/grade_bad.log || { echo "grade throughput: failed for another reason"; cat $(BENCH_OUT)/grade_bad.log; exit 1; }
 	@echo "grade throughput: failed the bad input, as it must: $$(cat $(BENCH_OUT)/grade_bad.log)"
 
-# Mutants in the REVISION logic of B0 and A1, which the sign-off's draw does
-# not reach; survivors are listed in tb/revision_survivors.txt.
+# Mutants in the REVISION logic of B0, which the sign-off's draw does not
+# reach; survivors are listed in tb/revision_survivors.txt.
 .PHONY: bench-revision-mutants
-bench-revision-mutants: eco-rtl metal-rtl
-	@echo "== mutants in the REVISION logic of B0 and A1"
+bench-revision-mutants: eco-rtl
+	@echo "== mutants in the REVISION logic of B0"
 	tb/run_revision_mutants.sh --out $(BUILD)/revision_mutants -j $(THREADS)
 
 # The core reset's release swept over one whole cadence of the SerDes words

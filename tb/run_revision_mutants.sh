@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
-# Mutants in the REVISION logic of the ECO revision (B0) and metal step A1
+# Mutants in the REVISION logic of the ECO revision (B0)
 set -uo pipefail
 
 # Usage: tb/run_revision_mutants.sh [--out DIR] [-j N]
 #
 # The sign-off draws its mutants over all modules and control logic, and drew
-# none in the REVISION read of B0 or A1. This draw takes every bit of that
-# logic's constants: each bit of the value that the read returns (B0: 0x10,
-# A1: bit 0 of 0x01), each bit of the address 0x07 that the read case
-# matches, and, in B0, the read arm returning 0. Each mutant is a run-time
+# none in the REVISION read of B0. This draw takes every bit of that logic's
+# constants: each bit of the value that the read returns (0x10), each bit of
+# the address 0x07 that the read case matches, and the read arm returning 0. Each mutant is a run-time
 # setting of a harness copy of the build's register file, so that each build
 # compiles once: the read value is XORed with +mutant_value, the case item is
 # ADDR_REVISION XORed with +mutant_address, and +mutant_arm_off=1 makes the
@@ -47,7 +46,6 @@ fi
 # design file, folder of its patched RTL, and the harness edits of each build
 builds=(
   "b0 designs/rx_pma_eco.json build/eco/rtl"
-  "a1 designs/rx_pma_a1.json build/metal/rtl"
 )
 
 field() {
@@ -93,12 +91,9 @@ decl = """  // REVISION mutants, set at run time (tb/run_revision_mutants.sh)
   // read data
   always_comb begin"""
 edits = [("  // read data\n  always_comb begin", decl),
-         ("        ADDR_REVISION: begin", "        ADDR_REVISION ^ mutant_address: begin")]
-if build == "b0":
-    edits.append(("          read_data[7:0] = revision;",
-                  "          read_data[7:0] = mutant_arm_off ? 8'h00 : revision ^ mutant_value;"))
-else:
-    edits.append(("          read_data[0] = 1'b1;", "          read_data[0] = 1'b1 ^ mutant_value[0];"))
+         ("        ADDR_REVISION: begin", "        ADDR_REVISION ^ mutant_address: begin"),
+         ("          read_data[7:0] = revision;",
+          "          read_data[7:0] = mutant_arm_off ? 8'h00 : revision ^ mutant_value;")]
 for old, new in edits:
     if text.count(old) != 1:
         sys.exit(f"revision mutants: FAIL {path} holds {text.count(old)} copies of {old.strip()!r}, not one")
@@ -111,14 +106,10 @@ EOF
 mutants() {
   local build=$1
   local bit
-  if [ "$build" = b0 ]; then
-    for bit in 0 1 2 3 4 5 6 7; do
-      printf 'value_bit%d +mutant_value=%02x\n' "$bit" $((1 << bit))
-    done
-    echo "arm_off +mutant_arm_off=1"
-  else
-    echo "value_bit0 +mutant_value=01"
-  fi
+  for bit in 0 1 2 3 4 5 6 7; do
+    printf 'value_bit%d +mutant_value=%02x\n' "$bit" $((1 << bit))
+  done
+  echo "arm_off +mutant_arm_off=1"
   for bit in 0 1 2 3 4 5 6 7; do
     printf 'address_bit%d +mutant_address=%02x\n' "$bit" $((1 << bit))
   done
@@ -161,7 +152,7 @@ for entry in "${builds[@]}"; do
   folder=$out/$build
   echo "== $build: $design"
   if [ ! -d "$source" ]; then
-    echo "   no RTL in $source (make eco-rtl or make metal-rtl): FAIL"
+    echo "   no RTL in $source (make eco-rtl): FAIL"
     status=1
     continue
   fi

@@ -1,4 +1,7 @@
 # Receive PMA top level, metal step A1
+
+# Release 1.3.1's metal step, kept out of the build: it runs as
+# signoff/rx_pma_a1.toml at commit e82b842.
 include = "signoff/rx_pma.limits.toml"
 design = "designs/rx_pma_a1.json"
 
@@ -109,19 +112,19 @@ reason = "status snapshot, held by the core from its capture until the request f
 # +verilator+rand+reset+2 +verilator+seed+11 for it.
 [[fault]]
 name = "revision_a1_after_register"
-build = "patch -s -p1 -d build/metal < tests/cases/bench_faults/revision_a1_after_register.patch"
+build = "patch -s -p1 -d build/metal < tests/cases/bench_faults_a1/revision_a1_after_register.patch"
 fails = "bench"
 
 # A1 decodes REVISION from the low three address bits, so 0x0F, 0x7F and 0xFF
 # read 1. make bench-faults runs +test=reset_sweep +seed=12 for it.
 [[fault]]
 name = "revision_a1_low_address_bits"
-build = "patch -s -p1 -d build/metal < tests/cases/bench_faults/revision_a1_low_address_bits.patch"
+build = "patch -s -p1 -d build/metal < tests/cases/bench_faults_a1/revision_a1_low_address_bits.patch"
 fails = "bench"
 
 # A1 decodes 0x07 without reg_write, so a write to 0x07 is answered with
 # reg_rdata 1. make bench-faults runs +test=reset_sweep +seed=12 for it.
 [[fault]]
 name = "revision_a1_on_write"
-build = "patch -s -p1 -d build/metal < tests/cases/bench_faults/revision_a1_on_write.patch"
+build = "patch -s -p1 -d build/metal < tests/cases/bench_faults_a1/revision_a1_on_write.patch"
 fails = "bench"
