@@ -70,9 +70,11 @@ between the core's copy and the acknowledge; the copy is then reloaded within
 one more handshake. A read returns status taken after the request was seen.
 
 While either domain is in reset, ``reg_ack`` stays low and no access is
-accepted. A request held across the end of a reset is accepted once both
-domains have left reset, and is answered after the first handshake that
-follows. ``reg_rdata`` is 0 when ``reg_ack`` is low.
+accepted. A request raised during a reset, or held across one before its
+acknowledge, is accepted once both domains have left reset, and is answered
+after the first handshake that follows. A request that was acknowledged before
+the reset is not carried out again: ``reg_ack`` stays low until you drop it.
+``reg_rdata`` is 0 when ``reg_ack`` is low.
 
 Registers
 ~~~~~~~~~
@@ -155,6 +157,10 @@ mode write while a group is deskewing       the groups whose configuration chang
                                             ``pcs_valid`` of those groups is low before
                                             ``reg_ack`` rises and stays low until they
                                             start again
+mode write while the groups run             the rows read before the restart leave with
+                                            ``pcs_valid`` high in the old mode's lane
+                                            order; ``pcs_valid`` then stays low until
+                                            the groups start again
 write of the value already held             no restart
 mode write while STALL bits are set         the bits stay set, each with the group
 (ECO revision)                              number of the mode in which it was set
@@ -163,6 +169,12 @@ access during ``reg_rst_n``                 not accepted; ``reg_ack`` stays low
 access during ``rst_n``                     held; answered after the core has left reset
 access in the first cycle after             accepted, answered after one handshake
 either reset ends
+request held after its ``reg_ack`` across   not carried out again; ``reg_ack`` falls with
+either reset                                the reset and stays low until the request
+                                            falls, and the next request is served as usual
+request dropped before its ``reg_ack``      given up without ``reg_ack``; a write or a
+                                            read's clear that a handshake already carried
+                                            to the core takes effect
 ``rst_n`` alone                             the core's copy reloads from the registers; a
                                             register value that differs from the default
                                             restarts the groups

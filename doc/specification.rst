@@ -257,7 +257,12 @@ mode       port groups                  lane numbers in a group
 
 A port group is made of whole slices from 4x200G up, so the logical lanes of a
 port group are its own physical lane positions in a new order. The select
-registers follow the lane numbers and the mode within two cycles.
+registers follow the lane numbers within two cycles and the mode within three.
+A mode change stops the reads one cycle after the core's copy changes
+(*Configuration and status*), and the last row read before that reaches the
+output registers two cycles after its read, so it still passes the old mode's
+selects. Every word marked valid therefore carries the lanes of the mode under
+which it was read.
 
 Output
 ~~~~~~
@@ -369,7 +374,10 @@ handshake that starts after the access, so that a write has reached the core
 and a read returns status taken after the request.
 
 A change of the core's mode or spacing restarts every group whose
-configuration changes, and holds its valids low until it has started again. In
+configuration changes, and holds its valids low until it has started again.
+The restart takes the sequencers out of RUNNING one cycle after the core's
+copy changes, so one more row is read in the old mode and leaves the block
+with ``pcs_valid`` high, in the old mode's lane order. In
 the base revision every group holds all lanes, and every mode change alters
 each lane's lane numbers, so any change restarts every group. A change of
 spacing also sends ``relock`` to every lock unit in the same cycle, so it sets
@@ -382,13 +390,21 @@ A write reaches the register that the core copies only while the request is
 low. The core copies the configuration and takes the snapshot in one cycle, so
 every copy is consistent.
 
+The register side takes a request that is high and has not been answered. It
+marks the request as answered when it raises ``reg_ack``, and only
+``reg_req`` low clears the mark, which neither reset touches. A request that
+the host still holds after its acknowledge is therefore not taken again when a
+reset ends. An access whose request falls before its acknowledge is given up
+without an answer, and ``reg_ack`` rises only while ``reg_req`` is high.
+
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
 asserted asynchronously at its pin and released through a two-stage
 synchronizer in its own domain. All other registers reset synchronously, so
-the clock must run during reset. The clock-gate wrapper ORs its domain's
+the clock must run during reset. Only the register side's mark of an
+answered request (*Configuration and status*) has no reset. The clock-gate wrapper ORs its domain's
 synchronized reset into the gate enable, so that gated registers see the
 reset. In scan mode the synchronizers' outputs are held inactive.
 

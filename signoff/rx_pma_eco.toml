@@ -117,7 +117,7 @@ except = [
   "load_slew7776",
   # end of the removed cells
 ]
-reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes without moving any other cell"
+reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes, and those under moved cells are base cells that the ECO's legalization shifts to make room for its new cells, each counted in the bound of 300 cells added or moved"
 
 [[macro]]
 name = "fakeregfile_128x64"
