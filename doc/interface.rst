@@ -37,9 +37,12 @@ SerDes input
 ------------
 
 A word is taken from ``serdes_data`` in every cycle in which its
-``serdes_valid`` bit is high. The valids must follow a cadence of 25 words in
-every 32 cycles, with the cumulative count of each lane within one word of the
-ideal count. There is no backpressure. Input is ignored during a core reset.
+``serdes_valid`` bit is high. The valids of each lane must follow a cadence of
+25 words in every 32 cycles, in which the lane's count of words after ``n``
+cycles of traffic stays within one word of ``(25n + p)/32``. The phase ``p``
+(0 to 31) is fixed for the lane, and the cadence may step any number of times
+inside that bound. There is no backpressure. Input is ignored during a core
+reset.
 
 PCS output
 ----------
@@ -76,6 +79,9 @@ after the first handshake that follows. A request that was acknowledged before
 the reset is not carried out again: ``reg_ack`` stays low until you drop it.
 ``reg_rdata`` is 0 when ``reg_ack`` is low.
 
+The core holds the values of MODE and SPACE within 20 register cycles of the
+end of either reset, or of the later one when both resets overlap.
+
 Registers
 ~~~~~~~~~
 
@@ -99,6 +105,13 @@ RC registers are sticky and cleared on read. A read returns the flags as
 they stood when the core took the snapshot, and clears exactly the bits that it
 returned, in that same core cycle. A flag set in that cycle stays set and is
 returned by the next read, so no event is lost and none is reported twice.
+ERROR, MAP and STALL are cleared by ``rst_n`` and not by ``reg_rst_n``. A
+write to an RC register is ignored and acknowledged, and clears nothing.
+
+Bit ``24+s`` of ERROR is set when a PCS lane of SerDes lane ``s`` is out of
+lock in a core cycle in which the start sequencer of lane ``s`` is in RUNNING.
+A lane that loses lock at the edge at which another lane's restart takes the
+group out of RUNNING is therefore not counted.
 
 STALL exists in the ECO revision only, and the base revision reads it as 0.
 In the ECO revision the read enable is split by port group, so a FIFO that
@@ -119,9 +132,9 @@ The set condition is checked in every core cycle, so a stall of one cycle is
 kept. Every start of a group sets its bit, because the group runs before its
 FIFOs hold their first row. A bit that sets again after a read that follows
 the start reports a FIFO that ran dry. A mode write leaves the bits as they
-are, so a bit set before it keeps the group number of the old mode. The
-bits are cleared by ``rst_n`` and not by ``reg_rst_n``. *Receive PMA lane
-demux and breakout gearbox*, section Revisions, gives the exact rule.
+are, so a bit set before it keeps the group number of the old mode.
+*Receive PMA lane demux and breakout gearbox*, section Revisions, gives the
+exact rule.
 
 REVISION tells software which build of the block it talks to. Bits 7:4 name
 the base layers (0 for the base revision's layout, 1 for the ECO revision's)

@@ -517,6 +517,10 @@ a FIFO that runs dry stalls       every lane                 the lanes of its gr
 restart on a lane's error         every lane                 the lanes of its group
 stall flags                       none                       eight, in register STALL
                                                              (``0x06``)
+skew limits in a breakout mode    across all eight SerDes    within each port group
+                                  lanes
+independent 100G or 200G links    never start (a FIFO        start and run
+                                  overflow at every start)
 behavior in 1x800G                as specified               cycle for cycle as the base
 ================================  =========================  ===========================
 

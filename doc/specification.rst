@@ -51,12 +51,17 @@ arrives while all five slots are full and none is freed in that cycle is an
 *overflow*. The word is dropped, and the overflow sets the lane's sticky
 ``gearbox_overflow`` flag and restarts the lane's group.
 
-The SerDes wrapper must keep its valid cadence at 25 words in every 32 cycles,
-with the cumulative word count within one word either side of the ideal count.
-Under that cadence, from every start phase, the gearbox never overflows and
-its wait is at most five cycles beyond the fixed pipeline (see *Latency*).
-These bounds were computed over every start phase and every combination of
-four phase steps of one word, with the reference model.
+The SerDes wrapper must keep the valid cadence of *Receive PMA interface*,
+section SerDes input. Within its bound of one word, the bits that a lane has
+delivered after ``n`` cycles lie in a band 256 bits wide around ``100n``. The
+gearbox takes 100 bits in every cycle but an underrun, so its fill lies in a
+band as wide, which each underrun raises by 100 bits. Underruns stop once that
+band no longer reaches below 100 bits, so the fill stays below 456 bits. A
+word is dropped only when five slots are full with at most 24 bits of the
+oldest read, which is 616 unread bits or more. The gearbox therefore never
+overflows under that cadence, at every phase and with any number of steps
+inside the bound, and its wait is at most five cycles beyond the fixed
+pipeline (see *Latency*).
 
 Bit demux
 ~~~~~~~~~
@@ -179,9 +184,13 @@ Group start
 
 A *group* is the set of SerDes lanes whose FIFOs are read together. In the
 base revision every group is all eight SerDes lanes, in every breakout mode,
-so every read stalls all 32 lanes when any FIFO runs dry. The revision after
-the functional change of *Revisions* makes the groups follow the breakout
-mode.
+so every read stalls all 32 lanes when any FIFO runs dry. Its FIFOs also
+start from one COUNT over all eight SerDes lanes, so in a breakout mode the
+skew limits below hold across all eight lanes. Independent 100G or 200G
+links, whose markers are not aligned, never start in the base revision,
+because a FIFO overflows at every start, and need the ECO revision. The
+revision after the functional change of *Revisions* makes the groups follow
+the breakout mode.
 
 ``read_control`` keeps one start sequencer for each SerDes lane, each with a
 mask of the lanes in its group. The sequencers of one group see the same
@@ -206,7 +215,11 @@ any other state. Its causes are a gearbox overflow, a FIFO overflow or
 ``pair_error`` on any lane of the group, the loss of lock of any PCS lane of
 the group, a lane map error in RUNNING, and a change of the group's
 configuration (see *Configuration*). The loss of lock also restarts a group
-that is still in WAIT_MARKER or COUNT, without a sticky flag.
+that is still in WAIT_MARKER or COUNT, without a sticky flag. A mode change
+sets no map error flag by itself. Its restart takes every sequencer to
+WAIT_LOCK one cycle after the core's copy of the mode changes, before the map
+errors of the new mode reach the sequencers, so the lane map is checked under
+the old mode until the restart and under the new mode from the next start.
 
 Because the group waits 128 cycles after the first marker that it sees, every
 lane has passed its marker of that epoch when ``deskew_restart`` falls, and
@@ -214,15 +227,21 @@ every FIFO starts on the next one, the same epoch for all. ``deskew_restart``
 is low from the 129th edge after the cycle of that first ``marker_seen``.
 
 Two limits bound the skew between the earliest and the latest SerDes lane,
-gearbox underruns included. The depth allows 125 words without an overflow:
+gearbox underruns included. Skew is the distance between the markers of one
+epoch in the lanes' bit streams at the pins, counted in 100-bit words with
+fractions (12,550 bits are 125.5 words). The realignment and the pair delay
+inside the block are not counted, because the depth's realignment row covers
+them. The depth allows 125 words without an overflow:
 the ready register, the row being written and the realignment take one row
 each of the 128. That is 111.0 ns at 0.888 ns and 117.6 ns at 0.941 ns. The
 100 ns of skew that the requirements name are 112.5 words at 1.125 GHz and
 106.3 words at 1.0625 GHz; the testbench's skew-limit run takes 118 words,
 which covers 100 ns up to about 1.18 GHz, and the 125 rows cover it up to
 about 1.25 GHz. The start is unambiguous while the markers of one
-epoch are at most 127 words apart. Skew of 126 or 127 words therefore shows as
-a FIFO overflow or a pair error, and the group restarts. From 128 words at the
+epoch are at most 127 words apart. With skew beyond 125 words and up to 127
+words, the group either runs with every word right, at FIFO levels of up to
+127, or restarts on a FIFO overflow, which at 127 words can come some cycles
+after the reads have begun. It does not run out of line. From 128 words at the
 minimum spacing of 256 the FIFOs can start one epoch apart with neither error,
 and the output is then out of line by a marker period with ``pcs_valid`` high.
 That case cannot be detected and must be excluded by the link's skew budget,
