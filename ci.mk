@@ -25,5 +25,5 @@ ci-early: place-lane_pair synth-reorder_crossbar synth-rx_pma
 	done
 
 .PHONY: ci
-ci: ci-function ci-place ci-early test-bench-grades test-equiv-restructure test-loop-room test-handoff-check test-frozen-except test-power-trace test-spare-power test-serdes-hold test-view-corners test-check-budgets
+ci: ci-function ci-place ci-early test-bench-grades test-bench-register-port test-equiv-restructure test-loop-room test-handoff-check test-frozen-except test-power-trace test-spare-power test-serdes-hold test-view-corners test-check-budgets
 	@echo "== ci passes"

@@ -63,3 +63,27 @@ bench-release-sweep:
 bench-survivors: eco-rtl
 	@echo "== bench on the survivors' cases at both speed grades"
 	tb/run_faults.sh --out $(BUILD)/bench_survivors --cases tests/cases/survivors -j 2 -p $$(( ($(THREADS) + 1) / 2 )) --periods "$(GRADE_PERIODS)"
+
+# The register port alone, on rtl/ and on the register file as it stood before
+# the mend of a held request, which the bench must fail on a held request.
+REGISTER_PORT_OUT := $(BUILD)/register_port
+REGISTER_PORT_BAD := $(REGISTER_PORT_OUT)/premend
+REGISTER_PORT_FAULT := first: case 2 held write of MODE, core reset, H=11: reg_ack of the write of SPACE [0-9]* came while the core still held [0-9]*
+.PHONY: bench-register-port test-bench-register-port
+bench-register-port:
+	@echo "== register port bench on rtl/"
+	SIM_RUN=$(SIM_RUN) tb/run_register_port.sh --rtl rtl --out $(REGISTER_PORT_OUT)/rtl
+
+test-bench-register-port: bench-register-port
+	@echo "== register port bench on the pre-mend register file, which it must fail"
+	rm -rf $(REGISTER_PORT_BAD)
+	mkdir -p $(REGISTER_PORT_BAD)
+	cp -r rtl $(REGISTER_PORT_BAD)/rtl
+	patch -s -p1 -d $(REGISTER_PORT_BAD) < tests/cases/register_port_bad/premend.patch
+	@if SIM_RUN=$(SIM_RUN) tb/run_register_port.sh --rtl $(REGISTER_PORT_BAD)/rtl --out $(REGISTER_PORT_BAD)/run > $(REGISTER_PORT_BAD)/bench.log 2>&1; then \
+	  echo "register port bench: passed the pre-mend register file"; exit 1; \
+	fi
+	@grep -E '^case .*: FAIL' $(REGISTER_PORT_BAD)/bench.log | sed 's/^/   /' || true
+	@grep -q "^REGISTER PORT FAIL .*$(REGISTER_PORT_FAULT)" $(REGISTER_PORT_BAD)/bench.log || { \
+	  echo "register port bench: failed the pre-mend register file for another reason"; tail -3 $(REGISTER_PORT_BAD)/bench.log; exit 1; }
+	@echo "register port bench: failed the pre-mend register file, as it must: $$(grep '^REGISTER PORT FAIL' $(REGISTER_PORT_BAD)/bench.log)"

@@ -202,7 +202,7 @@ names a particular tool.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of every level, the ECO revision and A1 (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, early sign-off runs of every level, the workload at both speed grades, the lock unit's equivalence with release 1.2, and the bad cases of the hand-off read-back, the grades' throughput, the equivalence proof, the loop-room check and the budget check |
+| `make ci` | the test command: sign-off function checks of every level, the ECO revision and A1 (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, early sign-off runs of every level, the workload at both speed grades, the lock unit's equivalence with release 1.2, the register port bench, and the bad cases of the hand-off read-back, the register port bench, the grades' throughput, the equivalence proof, the loop-room check and the budget check |
 | `make place-LEVEL` | synthesis, floorplan, scan and placement of a level |
 | `make signoff-layouts` | every level to GDS, partitions first |
 | `make eco` | the ECO revision: the patched RTL's synthesis and its edit of the base's routed top |
@@ -216,6 +216,7 @@ names a particular tool.
 | `make bench-survivors` | the hand-made cases of the mutants that survived release 1.3's draw, each failing its run at both grades (outside CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the three builds of the top in `build/handoff`, read back against each other |
 | `make bench-grades` | the workload run at 0.888 ns and at 0.941 ns, each against its grade's throughput goal |
+| `make bench-register-port`, `make test-bench-register-port` | the register port alone under its unit bench, and that bench failing the register file from before the mend of a held request |
 | `make equiv-restructure` | the RTL restructured for the faster grade proven equal to its release 1.2 form |
 | `make port-budgets`, `make port-budgets-eco` | the partitions' port budgets as flat timing spends them, from which the specification derives the budgets |
 | `make check-loop-room` | the base's read loop with coupling counted twice keeps 71 ps for the ECO; the ECO stage waits for it |
