@@ -118,6 +118,12 @@ export SETUP_SLACK_MARGIN = 100
 # 400 ps with 269 (runs/top_cells.rst).
 export READ_CONTROL_SETUP_MARGIN = 400
 
+# Room in the read loop for the ECO: the paths into the slices' read_enable
+# pins keep this much setup at SS after the clock tree. The crosstalk bound
+# of flat timing read the loop 117 ps tighter than the top's own timing on
+# the mended base (+35.1 against +152.0 ps), and the ECO needs 71 ps there.
+export READ_LOOP_SETUP_MARGIN = 250
+
 # The repair after detailed routing keeps 11 ps of hold at the top, so that
 # its hold at FF stays at release 1.0's figure (+10.3 ps), which the earlier
 # padding had left; the partitions keep 5 ps.

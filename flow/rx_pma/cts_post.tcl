@@ -181,18 +181,13 @@ puts [format "clock: the crossbar behind %d of %s from the root at %.1f ps, %.1f
 
 source $::env(PROJECT_DIR)/flow/cts_post.tcl
 
-# Room for the planned ECO. Its group logic lengthens the paths from the
-# slices' lock and marker outputs into the read control's sequencers by about
-# 240 ps at SS, and an ECO may add cells but not move or resize the base's.
-# Repair sizes and buffers these paths alone, every other cell and the
-# partitions held, until they keep READ_CONTROL_SETUP_MARGIN ps of setup.
-if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
-  set ends {}
-  foreach inst [$block getInsts] {
-    if {[string match "u_read_control.g_sequencer*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend ends [sta::find_pin [$inst getName]/D]
-    }
-  }
+# Repair the fan-in of a set of ends alone, every other cell and the
+# partitions held, until they keep a margin of setup at SS. With alone set,
+# the registers are held too, so that the tree's leaves keep their loads, and
+# every other end is taken off the timing checks for the repair. The repair
+# otherwise goes by the worst end of the top, and it takes its work back for
+# a hold miss on the estimated wires at an end that it may not touch.
+proc repair_cone {block label ends margin alone} {
   set cone [dict create]
   foreach cell [get_fanin -to $ends -only_cells -flat] {
     dict set cone [get_full_name $cell] 1
@@ -203,7 +198,8 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
       incr kept
-    } elseif {![dict exists $cone [$inst getName]] || [[$inst getMaster] getType] eq "BLOCK"} {
+    } elseif {![dict exists $cone [$inst getName]] || [[$inst getMaster] getType] eq "BLOCK" ||
+              ($alone && [[$inst getMaster] isSequential])} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -227,10 +223,33 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
       lappend held_nets $net
     }
   }
-  puts "clock: [llength $ends] sequencer ends, [expr {[llength [$block getInsts]] - [llength $held] - $kept}] cells in their fan-in repaired for the ECO"
+  set others {}
+  if {$alone} {
+    set names [dict create]
+    foreach pin $ends {
+      dict set names [get_full_name $pin] 1
+    }
+    set partitions {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend partitions [get_cells [$inst getName]]
+      }
+    }
+    set partition_inputs [get_pins -of_objects $partitions -filter "direction == input"]
+    foreach pin [concat [all_registers -data_pins] [all_outputs] $partition_inputs] {
+      if {![dict exists $names [get_full_name $pin]]} {
+        lappend others $pin
+      }
+    }
+    set_false_path -to $others
+  }
+  puts "clock: [llength $ends] $label ends, [expr {[llength [$block getInsts]] - [llength $held] - $kept}] cells in their fan-in repaired to $margin ps"
   eco_room_repair_begin
-  repair_timing -setup -setup_margin $::env(READ_CONTROL_SETUP_MARGIN) -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $margin -skip_gate_cloning -verbose
   eco_room_repair_end
+  if {[llength $others]} {
+    unset_path_exceptions -to $others
+  }
   foreach inst $held {
     $inst setDoNotTouch 0
   }
@@ -241,4 +260,26 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
   check_placement -verbose
   estimate_parasitics -placement
   report_worst_slack -max -digits 1
+}
+
+# Room for the planned ECO. Its group logic lengthens the paths from the
+# slices' lock and marker outputs into the read control's sequencers by about
+# 240 ps at SS, and an ECO may add cells but not move or resize the base's.
+if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_read_control.g_sequencer*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend ends [sta::find_pin [$inst getName]/D]
+    }
+  }
+  repair_cone $block sequencer $ends $::env(READ_CONTROL_SETUP_MARGIN) 0
+}
+
+# Room in the read loop. The top's own timing reads the loop through the
+# views, with coupling counted once and the slices' clocks at their pins, so
+# it keeps about 110 ps more than the crosstalk bound of flat timing, where
+# the ECO needs 71 ps (LOOP_ECO_ROOM). The loop's long wires between the
+# slices and the AND tree get their repeaters here.
+if {[info exists ::env(READ_LOOP_SETUP_MARGIN)]} {
+  repair_cone $block "read loop" [get_pins {u_pair_*/read_enable[*]}] $::env(READ_LOOP_SETUP_MARGIN) 1
 }
