@@ -20,75 +20,68 @@ except = [
   "u_register_port.u_config_crossing.clear_stall_held*",
   "u_register_port.u_register_file.clear_stall_word*",
   # removed cells: written by eco/flow/frozen_except.py from the ECO's removed_cells.txt
-  "_07936_",
-  "_07937_",
-  "_08046_",
-  "_08052_",
-  "_08083_",
-  "_08090_",
-  "_08102_",
-  "_08104_",
-  "_08107_",
-  "_08109_",
-  "_08110_",
-  "_08112_",
-  "_08113_",
-  "_08117_",
-  "_08119_",
-  "_08122_",
-  "_08124_",
-  "_08127_",
-  "_08517_",
-  "_08518_",
-  "_08519_",
-  "_08520_",
-  "_08521_",
-  "_08522_",
-  "_08523_",
-  "_08524_",
-  "_08525_",
-  "_08526_",
-  "_08527_",
-  "_08528_",
-  "_08529_",
+  "_07899_",
+  "_07900_",
+  "_07939_",
+  "_07940_",
+  "_08087_",
+  "_08098_",
+  "_08099_",
+  "_08118_",
+  "_08120_",
   "_08530_",
-  "_08531_",
-  "_08546_",
-  "_08547_",
-  "_08549_",
-  "_08551_",
-  "_08566_",
-  "_08567_",
-  "_08568_",
-  "_08585_",
-  "_08586_",
-  "_08587_",
-  "_08602_",
-  "_08603_",
-  "_08604_",
-  "_08620_",
-  "_08621_",
-  "_08622_",
-  "_08638_",
-  "_08651_",
-  "_08652_",
-  "_08653_",
-  "_08668_",
+  "_08532_",
+  "_08533_",
+  "_08534_",
+  "_08535_",
+  "_08536_",
+  "_08538_",
+  "_08539_",
+  "_08540_",
+  "_08541_",
+  "_08542_",
+  "_08543_",
+  "_08544_",
+  "_08557_",
+  "_08558_",
+  "_08569_",
+  "_08583_",
+  "_08597_",
+  "_08598_",
+  "_08612_",
+  "_08613_",
+  "_08614_",
+  "_08616_",
+  "_08617_",
+  "_08619_",
+  "_08631_",
+  "_08632_",
+  "_08633_",
+  "_08648_",
+  "_08649_",
+  "_08650_",
   "_08669_",
-  "_08672_",
+  "_08670_",
   "_08673_",
   "_08674_",
   "_08675_",
+  "_08676_",
   "_08677_",
   "_08678_",
   "_08679_",
   "_08680_",
+  "_08681_",
+  "_08682_",
+  "_08683_",
+  "_08684_",
+  "_08685_",
   "_08686_",
-  "_08687_",
   "_08688_",
   "_08689_",
+  "_08690_",
   "_08691_",
   "_08692_",
+  "_08693_",
   "_08694_",
   "_08695_",
   "_08696_",
@@ -96,25 +89,12 @@ except = [
   "_08698_",
   "_08699_",
   "_08700_",
-  "_08701_",
-  "_08702_",
-  "remap7703",
-  "remap7704",
+  "_08704_",
+  "rebuffer8023",
+  "remap8017",
+  "remap8018",
   # moved cells
-  "_07360_",
-  "_07888_",
-  "_07890_",
-  "_08501_",
-  "_08503_",
-  "_08552_",
-  "_08709_",
-  "_08710_",
-  "_08740_",
-  "load_slew6556",
-  "load_slew6567",
-  "load_slew6568",
-  "load_slew7727",
-  "load_slew7776",
+  "_07092_",
   # end of the removed cells
 ]
 reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes, and those under moved cells are base cells that the ECO's legalization shifts to make room for its new cells, each counted in the bound of 300 cells added or moved"
