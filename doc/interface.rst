@@ -146,8 +146,6 @@ acknowledged, and its ``reg_rdata`` is 0 as for every write.
 build                  REVISION at ``0x07``     STALL at ``0x06``
 =====================  =======================  =================
 base revision (A0)     ``0x00``                 0
-base, metal step 1     ``0x01``                 0
-(A1)
 ECO revision (B0)      ``0x10``                 stall flags
 =====================  =======================  =================
 

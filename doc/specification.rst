@@ -580,10 +580,7 @@ flags. Only ``read_control`` and the register port change, with the wires
 between them in the top. No port of ``rx_pma`` and no partition, pin or macro
 changes, and the clock tree stays as it is. Whatever this section does not
 state is the same in both revisions. The registers that the ECO revision adds
-are STALL and REVISION in *Receive PMA interface*, section Registers. A third
-build, metal step A1 of the base revision, is made from the base's routed
-layout by spare cells and metal alone, and differs from the base only in
-REVISION (section Builds and REVISION).
+are STALL and REVISION in *Receive PMA interface*, section Registers.
 
 Port groups
 ~~~~~~~~~~~
@@ -674,26 +671,23 @@ of *Deskew read loop* holds.
 Builds and REVISION
 ~~~~~~~~~~~~~~~~~~~
 
-Three builds of the block exist, and a read of REVISION at ``0x07`` tells them
-apart (*Receive PMA interface*, section Registers):
+Two builds of the block are made from one base, and a read of REVISION at
+``0x07`` tells them apart (*Receive PMA interface*, section Registers):
 
 ==================  ===================================================  ==========
 build               made from                                            REVISION
 ==================  ===================================================  ==========
 A0, base revision   the base flow, with its spare cells                  ``0x00``
-A1, metal step 1    A0's routed top, spare cells and metal alone         ``0x01``
 B0, ECO revision    A0's routed top, by the functional ECO               ``0x10``
 ==================  ===================================================  ==========
 
-A1 keeps A0's cells where they are, adds, removes, moves and resizes none,
-and changes only the wires of the nets whose pins change, so that A0's base
-layers serve it. Its logic reads ``0x07`` with all eight address bits and
-``reg_write`` low, as the read case decodes every address, and ORs the result
-into bit 0 of the read data ahead of the ``reg_rdata`` register. Reset, the
-clearing of ``reg_rdata`` when the request drops, and a write to ``0x07``
-therefore give 0 as in A0. The ECO revision decodes ``0x07`` in its read case
-and takes each of the eight bits from a tie cell of its own. Apart from
-REVISION, A1 behaves as A0 in every cycle.
+The ECO revision decodes ``0x07`` in its read case and takes each of the
+eight bits from a tie cell of its own, so that a metal step on either base
+can change any bit. The spare cells of every level serve such a step. Release
+1.3.1's base had one, A1, which read ``0x01`` and took ten of the top's
+spare gates with new masks from M1 to M3. The base of release 1.5 is laid out
+anew, so A1 does not apply to it, and the base reads ``0x00`` as release
+1.3.1's did.
 
 Floorplan
 ---------

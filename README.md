@@ -202,26 +202,25 @@ names a particular tool.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks of every level, the ECO revision and A1 (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, early sign-off runs of every level, the workload at both speed grades, the lock unit's equivalence with release 1.2, the register port bench, and the bad cases of the hand-off read-back, the register port bench, the grades' throughput, the equivalence proof, the loop-room check and the budget check |
+| `make ci` | the test command: sign-off function checks of every level and the ECO revision (lock, design, bench, coverage, mutants), the slice through placement with its floorplan, constraint and equivalence checks, early sign-off runs of every level, the workload at both speed grades, the lock unit's equivalence with release 1.2, the register port bench, and the bad cases of the hand-off read-back, the register port bench, the grades' throughput, the equivalence proof, the loop-room check and the budget check |
 | `make place-LEVEL` | synthesis, floorplan, scan and placement of a level |
 | `make signoff-layouts` | every level to GDS, partitions first |
 | `make eco` | the ECO revision: the patched RTL's synthesis and its edit of the base's routed top |
-| `make metal` | metal step A1: spare gates of the base's routed top connected by metal alone |
-| `make signoff` | every level, the ECO and A1 again from nothing, `signoff run` on each, and the project's own checks of each build |
-| `make own-checks`, `make eco-checks`, `make metal-checks` | scan shift, four-state simulation, flat timing, crosstalk bound, cell mix, pin order, IR sum and the timing views' corner order of each build |
+| `make signoff` | every level and the ECO again from nothing, `signoff run` on each, and the project's own checks of both builds |
+| `make own-checks`, `make eco-checks` | scan shift, four-state simulation, flat timing, crosstalk bound, cell mix, pin order, IR sum and the timing views' corner order of each build |
 | `make power-trace`, `make power-trace-levels` | the top's clock and register power cell by cell, and every level's clock power by class with the block's totals, each on a build's sign-off power check (`POWER_BUILD`) and against an earlier build (`POWER_BEFORE`) |
 | `make spare-power`, `make serdes-hold` | the spare cells' power by level from the sign-off runs, and the top's SerDes hold paths split into data delay and capture clock offset |
-| `make bench-rx_pma_a1`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its twelve planted faults at both speed grades |
+| `make bench-rx_pma`, `make bench-rx_pma_eco`, `make bench-faults` | the bench's twelve runs of a build in the simulator, and its nine planted faults at both speed grades |
 | `make bench-release-sweep` | the core reset's release moved over a whole word cadence at both grades, on the design and on a core released one edge early or late (about ten minutes, outside CI) |
 | `make bench-survivors` | the hand-made cases of the mutants that survived release 1.3's draw, each failing its run at both grades (outside CI) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the three builds of the top in `build/handoff`, read back against each other |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both builds of the top in `build/handoff`, read back against each other |
 | `make bench-grades` | the workload run at 0.888 ns and at 0.941 ns, each against its grade's throughput goal |
 | `make bench-register-port`, `make test-bench-register-port` | the register port alone under its unit bench, and that bench failing the register file from before the mend of a held request |
 | `make equiv-restructure` | the RTL restructured for the faster grade proven equal to its release 1.2 form |
 | `make port-budgets`, `make port-budgets-eco` | the partitions' port budgets as flat timing spends them, from which the specification derives the budgets |
 | `make check-loop-room` | the base's read loop with coupling counted twice keeps 71 ps for the ECO; the ECO stage waits for it |
 | `make check-budgets`, `make check-budgets-eco` | every port group of the partitions spends less than its budget in flat timing (in the own checks) |
-| `make bench-revision-mutants` | mutants in the REVISION logic of B0 and A1 under the bench |
+| `make bench-revision-mutants` | mutants in the REVISION logic of B0 under the bench |
 | `make pictures` | the layout pictures, the top's spare map and clock tree, and the crossbar's congestion map in `doc/images` |
 | `make clock-tree-picture` | the top's clock tree alone, from the build folder `CLOCK_PICTURE_BUILD` into `CLOCK_PICTURE` |
 | `make model` | the Murphi models of the deskew start and the read loop, both revisions (outside CI) |
