@@ -42,21 +42,6 @@ rx_pma,setup_slack_ns,0.123514,8fa0e4f,PASS
 rx_pma,synth_cells,5000,8fa0e4f,PASS
 rx_pma,timed_endpoints,14904,8fa0e4f,PASS
 rx_pma,wire_length_um,186625,8fa0e4f,PASS
-rx_pma_a1,bench_cycles,6042,,
-rx_pma_a1,bench_throughput_gbps,900.9,,
-rx_pma_a1,cell_area_um2,1305.9,,
-rx_pma_a1,core_area_um2,44087.9,,
-rx_pma_a1,die_area_um2,44570.7,,
-rx_pma_a1,excepted_endpoints,236,,
-rx_pma_a1,exceptions,10,,
-rx_pma_a1,hold_slack_ns,0.009854,,
-rx_pma_a1,max_delays_ns,10.888,,
-rx_pma_a1,period_ns,0.888,,
-rx_pma_a1,power_mw,190.835,,
-rx_pma_a1,setup_slack_ns,0.136933,,
-rx_pma_a1,synth_cells,5011,,
-rx_pma_a1,timed_endpoints,14900,,
-rx_pma_a1,wire_length_um,185016,,
 rx_pma_eco,bench_cycles,6042,8fa0e4f,PASS
 rx_pma_eco,bench_throughput_gbps,900.9,8fa0e4f,PASS
 rx_pma_eco,cell_area_um2,1347.03,8fa0e4f,PASS
