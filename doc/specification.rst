@@ -344,37 +344,46 @@ final multiplexer waits for ``read_enable``.
 The loop's budget at the slow corner, in ps, at the core period of 0.888 ns.
 The items come from the worst loop path of the crosstalk bound of the
 project's own checks, which counts every coupling capacitance twice, on
-release 1.4's base layouts (``u_pair_0`` ``lane_ready[1]`` to the read
-pointer of its own FIFO 3, +96.3 ps, commit 3c5e036), rounded up, with the
-OCV derates in them. The ECO revision's group conditions cost the loop
-70.3 ps there (+96.3 ps in the base against +26.0 ps in the ECO revision),
-and the table holds 71 ps back for them, so the base must leave the loop at
-least +71 ps in the crosstalk bound before the ECO runs on it:
+release 1.5's base layouts (``u_pair_0`` ``lane_ready[1]`` to the
+``lane_ready[0]`` register of ``u_pair_1``, +182.4 ps, commit 8fa0e4f),
+rounded up, with the OCV derates in them. The ECO revision's group conditions
+cost the loop 148.6 ps there (+182.4 ps in the base against +33.8 ps in the
+ECO revision, whose worst loop path runs from ``u_pair_3`` through the group
+conditions to ``u_pair_0``), and the table holds 149 ps back for them, so the
+base must leave the loop at least +149 ps in the crosstalk bound before the
+ECO runs on it:
 
 =========================================================  ======
 item                                                       budget
 =========================================================  ======
-source slice, clock to output pin                             107
-top, across the floorplan and the AND                         415
-sink slice, input pin to the register                         190
-register setup                                                 26
-sink's clock ahead of the source's register                    25
+source slice, clock to output pin                             148
+top, across the floorplan and the AND                         281
+sink slice, input pin to the register                         182
+register setup                                                 23
+sink's clock ahead of the source's register                    44
 setup uncertainty                                              30
-gate level of the functional change                            71
-left over                                                      24
+gate level of the functional change                           149
+left over                                                      31
 **total**                                                   **888**
 =========================================================  ======
 
-Release 1.3's table, from its worst loop path (+69.0 ps, commit 2423ef6),
-gave the source slice 161, the top 374, the sink slice 171, the setup 44 and
-the clock skew 42 ps, and held 66 ps for the functional change, which cost
-65.8 ps there, with nothing left over. In release 1.4 the partitions'
-registers sit with the top's (*Clock trees of the hierarchy*), so the loop's
-endpoints in different slices are 24.8 ps apart in flat timing rather than
-46.5 ps. The first layouts at this period (commit 63b9e97) held 45 ps for the
-functional change, the cost that release 1.2 gave at 0.941 ns. Release 1.2
-gave the loop 941 ps with a source share of 180, a top share of 260 and a sink
-share of 230 ps, with every coupling counted once.
+The top's own timing reads the loop through the partitions' views, with
+coupling counted once, about 110 ps looser than this bound, and its repairs
+touch only failing paths. Its tree stage therefore repairs the loop's fan-in
+alone to 250 ps of setup in that timing, which buffers the wires between the
+slices and the AND tree and sizes its gates. On release 1.5's first layout
+without that repair the loop kept +35.1 ps here, with the top's share at
+407 ps.
+
+Release 1.4's table, from its worst loop path (+96.3 ps inside ``u_pair_0``,
+commit 3c5e036), gave the source slice 107, the top 415, the sink slice 190,
+the setup 26 and the clock skew 25 ps, and held the 71 ps that the change
+cost there. Release 1.3's table, from its worst loop path (+69.0 ps, commit
+2423ef6), gave the source slice 161, the top 374, the sink slice 171, the
+setup 44 and the clock skew 42 ps, and held 66 ps for the functional change,
+which cost 65.8 ps there, with nothing left over. Release 1.2 gave the loop
+941 ps with a source share of 180, a top share of 260 and a sink share of
+230 ps, with every coupling counted once.
 
 The endpoints of the loop in different slices are therefore held to 50 ps of
 skew, tighter than the 100 ps allowed across the hierarchy, and the loop's

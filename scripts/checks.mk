@@ -151,9 +151,9 @@ xtalk_run = mkdir -p $(1); status=0; \
 
 # Room for the ECO revision in the base's read loop: the func session of the
 # crosstalk bound on the base must leave the loop at least this much, in ps,
-# since the ECO's group conditions cost it 70.3 ps there on release 1.4's
-# layouts (65.8 ps on release 1.3's). The ECO's stage waits for it.
-LOOP_ECO_ROOM := 71
+# since the ECO's group conditions cost it 148.6 ps there on release 1.5's
+# layouts (70.3 ps on release 1.4's). The ECO's stage waits for it.
+LOOP_ECO_ROOM := 149
 LOOP_ROOM := $(CHECKS)/loop_room
 $(LOOP_ROOM)/passed: $(foreach level,$(CHECK_LEVELS),$(FLAT)/final/$(level).spef) scripts/crosstalk.tcl scripts/loop_room.py
 	@echo "== room for the ECO in the base's read loop"
@@ -169,7 +169,7 @@ check-loop-room: $(LOOP_ROOM)/passed
 
 test-loop-room:
 	@echo "== loop room on bad summaries, which it must fail"
-	@for case in short_loop no_loop old_room room_of_1_3; do \
+	@for case in short_loop no_loop old_room room_of_1_3 room_of_1_4; do \
 	  if python3 scripts/loop_room.py tests/cases/loop_room_bad/$$case.txt $(LOOP_ECO_ROOM); then \
 	    echo "loop room: passed its bad input $$case"; exit 1; \
 	  fi; \

@@ -121,7 +121,7 @@ export READ_CONTROL_SETUP_MARGIN = 400
 # Room in the read loop for the ECO: the paths into the slices' read_enable
 # pins keep this much setup at SS after the clock tree. The crosstalk bound
 # of flat timing read the loop 117 ps tighter than the top's own timing on
-# the mended base (+35.1 against +152.0 ps), and the ECO needs 71 ps there.
+# the mended base (+35.1 against +152.0 ps), and the ECO needs 149 ps there.
 export READ_LOOP_SETUP_MARGIN = 250
 
 # The repair after detailed routing keeps 11 ps of hold at the top, so that

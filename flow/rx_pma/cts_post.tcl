@@ -278,7 +278,7 @@ if {[info exists ::env(READ_CONTROL_SETUP_MARGIN)]} {
 # Room in the read loop. The top's own timing reads the loop through the
 # views, with coupling counted once and the slices' clocks at their pins, so
 # it keeps about 110 ps more than the crosstalk bound of flat timing, where
-# the ECO needs 71 ps (LOOP_ECO_ROOM). The loop's long wires between the
+# the ECO needs LOOP_ECO_ROOM's 149 ps. The loop's long wires between the
 # slices and the AND tree get their repeaters here.
 if {[info exists ::env(READ_LOOP_SETUP_MARGIN)]} {
   repair_cone $block "read loop" [get_pins {u_pair_*/read_enable[*]}] $::env(READ_LOOP_SETUP_MARGIN) 1
