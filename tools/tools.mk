@@ -24,13 +24,13 @@ EQUIV_WALL_S := 1200
 # that the tree spends none on timing.
 PNR_CTS_ARGS := -max_skew 25
 
-# The top's tree may take 30 ps. At 25 ps the builder kept its whole limit
+# The top's tree may take 40 ps. At 25 ps the builder kept its whole limit
 # back for what cells, legalizing and routing may add (CTS-0911, 42 ps kept
 # against a limit of 25 ps), and balanced the top's registers ten buffers
-# deep, at 376 ps late at SS as built on the placed top of release 1.4; at
-# 30 ps it built them eight deep, at 305.5 ps, with the partitions' pins as
-# early (runs/clock_tree.rst, release 1.4).
-PNR_CTS_ARGS_rx_pma := -max_skew 30
+# deep, at 376 ps late at SS as built on the placed top of release 1.4. On
+# the mended top of release 1.5, 30 ps gave 335.6 ps as built and 40 ps
+# 304.7 ps, with 15 fewer tree cells (runs/clock_tree.rst, release 1.5).
+PNR_CTS_ARGS_rx_pma := -max_skew 40
 
 # Parts of the router's sign-off aim (set_signoff_parts), applied at every
 # layout stage. Its noise cures buffer each net into or over a hardened block
