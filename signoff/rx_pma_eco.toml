@@ -90,11 +90,16 @@ except = [
   "_08699_",
   "_08700_",
   "_08704_",
-  "rebuffer8023",
-  "remap8017",
   "remap8018",
+  "remap8019",
   # moved cells
-  "_07092_",
+  "_07357_",
+  "_07624_",
+  "_07889_",
+  "_08701_",
+  "_08709_",
+  "load_slew6881",
+  "remap8026",
   # end of the removed cells
 ]
 reason = "the flip-flops that the ECO adds, the group bits and the stall flags of read_control and the stall word, clear and snapshot of the register port, join existing leaves of the clock tree, and no clock cell is added or moved; the base cells named after them are those that the new logic no longer uses, which the ECO removes, and those under moved cells are base cells that the ECO's legalization shifts to make room for its new cells, each counted in the bound of 300 cells added or moved"
