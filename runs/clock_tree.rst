@@ -625,3 +625,44 @@ step's database on estimated wires instead of the routed one, for the
 trials on the placed top. The trials of the tree builder's options ran
 ``scripts/clock_tree_trial.tcl`` on the placed top with ``CTS_ARGS`` changed
 and ``CHAIN_CLOCK_PINS=u_crossbar/clk``, at 2 threads, each under 15 seconds.
+
+Release 1.5: the tree on the mended top
+---------------------------------------
+
+The mends of release 1.5 change the top's and the crossbar's netlists, so
+both are placed again, and the tree builder starts from a new placement. At
+the skew limit of 30 ps it left its root 30 um from the port and built the
+registers at 335.6 ps late at SS as built, 303.3 ps midway once routed, over
+the 300 ps target. The records above had seen 40 ps build shallower trees
+than 30 ps on other placements (302.5 against 305.5 ps, and 308.6 against
+349.9 ps), so the top's whole flow was run again at 40 ps, with nothing else
+changed. The partitions' layouts are the same in both (same DEFs), and the
+slices' pins need no chain in either.
+
+====================================================  ==================  ==================
+figure                                                30 ps (commit       40 ps (kept,
+                                                      4b843a8)            commit 8da1d12)
+====================================================  ==================  ==================
+top's registers as built, estimated, late mean        335.6               304.7
+root as built                                         30 um from the      beside the port
+                                                      port, then moved
+slices' pins, late at SS, estimated                   117.7 to 125.0      102.0 to 111.5
+crossbar's chain from the root                        8 BUFx4f, 196.3     7 BUFx4f, 187.3
+top's registers, midway mean at SS, flat              303.3               278.7
+skew across the hierarchy, flat                       72.9                75.2
+skew between the read loop's endpoints, flat          23.7                25.4
+top's clock group                                     2,100.7 uW,         2,057.1 uW,
+                                                      175 cells           160 cells
+trunk of ``clk`` and ``reg_clk``                      384.5 uW, 41 cells  353.7 uW, 29 cells
+read loop, crosstalk bound, base                      +182.4              +194.4
+ECO cells added and moved                             289                 274
+top's setup / hold, sign-off                          +123.5 / +10.2      +121.5 / +10.2
+====================================================  ==================  ==================
+
+Times are in ps. The tree step's figures come from its log, the flat ones
+from ``make check-flat-timing``, the clock groups from ``make
+power-trace-levels`` on each build's sign-off runs, and the loop and the ECO
+from the ECO's stage. The crossbar's view now gives 125.8 to 140.9 ps at SS
+(release 1.4: 113.7 to 133.3 ps), so its chain aims later and its registers
+sit 20 ps after the slices' latest as before. The skew across the hierarchy
+rises with it, within its 100 ps.
