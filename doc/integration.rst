@@ -4,20 +4,18 @@ Integration notes
 ``rx_pma`` is a hard macro of one port. The switch places 64 of them. This
 page tells you what the chip needs to know to place, feed, clock and time it.
 
-Three builds ship from one base. The base revision (A0) stalls all 32 PCS
+Two builds ship from one base. The base revision (A0) stalls all 32 PCS
 lanes whenever any FIFO runs dry. The ECO revision (B0) is made from the base
 revision's routed layout: it splits the read enable by port group and adds
-the STALL register. Metal step A1 is made from the same layout by spare cells
-and metal alone, and differs from the base only in REVISION. All three have
-the same outline, pins, power grid, clock tree and scan chains, so any of
-them can stand in the same place of the chip. Whatever this page does not
-mark as one build's holds for all.
+the STALL register. Both have the same outline, pins, power grid, clock tree
+and scan chains, so either can stand in the same place of the chip.
+Whatever this page does not mark as one build's holds for all.
 
-The figures on this page are those of release 1.4's candidate. They come
-from whole sign-off runs of its layouts, made again from a fresh checkout
-beside the locked limits: every level, the ECO and A1 built from nothing,
-``signoff run`` of the slice, the crossbar, the top, the ECO revision and A1,
-the project's own checks of each build, and ``make handoff``.
+The figures on this page are those of release 1.5. They come from whole
+sign-off runs of its layouts, made again from a fresh checkout beside the
+locked limits: every level and the ECO built from nothing, ``signoff run`` of
+the slice, the crossbar, the top and the ECO revision, the project's own
+checks of both builds, and ``make handoff``.
 
 Builds and REVISION
 -------------------
@@ -30,25 +28,29 @@ depend on any reset or mode, and a write to it is ignored and acknowledged
 build                        REVISION    masks against the base
 ===========================  ==========  =====================================
 A0, base revision            ``0x00``    -
-A1, base, metal step 1       ``0x01``    M1, V1, M2, V2 and M3 new
 B0, ECO revision             ``0x10``    all layers
 ===========================  ==========  =====================================
+
+Release 1.3.1's base also had a metal step, A1 (``0x01``). Release 1.5's
+base is laid out anew with the mends of *Release notes*, and it reads
+``0x00`` as release 1.3.1's did, so REVISION does not tell the two bases
+apart.
 
 Every level carries spare cells for later metal steps: one group of INVx2,
 NAND2x1, NOR2x1, AOI22x1, OAI22x1 and BUFx2 on a tie-low cell for every 600
 cells. The slice holds 25 groups (175 cells), the crossbar 41 (287), and the
 top 12 with eight spare scan flip-flops, four on each clock, on leaves of the
 trees (100 cells). Most of the top's groups and all its flip-flops stand in
-the north channel beside the register port and the read control. A1 takes
-ten of the top's spare gates, and the ECO revision keeps every spare. In the
+the north channel beside the register port and the read control. The ECO
+revision keeps every spare. In the
 ECO revision each REVISION bit comes from a tie cell of its own, so that a
 later metal step can change any bit.
 
 Hand-off
 --------
 
-``make handoff`` writes each build's views under ``build/handoff/base``,
-``build/handoff/eco`` and ``build/handoff/a1``:
+``make handoff`` writes each build's views under ``build/handoff/base`` and
+``build/handoff/eco``:
 
 ============================  ===============================================
 file                          content
@@ -130,10 +132,10 @@ in ps:
 =========  ========  ==============  ==============  ==============
 revision   clock     SS              TT              FF
 =========  ========  ==============  ==============  ==============
-base       clk       238 to 305      178 to 224      144 to 188
-base       reg_clk   63 to 80        47 to 57        38 to 44
-ECO        clk       238 to 306      178 to 224      144 to 189
-ECO        reg_clk   63 to 80        48 to 57        39 to 44
+base       clk       232 to 312      171 to 230      136 to 183
+base       reg_clk   72 to 82        51 to 60        40 to 48
+ECO        clk       233 to 312      171 to 230      136 to 183
+ECO        reg_clk   72 to 82        52 to 62        40 to 51
 =========  ========  ==============  ==============  ==============
 
 Each cell gives the least and the most insertion (release 1.3: ``clk`` 281
@@ -146,22 +148,22 @@ The sign-off measured these mean arrivals at the port registers, in ps:
 =========  ========  ======  ======  ======
 revision   clock     SS      TT      FF
 =========  ========  ======  ======  ======
-base       clk       281.6   214.9   178.1
-base       reg_clk   79.1    57.5    45.8
-ECO        clk       283.5   216.4   179.4
-ECO        reg_clk   79.6    57.9    46.2
+base       clk       283.7   214.5   176.4
+base       reg_clk   88.3    64.3    51.3
+ECO        clk       285.2   215.7   177.4
+ECO        reg_clk   88.4    64.4    51.4
 =========  ========  ======  ======  ======
 
 That mean is the reference of every port budget below. Release 1.4 builds
 the top's tree for its partitions, none of which is padded: the root stands
-beside the ``clk`` port, the slices' clock pins are reached together at about
-110 ps at SS, and the crossbar's pin through a chain of seven buffers from
-the root. The top's registers come about 100 ps earlier than in release 1.3,
-at 281.6 ps at SS. The ECO's new flip-flops hang on existing leaves of the
-tree near the clock of the registers that they serve, and no clock buffer is
-added or moved. Across the hierarchy, timed flat, the skew is 57.7 ps in the
-base and 57.9 ps in the ECO revision, and between the read loop's endpoints
-in different slices 24.8 and 24.9 ps. The chip's tree must balance each clock
+beside the ``clk`` port, the slices' clock pins are reached at 102 to
+112 ps at SS, and the crossbar's pin through a chain of seven buffers
+from the root. The top's port registers come about 100 ps earlier than in
+release 1.3, at 283.7 ps at SS. The ECO's new flip-flops hang on existing
+leaves of the tree near the clock of the registers that they serve, and no
+clock buffer is added or moved. Across the hierarchy, timed flat, the skew is
+75.2 ps in the base and 75.3 ps in the ECO revision, and between the read
+loop's endpoints in different slices 25.4 and 25.5 ps. The chip's tree must balance each clock
 port against the registers that it faces across the edge.
 
 Resets
@@ -183,6 +185,8 @@ The register port runs on ``reg_clk`` with a four-phase handshake. You raise
 block raises ``reg_ack``, with ``reg_rdata`` valid while it is high, you drop
 ``reg_req``, and the block drops ``reg_ack``. An access takes about ten
 register cycles, because it rides on a whole handshake into the core domain.
+A request that you still hold after its acknowledge when a reset ends is not
+carried out again: ``reg_ack`` stays low until you drop it.
 *Receive PMA interface*, section Register port, gives the registers and what
 happens when requests meet.
 
@@ -306,47 +310,45 @@ The base revision reads 0 there. *Receive PMA lane demux and breakout
 gearbox*, section Revisions, gives the exact rules.
 
 The change is made on the base's routed layout by ``make eco``. On release
-1.4's base it added 256 cells, 21 of them flip-flops and eight REVISION tie
-cells, removed the 80 base cells that the change no longer uses, resized 48
-base cells in place and moved 14 in its legalization, and changed the pins
-of 507 nets. No pin, macro, partition, spare cell or clock buffer moved.
+1.5's base it added 267 cells, 21 of them flip-flops and eight REVISION tie
+cells, removed the 72 base cells that the change no longer uses, resized 49
+base cells in place and moved 7 in its legalization, and changed the pins
+of 501 nets. No pin, macro, partition, spare cell or clock buffer moved.
 
-=============================  ==============  ==============  ==============
-figure                         base            ECO             A1
-=============================  ==============  ==============  ==============
-setup, SS                      +136.9 ps       +118.8 ps       +136.9 ps
-hold, FF                       +9.9 ps         +8.6 ps         +9.9 ps
-read loop, SS, flat            +194.9 ps       +117.3 ps       +194.9 ps
-crosstalk bound, setup / hold  +20.5 / +6.1    +12.8 / +6.4    +20.5 / +6.1
-power, workload                190.8 mW        190.9 mW        190.8 mW
-=============================  ==============  ==============  ==============
+=============================  ==============  ==============
+figure                         base            ECO
+=============================  ==============  ==============
+setup, SS                      +121.5 ps       +120.3 ps
+hold, FF                       +10.2 ps        +3.2 ps
+read loop, SS, flat            +274.3 ps       +153.3 ps
+crosstalk bound, setup / hold  +20.5 / +2.3    +20.5 / +2.2
+power, workload                190.96 mW       191.02 mW
+=============================  ==============  ==============
 
 The ECO revision signs off with the same limits as the base. Its group logic
-adds two gate levels between ``lane_ready`` and ``read_enable``, so the read
-loop keeps less of its cycle, and its worst setup path runs from one of its
-new group registers into a slice's ``read_enable`` (*Runs*, ECO on the
-routed top).
+adds gate levels between ``lane_ready`` and ``read_enable``, so the read
+loop keeps less of its cycle. Its least hold is a scan hop between two of
+its new flip-flops, which hang on leaves 33 ps apart (*Runs*, mended base).
 
 Open items
 ----------
 
-These notes give release 1.4's candidate (*Release notes*), whose release
-run signed off all five configurations at the release bars with nothing
-pending. It is not released: the slice's clock group draws 2.0 uW more than
-release 1.3's, where its plan asks for no rise, so release 1.3.1 (commit
-e82b842) stays the released base, and its views are those of release 1.3.
-The two differ in the clock insertion delays, mean arrivals and read-back
-margins above, and in nothing that the chip's pins, budgets or floorplan
-see. What the runs did not check, or left within their bars, is:
+These notes give release 1.5 (*Release notes*), whose release run signed
+off all four configurations at the release bars with nothing pending. It
+replaces release 1.3.1 (commit e82b842), which carries the two functional
+faults that release 1.5 mends. The two differ in the function of those
+faults, the clock insertion delays, mean arrivals and read-back margins
+above, and in nothing that the chip's pins, budgets or floorplan see. What
+the runs did not check, or left within their bars, is:
 
 ================================  ==========================================
 item                              figure
 ================================  ==========================================
 crosstalk                         the project's own bound (coupling counted
                                   twice for setup, not at all for hold),
-                                  not a sign-off check; all three builds
-                                  pass it, with setup +20.5 ps in the base
-                                  and A1 and +12.8 ps in the ECO revision
+                                  not a sign-off check; both builds pass
+                                  it, with setup +20.5 ps and hold +2.3 ps
+                                  in the base, +2.2 ps in the ECO revision
 SRAM timing and power             typical-only view, so the paths through
                                   the SRAMs, the power and the drop are
                                   estimates

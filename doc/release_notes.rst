@@ -1,13 +1,139 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 mends two functional faults of the base RTL, which every earlier
+release and both revisions carry, and lays the design out again with them.
+It is the released base, in place of release 1.3.1. The function is that of
+the documents as they stand: the outline, pins and pin order, partitions,
+macros, spare-cell rule, layer plan, clock trees of release 1.4, port budgets
+and locked limits are kept, and the layout is signed off at 0.888 ns and
+meets 0.941 ns as it stands. The base and the ECO revision are made again.
+Metal step A1 was made on release 1.3.1's masks and is not made on the new
+base (*Builds and REVISION* in the specification).
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- A mode change restarts every group one cycle after the core's copy of the
+  mode changes, so one more row is read under the old mode. That row used to
+  meet the new mode's selects in the crossbar and leave with ``pcs_valid``
+  high, with the lanes that two physical lanes select under the new mode
+  ORed and the lanes that none selects at 0. The lane map now takes the mode
+  one cycle later than the lane numbers, so every word marked valid carries
+  the lanes of the mode under which it was read. The same held for the
+  register reset's push of the default mode, and in the ECO revision.
+- A reset while the host still held an answered request put the register
+  side's access back to idle, so the request was served again once both
+  domains left reset, and its acknowledge answered the host's next request,
+  whose write was lost; a repeated read of ERROR, MAP or STALL cleared flags
+  that no answer returned. The register side now marks an answered request
+  until ``reg_req`` falls, in a flag that neither reset clears, gives up an
+  access whose request falls before its acknowledge, and raises ``reg_ack``
+  only while ``reg_req`` is high (*Receive PMA interface*, When requests
+  meet).
+- The crossbar and the top are placed again. The top's tree stage repairs the
+  read loop's fan-in alone to 250 ps of setup in the top's own timing, since
+  the first layout with the mends left the loop +35.1 ps in the crosstalk
+  bound with its long wires unbuffered. The top's tree builder runs at a skew
+  limit of 40 ps, which on the new placement builds the registers 31 ps
+  earlier than 30 ps did.
+- The loop room asked before the ECO is 149 ps, the ECO's measured cost on
+  these layouts, and the specification's loop table comes from them.
+- A register port bench of the project's own tests the port alone, and fails
+  on the register file before the mend (``make test-bench-register-port``).
+
+Figures
+~~~~~~~
+
+The figures come from the record run on release 1.5's layouts (settings of
+commit ca4dda7), which its release run repeats, and the project's checks on
+them. Release 1.3's are those of its release run; release 1.4's candidate
+stands beside them. A figure that got worse against release 1.3 is named with
+its cause under *Known limitations*.
+
+======================================  ===========  ===========  ===========
+figure                                  release 1.3  release 1.4  release 1.5
+                                                     candidate
+======================================  ===========  ===========  ===========
+top's registers, midway mean at SS      370.3 ps     277.2 ps     278.7 ps
+crossbar view's insertion at SS         155.2 to     113.7 to     125.8 to
+                                        174.7 ps     133.3 ps     140.9 ps
+clock skew across levels, flat          82.4 ps      57.7 ps      75.2 ps
+loop endpoint skew, flat                46.5 ps      24.8 ps      25.4 ps
+setup at SS, slice                      +45.2 ps     +49.1 ps     +49.1 ps
+hold at FF, slice                       +9.9 ps      +11.2 ps     +11.2 ps
+setup at SS, crossbar                   +31.4 ps     +23.0 ps     +26.4 ps
+hold at FF, crossbar                    +10.8 ps     +9.2 ps      +9.5 ps
+setup at SS, top                        +94.8 ps     +136.9 ps    +121.5 ps
+hold at FF, top                         +7.5 ps      +9.9 ps      +10.2 ps
+setup at SS, ECO                        +119.1 ps    +118.8 ps    +120.3 ps
+hold at FF, ECO                         +8.5 ps      +8.6 ps      +3.2 ps
+ECO cells added, moved                  276, 10      256, 14      267, 7
+ECO base cells removed, resized         82, 37       80, 48       72, 49
+flat setup, base / ECO                  +42.1 /      +74.7 /      +74.7 /
+                                        +42.1 ps     +74.7 ps     +74.7 ps
+flat hold, base / ECO                   +9.9 /       +9.5 /       +10.0 /
+                                        +8.7 ps      +9.5 ps      +3.8 ps
+read loop, flat, base / ECO             +194.9 /     +194.9 /     +274.3 /
+                                        +106.4 ps    +117.3 ps    +153.3 ps
+crosstalk bound, setup, base / ECO      +5.2 / +3.2  +20.5 /      +20.5 /
+                                                     +12.8        +20.5
+crosstalk bound, hold, base / ECO       +6.1 / +6.1  +6.1 / +6.4  +2.3 / +2.2
+crosstalk bound, loop, base / ECO       +69.0 /      +96.3 /      +194.4 /
+                                        +3.2         +26.0        +63.2
+loop room asked before the ECO          66 ps        71 ps        149 ps
+IR drop, slice plus top                 2.27%        2.26%        2.26%
+SLVT share, all placed cells            4.1%         5.2%         5.3%
+clock group, slice                      1,868.8 uW   1,870.8 uW   1,870.8 uW
+clock group, crossbar                   1,892.7 uW   1,846.7 uW   1,872.7 uW
+clock group, top                        2,046.2 uW   1,964.5 uW   2,057.1 uW
+clock group, whole block                11,414.3 uW  11,294.5 uW  11,413.2 uW
+power, workload                         191.8 mW     190.8 mW     190.96 mW
+======================================  ===========  ===========  ===========
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The slice's clock group draws 2.0 uW more than release 1.3's, as in
+  release 1.4's candidate, and the top's 10.9 uW more, where release 1.4's
+  plan asks for no rise in any level. The top's tree on the new placement
+  has 160 clock cells against 149 in release 1.3 and 140 in release 1.4's
+  candidate. The whole block's clock group is 1.1 uW under release 1.3's.
+- The ECO's hold at FF is +3.2 ps against +8.5 ps, and its flat hold +3.8 ps:
+  a scan hop from ``stall_flags[6]`` to ``stall_flags[7]``, two of its new
+  flip-flops, which sit on leaves 33 ps apart, since each joins the leaf
+  nearest the clock of the registers that it serves.
+- The crosstalk bound's hold is +2.3 ps in the base and +2.2 ps in the ECO
+  revision against +6.1 ps, on the scan inputs that feed the crossbar's
+  chains straight from the ports: at 0 ps from the top's mean arrival they
+  meet the crossbar's registers, which sit 20 ps after the slices' latest.
+  With the top's tree at 30 ps the bound kept +6.3 ps, but the top's
+  registers sat at 303.3 ps midway, over the 300 ps target, and its clock
+  group at 2,100.7 uW (*Runs*, the top's clock tree, release 1.5).
+- The crossbar's setup at SS is +26.4 ps against +31.4 ps, on its
+  ``map_error`` output against the budget of 730 ps, and its hold at FF
+  +9.5 ps against +10.8 ps, on a scan hop, as in release 1.4's candidate.
+- SLVT is 5.3% of the placed cells against 4.1%: the slice's repair after
+  its tree takes 1,190 cells in SLVT.
+- The top's tree moves with its synthesis and placement, so any change to the
+  RTL or to a partition's views must have the top's tree, the read loop and
+  the hold into the crossbar judged again.
+- Release 1.5's base reads ``0x00`` at REVISION, as release 1.3.1's does.
+- Those of release 1.4's candidate that stay: the ECO near its bound (274 of
+  300), the survivors of the mutant draw, the bench's probe bursts beyond the
+  cadence, and the SRAM's typical-only view.
+
 Release 1.4 (candidate)
 -----------------------
 
 Release 1.4 builds the clock trees for the hierarchy. It signs off at every
 level, and it meets every target of its plan but one: the slice's clock
 group draws 2.0 uW more than release 1.3's, where the plan asks for no rise
-in any level. Until that is met, release 1.3.1 stays the released base. The RTL, function,
+in any level. It was not released, and release 1.5 carries its clock trees
+with the mends of two functional faults. The RTL, function,
 outline, pins and pin order, partitions, macros, spare-cell rule, layer plan
 and REVISION readings (A0 ``0x00``, A1 ``0x01``, B0 ``0x10``) are release
 1.3's, and the layout is signed off at 0.888 ns as before and meets 0.941 ns

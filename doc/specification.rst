@@ -344,14 +344,15 @@ final multiplexer waits for ``read_enable``.
 The loop's budget at the slow corner, in ps, at the core period of 0.888 ns.
 The items come from the worst loop path of the crosstalk bound of the
 project's own checks, which counts every coupling capacitance twice, on
-release 1.5's base layouts (``u_pair_0`` ``lane_ready[1]`` to the
-``lane_ready[0]`` register of ``u_pair_1``, +182.4 ps, commit 8fa0e4f),
-rounded up, with the OCV derates in them. The ECO revision's group conditions
+release 1.5's first base layouts with the loop's repair (``u_pair_0``
+``lane_ready[1]`` to the ``lane_ready[0]`` register of ``u_pair_1``,
++182.4 ps, commit 8fa0e4f), rounded up, with the OCV derates in them. The ECO revision's group conditions
 cost the loop 148.6 ps there (+182.4 ps in the base against +33.8 ps in the
 ECO revision, whose worst loop path runs from ``u_pair_3`` through the group
-conditions to ``u_pair_0``), and the table holds 149 ps back for them, so the
-base must leave the loop at least +149 ps in the crosstalk bound before the
-ECO runs on it:
+conditions to ``u_pair_0``). On the kept layouts, whose top's tree was built
+at a skew limit of 40 ps, they cost 131.2 ps (+194.4 against +63.2 ps). The
+table holds 149 ps back for them, so the base must leave the loop at least
++149 ps in the crosstalk bound before the ECO runs on it:
 
 =========================================================  ======
 item                                                       budget

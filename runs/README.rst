@@ -757,3 +757,47 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`mend`, the previous RTL under the new bench
+     - rx_pma, rx_pma_eco
+     - 08bc798 with the locked bench
+     - ``mode_write``, ``resets``, ``reset_sweep`` at 0.888 and 0.941 ns: all twelve fail; on the mended RTL (134d6e2) all 48 runs of both builds pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`mend`, first layout of the mended base
+     - all levels, ECO
+     - cf3e11b
+     - routed; the ECO's stage stops at its loop-room check, read loop +35.1 ps in the crosstalk bound
+     - +111.8 (top, flow)
+     - 0
+     - +11.1 (top, flow)
+     - 0
+     - 0
+     - 9,109 (top)
+     - 1,318.9 (top)
+   * - :doc:`mend`, the read loop's fan-in repaired alone
+     - all four configurations
+     - 8fa0e4f
+     - ``signoff run --record``: all SIGNOFF PASS; loop +182.4 ps base, +33.8 ps ECO in the crosstalk bound; top's registers 303.3 ps midway
+     - +26.4 to +123.5
+     - 0
+     - +8.4 to +11.2
+     - 0
+     - 0
+     - -
+     - -
+   * - :doc:`clock_tree`, release 1.5: top's tree at 40 ps
+     - all four configurations
+     - ca4dda7 settings
+     - ``signoff run --record``: all SIGNOFF PASS; top's registers 278.7 ps midway, top's clock group 2,057.1 uW, loop +194.4 ps; kept
+     - +26.4 to +121.5
+     - 0
+     - +3.2 to +11.2
+     - 0
+     - 0
+     - 9,042 (top)
+     - 1,304.1 (top)

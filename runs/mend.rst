@@ -95,16 +95,35 @@ commit 4b843a8). On the estimated wires the loop went from +177.4 to
 +290.8 ps, with 5 buffers and its AND gates resized, and on the routed base
 the crosstalk bound keeps 182.4 ps.
 
-======================================  =================  =================
-figure                                  first layout       with the repair
-======================================  =================  =================
-read loop, crosstalk bound              +35.1 ps           +182.4 ps
-crosstalk bound setup, base             +20.5 ps           +20.5 ps
-crosstalk bound hold, base              +9.2 ps            +6.3 ps
-top's setup at SS, flow's report        +111.8 ps          +113.8 ps
-ECO cells added, moved                  not made           288, 1
-ECO final setup, hold (stage's report)  not made           +93.4, +9.2 ps
-======================================  =================  =================
+On that layout the tree builder, at its skew limit of 30 ps, built the top's
+registers at 303.3 ps midway in flat timing, over the 300 ps target, and the
+top's clock group came to 2,100.7 uW. At 40 ps, with nothing else changed,
+they came to 278.7 ps and 2,057.1 uW, and that layout is kept (commit
+8da1d12; *Runs*, the top's clock tree, release 1.5). Figures of the three
+layouts, base and ECO revision, from the ECO's stage, the own checks and
+the sign-off:
 
-The ECO removes 73 unused base cells, moves one and resizes eight. Its new
-flip-flops sit on leaves within 2 ps of the registers that they serve.
+======================================  ============  ============  ============
+figure                                  first layout  loop repair   loop repair,
+                                                                    tree at 40 ps
+======================================  ============  ============  ============
+read loop, crosstalk bound, base        +35.1 ps      +182.4 ps     +194.4 ps
+read loop, crosstalk bound, ECO         not made      +33.8 ps      +63.2 ps
+crosstalk bound setup, base             +20.5 ps      +20.5 ps      +20.5 ps
+crosstalk bound hold, base              +9.2 ps       +6.3 ps       +2.3 ps
+top's registers, midway mean, flat      not run       303.3 ps      278.7 ps
+top's setup / hold, sign-off            not run       +123.5 /      +121.5 /
+                                                      +10.2 ps      +10.2 ps
+ECO's setup / hold, sign-off            not made      +117.7 /      +120.3 /
+                                                      +8.4 ps       +3.2 ps
+ECO cells added, moved                  not made      288, 1        267, 7
+top's clock group                       not run       2,100.7 uW    2,057.1 uW
+======================================  ============  ============  ============
+
+The ECO's loop cost 148.6 ps on the second layout and 131.2 ps on the third,
+so the loop room asked before the ECO is 149 ps, which the kept base passes
+with 194.4 ps. On the kept base the ECO removes 72 unused base cells, moves seven and
+resizes 49. Its hold at FF, +3.2 ps, is a scan hop between two of its new
+flip-flops on leaves 33 ps apart, and the crosstalk bound's hold, +2.3 ps, is
+on a scan input into the crossbar, whose registers sit 20 ps after the
+slices' latest.

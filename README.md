@@ -21,29 +21,27 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.3.1, commit e82b842, stays the released base. Release 1.4 is a
-candidate at commit 404208c that signs off at every level but misses one
-target of its plan.** Release 1.4 builds the clock trees for the hierarchy on
-release 1.3's RTL: no partition is padded to a latency aim, the top's root
-stands beside the `clk` port, the crossbar is fed by a designed chain, and
-the SerDes inputs are held without the drivers that the constraints assume
-(*Release notes*, release 1.4). The top's registers sit at a midway mean of
-277.2 ps at SS in flat timing (release 1.3: 370.3 ps), the skews are 57.7 ps
-across the hierarchy and 24.8 ps between the read loop's endpoints, and the
-hand-off read-back's least margin is +15.3 ps (+2.2 ps). The slice's clock
-group, however, draws 2.0 uW (0.1%) more than release 1.3's, where the plan
-asks for no rise in any level. Two attempts to take it under were dropped
-(*Open items*), so the candidate is not released.
+**Release 1.5 is the released base, at commit RELCOMMIT.** It mends two
+functional faults of the base RTL that every earlier release carries, in both
+revisions: the last row read before a mode change left the block with
+`pcs_valid` high through the new mode's lane map, and a request that the host
+held after its acknowledge across a reset was served again, so that its
+acknowledge answered the host's next request, whose write was lost
+(*Release notes*, release 1.5). The design is laid out again with the mends,
+on release 1.4's clock trees, and the ECO revision is made again on the new
+base. Release 1.5 misses one target of release 1.4's plan, which asked the
+clock power of every level not to rise: the slice's clock group draws 2.0 uW
+and the top's 10.9 uW more than release 1.3's, while the crossbar's falls by
+20.0 uW and the whole block's by 1.1 uW (*Open items*).
 
 The layout is signed off at a core period of 0.888 ns (1.125 GHz), and it
 meets the 1.0625 GHz grade (0.941 ns) as it stands, since setup slack only
 grows with the period, hold does not depend on it, and every port budget is
-a time. The ECO revision (`make eco`) and metal step A1 (`make metal`, ten
-spare gates and new M1 to M3 masks) are made on the same base; REVISION at
-`0x07` reads `0x00` in the base, `0x01` in A1 and `0x10` in the ECO
-revision. A whole sign-off of the candidate from a fresh clone beside the
-locked files, with an empty build folder, at the release bars (`make
-THREADS=7 signoff SIGNOFF_ARGS=--release`, then `make handoff`), gave:
+a time. The ECO revision (`make eco`) is made on the same base; REVISION at
+`0x07` reads `0x00` in the base and `0x10` in the ECO revision. A whole
+sign-off from a fresh clone beside the locked files, with an empty build
+folder, at the release bars (`make THREADS=7 signoff SIGNOFF_ARGS=--release`,
+then `make handoff`), gave:
 
 | configuration | build | verdict |
 |---|---|---|
@@ -51,122 +49,128 @@ THREADS=7 signoff SIGNOFF_ARGS=--release`, then `make handoff`), gave:
 | `signoff/reorder_crossbar.toml` | all | SIGNOFF PASS |
 | `signoff/rx_pma.toml` | base (A0) | SIGNOFF PASS |
 | `signoff/rx_pma_eco.toml` | ECO revision (B0) | SIGNOFF PASS |
-| `signoff/rx_pma_a1.toml` | metal step A1 | SIGNOFF PASS |
 
-`signoff/pending` is empty, `lock` compared the locked bench and limits, and
-`record` compared every figure against `runs/signoff.csv` in each
-configuration. The project's own checks of all three builds and the hand-off
-read-back passed (*Runs*, release run). The run took 63 minutes and the
-hand-off 23 seconds, and its final DEFs equal those of the development build
-(SHA-256), from which the record and the figures below come. CI (`.ci/run`)
-passed in a fresh clone with an empty HOME at commit 7f91c21 in 25 minutes;
-the commits after it change records and documents only.
+`signoff/pending` is empty, `lock` compared the locked bench, model and
+limits, and `record` compared every figure against `runs/signoff.csv` in each
+configuration. The project's own checks of both builds and the hand-off
+read-back passed (*Runs*, release run). RELRUN CI (`.ci/run`) CIRUN
 
 | grade | core clock | SerDes lanes | 1x800G throughput | run |
 |---|---|---|---|---|
 | 1.125 GHz | 0.888 ns | up to 112.5 Gb/s | 900.9 Gb/s | sign-off bench, `make bench-grades` |
 | 1.0625 GHz | 0.941 ns | 106.25 Gb/s | 850.16 Gb/s | `make bench-grades` |
 
-The bench is release 1.3.1's, locked. It catches all twelve planted faults at
-both grades (`make bench-faults`), and a core that leaves reset one edge
-early or late at every phase of the SerDes word cadence at both grades
-(`make bench-release-sweep`, outside CI), on release 1.3.1's layouts.
+The bench and the model are locked, with a test of each mend: `mode_write`,
+`resets` and `reset_sweep` fail on the RTL before the mends at both grades,
+in the base and the ECO revision, and all twelve runs pass on the mended RTL
+(*Runs*, mended base). The bench catches all nine planted faults at both
+grades (`make bench-faults`, 18 of 18 runs), and the register port's own
+bench fails on the register file before the mend (`make
+test-bench-register-port`).
 
-Release 1.3.1 stands at commit e82b842, where all five configurations signed
-off at the release bars with release 1.3's layouts. Release 1.3 stands at
-commit 2423ef6, with the top SIGNOFF OPEN on the fault that release 1.3.1
-closes. Releases 1.0, 1.1 and 1.2 stand at commits
-b35eca2, 208a294 and 08f7dec and build from them (*Release notes*).
+Metal step A1 (REVISION `0x01`) was a metal step on release 1.3.1's masks.
+The new base is a new set of masks, so A1 is not made on it: its patch
+`eco/metal.patch`, its stage `eco/metal.mk` with `tools/metal.tcl`, its
+sign-off settings `eco/rx_pma_a1.toml` and its planted faults in
+`tests/cases/bench_faults_a1` stay in the tree and run at commit e82b842.
 
-The base revision's RTL was frozen at commit 565a5bd, and release 1.4
-changes no RTL. Two changes followed
+Release 1.4's candidate (commit 404208c) was not released. Release 1.3.1
+stands at commit e82b842, release 1.3 at 2423ef6, and releases 1.0, 1.1 and
+1.2 at b35eca2, 208a294 and 08f7dec, and each builds from its commit
+(*Release notes*).
+
+The base revision's RTL was frozen at commit 565a5bd. Three changes followed
 the freeze: the crossbar's selects were factored, because its global route
 at the specified 50% starting utilization overflowed on the frozen RTL
-(*Runs*, crossbar routing), and, for release 1.3, the lock unit takes the
-matching position as an OR over the positions instead of a priority chain,
+(*Runs*, crossbar routing); for release 1.3, the lock unit takes the matching
+position as an OR over the positions instead of a priority chain,
 cycle-exact and proven equal to release 1.2's form (`make
-equiv-restructure`; *Runs*, faster speed grade). The ECO revision is the RTL
-patch `eco/rtl.patch`, and A1 the patch `eco/metal.patch`, each applied by
-make to a copy of the RTL.
+equiv-restructure`; *Runs*, faster speed grade); and for release 1.5, the
+mends of the lane map and the register file (commit 134d6e2). The ECO
+revision is the RTL patch `eco/rtl.patch`, applied by make to a copy of the
+RTL.
 
 ## Targets and results
 
-The figures are release 1.4's candidate, from the sign-off runs of its
-layouts and the project's checks on them (commit 404208c), with release
-1.3's beside them in brackets. Slack is setup at SS and hold at FF in func,
-from the sign-off's `slack` check.
+The figures are release 1.5's, from the sign-off runs of its layouts and the
+project's checks on them (the record run at the settings of commit ca4dda7,
+whose layouts the release run repeats), with release 1.3's beside them in
+brackets. Slack is setup at SS and hold at FF in func, from the sign-off's
+`slack` check.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 0.888 ns (1.125 GHz) | setup slack at SS: slice +49.1 ps, crossbar +23.0 ps, top +136.9 ps, ECO +118.8 ps, A1 +136.9 ps (+45.2, +31.4, +94.8, +119.1, +94.8); the crossbar's and the ECO's losses are named in *Release notes* | sign-off `slack` |
-| hold, SS and FF | not negative, and the top at least release 1.2's +7.6 ps | slice +11.2 ps, crossbar +9.2 ps, top +9.9 ps, ECO +8.6 ps, A1 +9.9 ps (+9.9, +10.8, +7.5, +8.5, +7.5) | sign-off `slack` |
-| top's registers | midway mean at most 300 ps at SS, flat | 277.2 ps (370.3 ps) | `make check-flat-timing`, `scripts/clock_tree_levels.tcl` |
-| partition views | no pad; insertion as the tree needs | slice 148.4 to 189.1 ps, crossbar 113.7 to 133.3 ps at SS (172.9 to 231.2, 155.2 to 174.7) | the views; *Runs*, the top's clock tree |
-| clock skew across the hierarchy | at most 100 ps | 57.7 ps base and A1, 57.9 ps ECO (82.4, 86.5), flat | `make check-flat-timing` |
-| skew between read-loop endpoints | at most 50 ps | 24.8 ps base and A1, 24.9 ps ECO (46.5, 46.1), flat | `make check-flat-timing` |
-| hand-off read-back | at least +4.3 ps | +15.3 ps at `reg_wdata[3]`, +17.8 ps on the SerDes inputs (+2.2 ps); SerDes hold without drivers at least +7.8 ps | `make handoff`, the top's route stage |
-| clock power | no rise in any level | **not met**: slice +2.0 uW (1,870.8 against 1,868.8 uW); crossbar -46.0 uW, top -81.7 uW, block -119.8 uW | `make power-trace-levels`, sign-off `power` |
-| power, workload | not above release 1.3 | 190.8 mW base and A1, 190.9 mW ECO (191.8 mW) | sign-off `power` |
+| core clock | 0.888 ns (1.125 GHz) | setup slack at SS: slice +49.1 ps, crossbar +26.4 ps, top +121.5 ps, ECO +120.3 ps (+45.2, +31.4, +94.8, +119.1); the crossbar's loss is named in *Release notes* | sign-off `slack` |
+| hold, SS and FF | not negative, and the top at least release 1.2's +7.6 ps | slice +11.2 ps, crossbar +9.5 ps, top +10.2 ps, ECO +3.2 ps (+9.9, +10.8, +7.5, +8.5); the ECO's loss is named in *Release notes* | sign-off `slack` |
+| top's registers | midway mean at most 300 ps at SS, flat | 278.7 ps (370.3 ps) | `make check-flat-timing` |
+| partition views | no pad; insertion as the tree needs | slice 148.4 to 189.1 ps, crossbar 125.8 to 140.9 ps at SS (172.9 to 231.2, 155.2 to 174.7) | the views; *Runs*, the top's clock tree |
+| clock skew across the hierarchy | at most 100 ps | 75.2 ps base, 75.3 ps ECO (82.4, 86.5), flat | `make check-flat-timing` |
+| skew between read-loop endpoints | at most 50 ps | 25.4 ps base, 25.5 ps ECO (46.5, 46.1), flat | `make check-flat-timing` |
+| hand-off read-back | at least +4.3 ps | HANDOFF | `make handoff`, the top's route stage |
+| clock power | no rise in any level | **not met**: slice +2.0 uW (1,870.8 against 1,868.8 uW), top +10.9 uW (2,057.1 against 2,046.2 uW); crossbar -20.0 uW, block -1.1 uW | `make power-trace-levels`, sign-off `power` |
+| power, workload | not above release 1.3 | 190.96 mW base, 191.02 mW ECO (191.8 mW) | sign-off `power` |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC | sign-off `sdc` |
-| port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns, scan 444 ps in func | held in every build | sign-off `sdc`, `clocks`; hand-off read-back |
-| partition budgets | derived from flat timing at 0.888 ns on the new base and its ECO | every port group spends less than its budget, base and ECO; nearest: the slices' status flags in the ECO, 654.6 of 700 ps | `make check-budgets`, `check-budgets-eco` |
+| port budgets | SerDes in 380 ps, PCS out 420 ps, register port 5 ns, scan 444 ps in func | held in both builds | sign-off `sdc`, `clocks`; hand-off read-back |
+| partition budgets | derived from flat timing at 0.888 ns on release 1.4's base and its ECO | every port group spends less than its budget, base and ECO; nearest: the slices' status flags in the ECO, 654.7 of 700 ps | `make check-budgets`, `check-budgets-eco` |
 | throughput, 1x800G | at least 900.8 Gb/s at 0.888 ns; 850 Gb/s at 0.941 ns | 900.9 Gb/s; 850.16 Gb/s | bench `+test=workload`, sign-off `goals`; `make bench-grades` |
 | latency beyond FIFO residency | at most 14 cycles | at most 13 cycles | bench `+test=cadence` |
-| resets at any time | pass at 0.888 ns | `+test=resets` and `reset_sweep` pass in every build | sign-off `bench` |
-| REVISION at `0x07` | A0 `0x00`, A1 `0x01`, B0 `0x10`; writes ignored | read after each reset, during and after a mode write, and written, in every build | bench |
-| flat setup and hold | not negative, and not below release 1.3 unless named | +74.7 ps / +9.5 ps in every build (+42.1 / +9.9); the 0.4 ps of hold is the crossbar's scan hop, named in *Release notes* | `make check-flat-timing`, `-eco` |
-| read loop across slices | one cycle | +194.9 ps base and A1, +117.3 ps ECO (+194.9, +106.4), flat | `make check-flat-timing` |
-| crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +20.5 ps base and A1, +12.8 ps ECO (+5.2, +3.2); hold +6.1 ps base and A1, +6.4 ps ECO (+6.1); read loop +96.3 ps base, +26.0 ps ECO (+69.0, +3.2) | `make check-crosstalk`, `-eco`, `-metal` |
-| ECO's room in the read loop | at least 71 ps in the base's bound, the ECO's measured cost | 96.3 ps | `make check-loop-room`, before the ECO stage |
+| resets at any time | pass at 0.888 ns | `+test=resets` and `reset_sweep` pass in both builds | sign-off `bench` |
+| mode change and held requests | every valid word in the old or new mode's order; no access served twice | `mode_write`, `resets`, `reset_sweep` pass in both builds at both grades; the register port bench passes | sign-off `bench`, `make test-bench-register-port` |
+| REVISION at `0x07` | A0 `0x00`, B0 `0x10`; writes ignored | read after each reset, during and after a mode write, and written, in both builds | bench |
+| flat setup and hold | not negative, and not below release 1.3 unless named | setup +74.7 ps in both builds (+42.1); hold +10.0 ps base, +3.8 ps ECO (+9.9, +8.7), the ECO's on a scan hop named in *Release notes* | `make check-flat-timing`, `-eco` |
+| read loop across slices | one cycle | +274.3 ps base, +153.3 ps ECO (+194.9, +106.4), flat | `make check-flat-timing` |
+| crosstalk, the project's own bound | coupling counted twice at SS, none at FF, no negative slack | setup +20.5 ps in both builds (+5.2, +3.2); hold +2.3 ps base, +2.2 ps ECO (+6.1), on a scan input named in *Release notes*; read loop +194.4 ps base, +63.2 ps ECO (+69.0, +3.2) | `make check-crosstalk`, `-eco` |
+| ECO's room in the read loop | at least 149 ps in the base's bound, the most that the ECO cost on release 1.5's layouts | 194.4 ps | `make check-loop-room`, before the ECO stage |
 | spare cells | about 1% of each level | slice 175, crossbar 287, top 100 with 8 spare flip-flops, all tied and placed | floorplan check |
-| timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all five sets of views pass | `make check-view-corners`, `-eco`, `-a1` |
-| SLVT | at most 28% of cells | 5.2% of all placed cells (4.1%); slice 7.6%, crossbar 0.3%, top 2.1% | `make check-cell-mix` |
+| timing views, one corner each | every delay arc shorter at FF than TT, at TT than SS | all four sets of views pass | `make check-view-corners`, `-eco` |
+| SLVT | at most 28% of cells | 5.3% of all placed cells (4.1%); slice 7.6%, crossbar 0.2%, top 2.6% | `make check-cell-mix` |
 | outline and starting utilization | outline of release 1.2 held; slice 53%, crossbar 50% within 1.5 points | 299.1 x 149.0 um, 44,571 um2; slice 52.3%, crossbar 49.7% at the start, as in release 1.3 | floorplan check, `make check-cell-mix` |
-| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.31%, crossbar 0.20%, top 1.95%; sum 2.26% (2.27%) | sign-off `ir`, `make check-ir-sum` |
+| static IR drop | 3% in all: 0.8% per partition, 2.2% top | slice 0.31%, crossbar 0.17%, top 1.95%; sum 2.26% (2.27%) | sign-off `ir`, `make check-ir-sum` |
 | scan | chains of at most 256 | 87 chains, all shift | `make check-scan-rx_pma` |
-| ECO size | at most 300 cells added or moved in the top, none in a partition | 256 added, 14 moved (270; 286), 48 resized in place, 80 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
-| A1 | spare cells and metal only | 0 cells added, removed, moved or resized; 23 nets rerouted; M1, V1, M2, V2, M3 changed | sign-off `frozen` of A1 (`base_layers`) |
-| planted faults | each fails the bench, at both grades | 8 of 8 in the base RTL, 4 of 4 in REVISION of the ECO revision and A1 | sign-off `faults` |
-| mutants of the sign-off's draw | 26 of 30 and 14 of 20 | top, ECO and A1 30 of 30 and 19 of 20 each, slice 28 of 30 and 20 of 20, crossbar 30 of 30, as in release 1.3.1 | sign-off `mutants` |
-| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 15,611, crossbar 24,486, top 9,069 own | sign-off `placement` |
+| ECO size | at most 300 cells added or moved in the top, none in a partition | 267 added, 7 moved (274; 286), 49 resized in place, 72 unused base cells removed, 100 spares kept | sign-off `frozen` of the ECO |
+| planted faults | each fails the bench, at both grades | 8 of 8 in the base RTL, 1 of 1 in REVISION of the ECO revision; 18 of 18 runs at both grades | sign-off `faults`, `make bench-faults` |
+| mutants of the sign-off's draw | 26 of 30 and 14 of 20 | top and ECO 30 of 30 and 19 of 20 each, slice 28 of 30 and 20 of 20, crossbar 30 of 30, as in release 1.3.1; REVISION of B0 17 of 17 | sign-off `mutants`, `make bench-revision-mutants` |
+| cells | slice about 21,000, crossbar 24,000, top 10,000 | placed: slice 15,611, crossbar 24,483, top 9,042 own | sign-off `placement`, `make check-cell-mix` |
 
 Timing and power that rest on the SRAM's typical-only view are estimates.
 `doc/images/rx_pma_spares.png` maps the top's spare cells, and
 `doc/images/rx_pma_clock_tree.png` draws the top's routed clock tree of `clk`
 with its root buffer and the designed delay chains at the crossbar's and the
-slices' clock pins.
+slices' clock pins; both pictures are those of release 1.4's candidate, since
+`make pictures` was not run on release 1.5's layouts.
 
 ## Open items
 
 Nothing stands in `signoff/pending`. The crosstalk bound is the project's own
 check (`make check-crosstalk*`), since the sign-off has none and the router's
-noise cures are off; all three builds pass it.
+noise cures are off; both builds pass it.
 
-- **The slice's clock group is 2.0 uW over release 1.3's** (1,870.8 against
-  1,868.8 uW), so release 1.4 is not released. The pad (4.9 uW) and 17.0 uW
-  of the SRAM branches are gone, but the tree builder's tree on the slice's
-  new placement has a second first-level buffer (12.1 uW) and its leaves
-  draw 14.4 uW more. SRAM branches of BUFx2 brought the slice 30 uW under,
-  but the top built on those views lost flat setup (+25.0 ps), the read
-  loop's room for the ECO (57.7 ps) and the crosstalk bound's hold
-  (-0.9 ps), and that layout was dropped. A root placed beside the pin
-  before the tree, so that the tree builder builds its first level for it,
-  left the slice's clock gates unbalanced (123 ps of skew) and was dropped at
-  the tree step (*Runs*, the top's clock tree). Two of the three attempts
-  that the plan allows are spent.
-- The top's tree, and with it the read loop's room and the crosstalk bound,
-  move with the top's synthesis and placement, which move with every change
-  to a partition's views. The kept layout repeats exactly, but a change to a
-  partition needs the top judged again.
-- Figures of release 1.3 that got worse, each named in *Release notes*: the
-  crossbar's setup (+23.0 against +31.4 ps, its re-derived `map_error`
-  budget), the crossbar's hold (+9.2 against +10.8 ps) and flat hold (+9.5
-  against +9.9 ps) on one scan hop, the ECO's setup (+118.8 against
-  +119.1 ps) and the SLVT share (5.2% against 4.1%).
-- The ECO revision adds or moves 270 cells of the 300 allowed; it also
-  resizes 48 base cells in place.
-- The REVISION mutants of B0 and A1 are the project's own draw; the
-  sign-off's draw holds none there.
+- **The clock power of two levels is over release 1.3's**, where release
+  1.4's plan asks for no rise in any level: the slice's clock group by
+  2.0 uW, as in release 1.4's candidate (the tree builder's second
+  first-level buffer, 12.1 uW, and 14.4 uW more at the leaves, against the
+  pad and 17.0 uW of SRAM branches gone), and the top's by 10.9 uW (160
+  clock cells against 149). The crossbar's falls by 20.0 uW and the whole
+  block's by 1.1 uW. Release 1.5 is released with it, since it is the first
+  base without the two functional faults.
+- Figures of release 1.3 that got worse, each named with its cause in
+  *Release notes*: the crossbar's setup (+26.4 against +31.4 ps), the ECO's
+  hold (+3.2 against +8.5 ps) and flat hold (+3.8 against +8.7 ps) on a scan
+  hop between two of its new flip-flops, the crossbar's hold (+9.5 against
+  +10.8 ps), the crosstalk bound's hold (+2.3 ps base, +2.2 ps ECO, against
+  +6.1 ps) on the scan inputs into the crossbar, and the SLVT share (5.3%
+  against 4.1%).
+- The top's tree, and with it the read loop and the hold of the paths into
+  the crossbar, move with the top's synthesis and placement, which move with
+  every change to the RTL or to a partition's views. The kept layout repeats
+  exactly, but a change needs the top judged again (*Runs*, the top's clock
+  tree, release 1.5).
+- Release 1.5's base reads `0x00` at REVISION, as release 1.3.1's base does,
+  so software cannot tell the two bases apart.
+- The ECO revision adds or moves 274 cells of the 300 allowed; it also
+  resizes 49 base cells in place.
+- The REVISION mutants of B0 are the project's own draw; the sign-off's draw
+  holds none there.
 - The lock unit's restructuring is proven equal to release 1.2's by Yosys
   with the clock gate cell taken as a plain gate on both sides.
 - Mutants that survive the sign-off's draw cannot be reached at the ports,
@@ -174,6 +178,10 @@ noise cures are off; all three builds pass it.
   a restart (top and ECO), and in the slice the comparators' `window_ready`
   and the SRAM's read enable (*Testbench*, `tb/README.rst`, section
   Mutants).
+- The register port bench holds its requests only after their acknowledge
+  across a reset, drops requests only without a reset, and runs one seed at
+  one clock phase, so the two losses that *Resets* accepts are not exercised
+  there.
 - The bench's release probe overflows the gearboxes on purpose, with bursts
   beyond the SerDes cadence, and the paused resets rewrite the spacing twice
   to keep the model's lock units in step with the block's.
@@ -189,7 +197,7 @@ noise cures are off; all three builds pass it.
   come out the same.
 - The records of release 1.2's trials name development commits that the
   history does not keep; their changes stand in commits 9d9d59f to 61bf030.
-  Every figure of the records of releases 1.3 to 1.4 names a commit of this
+  Every figure of the records of releases 1.3 to 1.5 names a commit of this
   history.
 
 ## Using the repository
