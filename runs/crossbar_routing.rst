@@ -62,8 +62,8 @@ over the specification's 44,600 um2.
 
 The map of attempt 3 showed 106 congested gcell edges, all within a few
 tracks. ``make pictures`` draws the map again from the current crossbar, so
-the picture is now release 1.4's candidate crossbar, with 8 congested gcell
-edges.
+the picture is now release 1.5's crossbar, with 16 congested gcell edges
+(release 1.4's candidate: 8).
 
 Results
 -------

@@ -72,7 +72,9 @@ Metal step A1 (REVISION `0x01`) was a metal step on release 1.3.1's masks.
 The new base is a new set of masks, so A1 is not made on it: its patch
 `eco/metal.patch`, its stage `eco/metal.mk` with `tools/metal.tcl`, its
 sign-off settings `eco/rx_pma_a1.toml` and its planted faults in
-`tests/cases/bench_faults_a1` stay in the tree and run at commit e82b842.
+`tests/cases/bench_faults_a1` stay in the tree, outside the build and CI, and
+run at commit e82b842, where the Makefile includes the stage and the settings
+and faults stand in `signoff/` and `tests/cases/bench_faults`.
 
 Release 1.4's candidate (commit 404208c) was not released. Release 1.3.1
 stands at commit e82b842, release 1.3 at 2423ef6, and releases 1.0, 1.1 and
@@ -136,8 +138,8 @@ Timing and power that rest on the SRAM's typical-only view are estimates.
 `doc/images/rx_pma_spares.png` maps the top's spare cells, and
 `doc/images/rx_pma_clock_tree.png` draws the top's routed clock tree of `clk`
 with its root buffer and the designed delay chains at the crossbar's and the
-slices' clock pins; both pictures are those of release 1.4's candidate, since
-`make pictures` was not run on release 1.5's layouts.
+slices' clock pins. `make pictures` drew them on release 1.5's layouts (the
+record run's build).
 
 ## Open items
 
