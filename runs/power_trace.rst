@@ -299,3 +299,32 @@ What the levels do not trace
 - The chains and pads are found by name. Under another name, a chain that
   reaches only partition pins still counts as a feed, but a pad would count
   as trunk.
+
+Release 1.3 against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-trace-levels`` on the sign-off runs of release 1.5's layouts
+(the record run at the settings of commit ca4dda7), in uW at the workload,
+against release 1.3's figures above. Every level agreed with its sign-off
+groups within 1 uW. The slice's layout is release 1.4's candidate's, so its
+figures are too:
+
+====================  ==================  ==================  ==================  ==================
+class                 lane_pair           reorder_crossbar    rx_pma              all levels
+====================  ==================  ==================  ==================  ==================
+leaf buffers          1,024.7 / 1,039.1   1,364.3 / 1,349.7   1,268.6 / 1,332.2   6,731.8 / 6,838.5
+trunk                 357.2 / 361.0       251.1 / 256.0       430.4 / 353.7       2,110.2 / 2,053.7
+feeds and chains      220.0 / 198.1       2.4 / 0.0           55.8 / 76.4         938.2 / 868.9
+clock gates           31.6 / 31.6         0.0 / 0.0           0.1 / 0.1           126.3 / 126.6
+wire                  235.4 / 240.9       274.9 / 267.0       291.3 / 294.7       1,507.8 / 1,525.4
+**clock group**       1,868.8 / 1,870.8   1,892.7 / 1,872.7   2,046.2 / 2,057.1   11,414.3 / 11,413.2
+register clock pins   1,576.1 / 1,575.4   2,474.0 / 2,476.3   2,441.2 / 2,441.0   11,219.8 / 11,218.7
+**clock power**       3,445.0 / 3,446.2   4,366.7 / 4,348.9   4,487.5 / 4,498.1   22,634.1 / 22,631.8
+====================  ==================  ==================  ==================  ==================
+
+The block's clock group is 1.1 uW under release 1.3's, but the slice's is
+2.0 uW over it and the top's 10.9 uW. The top's tree on the mended top has
+160 clock cells (release 1.3: 149); its leaf buffers take 63.6 uW more and
+its trunk 76.7 uW less. With the tree builder at a
+skew limit of 30 ps on the same placement the top's clock group was
+2,100.7 uW (*Runs*, the top's clock tree, release 1.5).
