@@ -220,20 +220,17 @@ The scan ports' budget in func is half the core period of the faster grade,
 444 ps (470 ps at 0.941 ns in release 1.2); a chip at the slower grade keeps
 the same 444 ps. The other budgets are the same for both grades.
 
-The read-back of the hand-off found every port of all three builds within
-these budgets at every corner, without the allowance of half the insertion
-spread. In release 1.4's release run the least margin is the hold of
-``reg_wdata[3]`` at FF, +15.3 ps in the base and the ECO revision and
-+15.5 ps in A1 (at ``reg_wdata[9]``), and the least on a SerDes input is
-+17.8 ps at ``serdes_data[951]`` in every build (release 1.3: +2.2 ps at
-``serdes_valid[6]``). The read-back leaves out the input drivers that the
-constraints assume and counts the port's arrival from the midpoint of the
-view's insertion delay. Its margin on a SerDes input is therefore that
-input's hold without a driver, which the layout holds at 7 ps or more, plus
-the midpoint's distance from the register nearest the mean clock arrival,
-10.0 ps at FF. With the drivers, every SerDes input holds by at least
-+11.1 ps in the top's own timing, as in releases 1.2 and 1.3 (*Runs*, the
-top's clock tree).
+The read-back of the hand-off found every port of both builds within these
+budgets at every corner, without the allowance of half the insertion spread.
+In release 1.5's release run the least margin is the hold of ``reg_req`` at
+FF, +10.2 ps in the base (+11.5 ps in the ECO revision), and the least on a
+SerDes input is +11.4 ps in the base and +11.2 ps in the ECO revision, at
+``serdes_data[755]`` (release 1.3: +2.2 ps at ``serdes_valid[6]``). The
+read-back leaves out the input drivers that the constraints assume and counts
+the port's arrival from the midpoint of the view's insertion delay. Its
+margin on a SerDes input is therefore that input's hold without a driver,
+which the layout holds at 7 ps or more (7.1 ps in release 1.5), plus the
+midpoint's distance from the register nearest the mean clock arrival.
 
 Scan
 ----

@@ -801,3 +801,14 @@ the stage did not produce the figure.
      - 0
      - 9,042 (top)
      - 1,304.1 (top)
+   * - :doc:`release`, release 1.5
+     - all four configurations
+     - 01edd0e
+     - whole sign-off from a fresh clone at the release bars; all four SIGNOFF PASS with nothing pending, record compared, own checks and hand-off pass (least margin +10.2 ps), final DEFs equal the record run's build; released
+     - +26.4 to +121.5
+     - 0
+     - +3.2 to +11.2
+     - 0
+     - 0
+     - -
+     - -

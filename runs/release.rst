@@ -1,6 +1,43 @@
 Release run
 ===========
 
+Release 1.5
+-----------
+
+Release 1.5 stands at commit 01edd0e. A whole run from a fresh clone beside
+the locked limits, with an empty build folder, at the release bars: ``make
+THREADS=7 signoff SIGNOFF_ARGS=--release``, then ``make THREADS=7 handoff``.
+Every level and the ECO were built from nothing. The sign-off took 68
+minutes and the hand-off 22 seconds::
+
+   SIGNOFF PASS lane_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS reorder_crossbar: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS rx_pma: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS rx_pma_eco: 32 passed; not applicable: antenna, rebuilt
+   own checks: all pass
+   ECO checks: all pass
+   hand-off: passes (base and ECO revision)
+
+``signoff/pending`` is empty. ``lock`` compared the locked bench, model and
+limits, and ``record`` compared every figure against ``runs/signoff.csv``,
+which the record run at the settings of commit ca4dda7 had renewed with
+``--record``. The final DEFs of the slice, the crossbar, the top and the ECO revision
+have the same content (SHA-256) as the record run's build. The loop room of 149 ps passed with 194.4 ps, and the
+ECO added 267 cells and moved 7 (274 of 300). The hand-off read-back's least margin is +10.2 ps
+at ``reg_req`` at FF in the base and +11.2 ps at ``serdes_data[755]`` in the
+ECO revision; the least on a SerDes input in the base is +11.4 ps at the
+same pin. The top's route stage held the SerDes inputs at +7.1 ps without
+their drivers (6.7 ps before its repair). The mutant draw is that of release
+1.3.1: top and ECO 30 of 30 and 19 of 20 each, the slice 28 of 30 and 20 of
+20, the crossbar 30 of 30.
+
+A first release run at commit e79f0b5, with the top's tree at a skew limit
+of 30 ps, was stopped after the slice's sign-off, once the trial at 40 ps
+had shown the shallower tree (*Runs*, the top's clock tree, release 1.5).
+CI (``.ci/run``, empty HOME, no environment, fresh clone) passed at commit
+01edd0e in 31 minutes 25 seconds, with the register port bench and its bad
+case.
+
 Release 1.4 candidate
 ---------------------
 

@@ -21,7 +21,7 @@ review* (`doc/design_review.rst`).
 
 ## Status
 
-**Release 1.5 is the released base, at commit RELCOMMIT.** It mends two
+**Release 1.5 is the released base, at commit 01edd0e.** It mends two
 functional faults of the base RTL that every earlier release carries, in both
 revisions: the last row read before a mode change left the block with
 `pcs_valid` high through the new mode's lane map, and a request that the host
@@ -53,7 +53,11 @@ then `make handoff`), gave:
 `signoff/pending` is empty, `lock` compared the locked bench, model and
 limits, and `record` compared every figure against `runs/signoff.csv` in each
 configuration. The project's own checks of both builds and the hand-off
-read-back passed (*Runs*, release run). RELRUN CI (`.ci/run`) CIRUN
+read-back passed (*Runs*, release run). The run took 68 minutes and the
+hand-off 22 seconds, and its final DEFs equal those of the record run's build
+(SHA-256), from which the record and the figures below come. CI (`.ci/run`)
+passed in a fresh clone with an empty HOME at commit 01edd0e in 31 minutes;
+the commits after it change records and documents only.
 
 | grade | core clock | SerDes lanes | 1x800G throughput | run |
 |---|---|---|---|---|
@@ -108,7 +112,7 @@ brackets. Slack is setup at SS and hold at FF in func, from the sign-off's
 | partition views | no pad; insertion as the tree needs | slice 148.4 to 189.1 ps, crossbar 125.8 to 140.9 ps at SS (172.9 to 231.2, 155.2 to 174.7) | the views; *Runs*, the top's clock tree |
 | clock skew across the hierarchy | at most 100 ps | 75.2 ps base, 75.3 ps ECO (82.4, 86.5), flat | `make check-flat-timing` |
 | skew between read-loop endpoints | at most 50 ps | 25.4 ps base, 25.5 ps ECO (46.5, 46.1), flat | `make check-flat-timing` |
-| hand-off read-back | at least +4.3 ps | HANDOFF | `make handoff`, the top's route stage |
+| hand-off read-back | at least +4.3 ps | +10.2 ps at `reg_req` in the base, +11.2 ps at `serdes_data[755]` in the ECO revision (+2.2 ps); SerDes hold without drivers +7.1 ps after the route stage's repair | `make handoff`, the top's route stage |
 | clock power | no rise in any level | **not met**: slice +2.0 uW (1,870.8 against 1,868.8 uW), top +10.9 uW (2,057.1 against 2,046.2 uW); crossbar -20.0 uW, block -1.1 uW | `make power-trace-levels`, sign-off `power` |
 | power, workload | not above release 1.3 | 190.96 mW base, 191.02 mW ECO (191.8 mW) | sign-off `power` |
 | uncertainty | 30 ps setup, 8 ps hold | in every mode's SDC | sign-off `sdc` |
