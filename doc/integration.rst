@@ -124,8 +124,10 @@ budget below is a time, not a share of the period. In 1x800G the port then
 carries 900.9 Gb/s or 850.2 Gb/s; the testbench's workload run measures
 both (``make bench-grades``).
 
-Both clocks run during reset, because every register but the reset
-synchronizers resets synchronously. The insertion delay from each clock port
+Both clocks run during reset, because the registers reset synchronously.
+Only the reset synchronizers take their reset asynchronously, and the register
+side's mark of an answered request has no reset (*Receive PMA lane demux and
+breakout gearbox*, Resets). The insertion delay from each clock port
 to the registers, as the Liberty views give it at the sharpest clock edge, is
 in ps:
 

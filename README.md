@@ -232,7 +232,7 @@ names a particular tool.
 | `make bench-register-port`, `make test-bench-register-port` | the register port alone under its unit bench, and that bench failing the register file from before the mend of a held request |
 | `make equiv-restructure` | the RTL restructured for the faster grade proven equal to its release 1.2 form |
 | `make port-budgets`, `make port-budgets-eco` | the partitions' port budgets as flat timing spends them, from which the specification derives the budgets |
-| `make check-loop-room` | the base's read loop with coupling counted twice keeps 71 ps for the ECO; the ECO stage waits for it |
+| `make check-loop-room` | the base's read loop with coupling counted twice keeps 149 ps for the ECO; the ECO stage waits for it |
 | `make check-budgets`, `make check-budgets-eco` | every port group of the partitions spends less than its budget in flat timing (in the own checks) |
 | `make bench-revision-mutants` | mutants in the REVISION logic of B0 under the bench |
 | `make pictures` | the layout pictures, the top's spare map and clock tree, and the crossbar's congestion map in `doc/images` |
