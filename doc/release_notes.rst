@@ -44,6 +44,11 @@ What changed and why
   these layouts, and the specification's loop table comes from them.
 - A register port bench of the project's own tests the port alone, and fails
   on the register file before the mend (``make test-bench-register-port``).
+- The locked bench's register host, copied in after the release run, fails
+  when ``reg_ack`` rises while ``reg_req`` is low and when it rises again for
+  a request that the host still holds after its answer. With it, release
+  1.5's RTL passes the sign-off's ``lock``, ``design`` and ``bench`` checks in
+  the base and the ECO revision (*Runs*, release run).
 
 Figures
 ~~~~~~~

@@ -812,3 +812,14 @@ the stage did not produce the figure.
      - 0
      - -
      - -
+   * - :doc:`release`, release 1.5 with the locked register host
+     - rx_pma, rx_pma_eco
+     - 6db55ab
+     - ``signoff run --only lock,design,bench`` on the release run's build: lock, design and bench pass in both; every bench test passes in both builds at both grades in the project's simulator (48 runs)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -19,8 +19,10 @@ minutes and the hand-off 22 seconds::
    hand-off: passes (base and ECO revision)
 
 ``signoff/pending`` is empty. ``lock`` compared the locked bench, model and
-limits, and ``record`` compared every figure against ``runs/signoff.csv``,
-which the record run at the settings of commit ca4dda7 had renewed with
+limits as they stood at 01edd0e (the register host has been copied in since:
+*Release 1.5 with the locked register host*), and ``record`` compared every
+figure against ``runs/signoff.csv``, which the record run at the settings of
+commit ca4dda7 had renewed with
 ``--record``. The final DEFs of the slice, the crossbar, the top and the ECO revision
 have the same content (SHA-256) as the record run's build. The loop room of 149 ps passed with 194.4 ps, and the
 ECO added 267 cells and moved 7 (274 of 300). The hand-off read-back's least margin is +10.2 ps
@@ -37,6 +39,37 @@ had shown the shallower tree (*Runs*, the top's clock tree, release 1.5).
 CI (``.ci/run``, empty HOME, no environment, fresh clone) passed at commit
 01edd0e in 31 minutes 25 seconds, with the register port bench and its bad
 case.
+
+Release 1.5 with the locked register host
+-----------------------------------------
+
+The locked register host was copied in at commit 6db55ab. It fails when
+``reg_ack`` rises while ``reg_req`` is low ("reg_ack rose without a
+request"), and when ``reg_ack`` rises a second time for a request that the
+host still holds after its answer ("reg_ack rose again for a request that it
+had answered"). The copy that the release run at 01edd0e compared let
+``reg_ack`` rise with ``reg_req`` low in the register cycle after a host that
+had held an answered request dropped it, and did not check a second rise.
+
+``signoff lock`` passed at 6db55ab (0 of 9 locked files missing or changed).
+In a fresh clone at 6db55ab, with the release run's build folder, whose
+final DEFs are the release run's (SHA-256), the sign-off's ``lock``,
+``design`` and ``bench`` checks of the base and the ECO revision ran with
+``signoff run signoff/CONFIG.toml -j 7 --only lock,design,bench``::
+
+   rx_pma      PASS lock 3 of 3, design 14 of 14, bench 16 of 16 (134 s); SIGNOFF PARTIAL
+   rx_pma_eco  PASS lock 2 of 2, design 14 of 14, bench 16 of 16 (150 s); SIGNOFF PARTIAL
+
+All twelve runs of the bench passed in each configuration, with the
+workload's throughput at 900.9 Gb/s as before. The project's simulator ran
+every test of the bench in both builds at both grades (``tb/run_bench.sh
+DESIGN --period P`` at 0.888 and 0.941 ns): 12 passed and 0 failed in each
+of the four, 48 runs.
+
+Not run with the new copy: the sign-off's ``gatesim`` and ``faults``, which
+run the bench on the netlists and on planted faults, the project's planted
+faults (``make bench-faults``) and its REVISION mutants. The other checks of
+the release run do not read the bench.
 
 Release 1.4 candidate
 ---------------------

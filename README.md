@@ -51,8 +51,11 @@ then `make handoff`), gave:
 | `signoff/rx_pma_eco.toml` | ECO revision (B0) | SIGNOFF PASS |
 
 `signoff/pending` is empty, `lock` compared the locked bench, model and
-limits, and `record` compared every figure against `runs/signoff.csv` in each
-configuration. The project's own checks of both builds and the hand-off
+limits as they stood at commit 01edd0e, and `record` compared every figure
+against `runs/signoff.csv` in each configuration. The locked register host
+was copied in after the release run (commit 6db55ab); with it, the
+sign-off's `lock`, `design` and `bench` checks of `rx_pma` and `rx_pma_eco`
+pass on release 1.5's layouts (*Runs*, release run). The project's own checks of both builds and the hand-off
 read-back passed (*Runs*, release run). The run took 68 minutes and the
 hand-off 22 seconds, and its final DEFs equal those of the record run's build
 (SHA-256), from which the record and the figures below come. CI (`.ci/run`)
@@ -66,8 +69,9 @@ the commits after it change records and documents only.
 
 The bench and the model are locked, with a test of each mend: `mode_write`,
 `resets` and `reset_sweep` fail on the RTL before the mends at both grades,
-in the base and the ECO revision, and all twelve runs pass on the mended RTL
-(*Runs*, mended base). The bench catches all nine planted faults at both
+in the base and the ECO revision (*Runs*, mended base). With the register
+host as now locked, all twelve runs pass on the mended RTL in both builds at
+both grades (*Runs*, release run). The bench catches all nine planted faults at both
 grades (`make bench-faults`, 18 of 18 runs), and the register port's own
 bench fails on the register file before the mend (`make
 test-bench-register-port`).
