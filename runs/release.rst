@@ -69,7 +69,10 @@ of the four, 48 runs.
 Not run with the new copy: the sign-off's ``gatesim`` and ``faults``, which
 run the bench on the netlists and on planted faults, the project's planted
 faults (``make bench-faults``) and its REVISION mutants. The other checks of
-the release run do not read the bench.
+the release run do not read the bench. CI (``.ci/run``, empty HOME, no
+environment, fresh clone) passed at commit 9f52703, with the new copy, in
+25 minutes 18 seconds; it runs the sign-off's ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` of every level and the ECO revision.
 
 Release 1.4 candidate
 ---------------------

@@ -59,8 +59,9 @@ pass on release 1.5's layouts (*Runs*, release run). The project's own checks of
 read-back passed (*Runs*, release run). The run took 68 minutes and the
 hand-off 22 seconds, and its final DEFs equal those of the record run's build
 (SHA-256), from which the record and the figures below come. CI (`.ci/run`)
-passed in a fresh clone with an empty HOME at commit 01edd0e in 31 minutes;
-the commits after it change records and documents only.
+passed in a fresh clone with an empty HOME at commit 01edd0e in 31 minutes,
+and again with the locked register host at commit 9f52703 in 25 minutes; the
+commits after 01edd0e change that copy, records and documents only.
 
 | grade | core clock | SerDes lanes | 1x800G throughput | run |
 |---|---|---|---|---|
