@@ -66,10 +66,13 @@ every test of the bench in both builds at both grades (``tb/run_bench.sh
 DESIGN --period P`` at 0.888 and 0.941 ns): 12 passed and 0 failed in each
 of the four, 48 runs.
 
-Not run with the new copy: the sign-off's ``gatesim`` and ``faults``, which
-run the bench on the netlists and on planted faults, the project's planted
-faults (``make bench-faults``) and its REVISION mutants. The other checks of
-the release run do not read the bench. CI (``.ci/run``, empty HOME, no
+At commit 9f52703, with the new copy, the project's planted faults (``make
+THREADS=4 bench-faults``) gave "all 18 fault runs caught (9 faults)", with
+the unpatched base and ECO revision passing, and its REVISION mutants
+(``make THREADS=4 bench-revision-mutants``) "17 of 17 caught". Not run with
+the new copy: the sign-off's ``gatesim`` and ``faults``, which run the bench
+on the netlists and on planted faults. The other checks of the release run
+do not read the bench. CI (``.ci/run``, empty HOME, no
 environment, fresh clone) passed at commit 9f52703, with the new copy, in
 25 minutes 18 seconds; it runs the sign-off's ``lock``, ``design``,
 ``bench``, ``coverage`` and ``mutants`` of every level and the ECO revision.

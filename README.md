@@ -73,7 +73,8 @@ The bench and the model are locked, with a test of each mend: `mode_write`,
 in the base and the ECO revision (*Runs*, mended base). With the register
 host as now locked, all twelve runs pass on the mended RTL in both builds at
 both grades (*Runs*, release run). The bench catches all nine planted faults at both
-grades (`make bench-faults`, 18 of 18 runs), and the register port's own
+grades (`make bench-faults`, 18 of 18 runs, with the register host as now
+locked), and the register port's own
 bench fails on the register file before the mend (`make
 test-bench-register-port`).
 
