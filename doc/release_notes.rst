@@ -47,8 +47,9 @@ What changed and why
 - The locked bench's register host, copied in after the release run, fails
   when ``reg_ack`` rises while ``reg_req`` is low and when it rises again for
   a request that the host still holds after its answer. With it, release
-  1.5's RTL passes the sign-off's ``lock``, ``design`` and ``bench`` checks in
-  the base and the ECO revision (*Runs*, release run).
+  1.5's RTL passes the sign-off's ``lock``, ``design``, ``bench``, ``gatesim``
+  and ``faults`` checks in the base and the ECO revision (*Runs*, release
+  run).
 
 Figures
 ~~~~~~~

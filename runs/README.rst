@@ -815,7 +815,7 @@ the stage did not produce the figure.
    * - :doc:`release`, release 1.5 with the locked register host
      - rx_pma, rx_pma_eco
      - 6db55ab
-     - ``signoff run --only lock,design,bench`` on the release run's build: lock, design and bench pass in both; every bench test passes in both builds at both grades in the project's simulator (48 runs); at 9f52703, planted faults 18 of 18 runs caught and REVISION mutants 17 of 17
+     - ``signoff run --only lock,design,bench`` and ``--only gatesim,faults`` on the release run's build: lock, design and bench pass in both; every bench test passes in both builds at both grades in the project's simulator (48 runs); gatesim and faults pass in both; at 9f52703, planted faults 18 of 18 runs caught and REVISION mutants 17 of 17
      - -
      - -
      - -

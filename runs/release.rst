@@ -69,10 +69,18 @@ of the four, 48 runs.
 At commit 9f52703, with the new copy, the project's planted faults (``make
 THREADS=4 bench-faults``) gave "all 18 fault runs caught (9 faults)", with
 the unpatched base and ECO revision passing, and its REVISION mutants
-(``make THREADS=4 bench-revision-mutants``) "17 of 17 caught". Not run with
-the new copy: the sign-off's ``gatesim`` and ``faults``, which run the bench
-on the netlists and on planted faults. The other checks of the release run
-do not read the bench. CI (``.ci/run``, empty HOME, no
+(``make THREADS=4 bench-revision-mutants``) "17 of 17 caught". The
+sign-off's ``gatesim`` and ``faults``, which run the bench on the netlists
+and on the planted faults, ran in the clone at 6db55ab on the release run's
+build with ``--only gatesim,faults``::
+
+   rx_pma      PASS gatesim 24 of 24 (148 s), faults 8 of 8 (481 s); SIGNOFF PARTIAL
+   rx_pma_eco  PASS gatesim 24 of 24 (134 s), faults 1 of 1 (211 s); SIGNOFF PARTIAL
+
+Each ``faults`` printed the note that the project is over 3 GB, so that its
+copies lacked 176 (base) and 175 (ECO) built files of over 1 MB; the release
+run's log has no such note. The other checks of the release run do not read
+the bench. CI (``.ci/run``, empty HOME, no
 environment, fresh clone) passed at commit 9f52703, with the new copy, in
 25 minutes 18 seconds; it runs the sign-off's ``lock``, ``design``,
 ``bench``, ``coverage`` and ``mutants`` of every level and the ECO revision.

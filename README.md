@@ -54,8 +54,9 @@ then `make handoff`), gave:
 limits as they stood at commit 01edd0e, and `record` compared every figure
 against `runs/signoff.csv` in each configuration. The locked register host
 was copied in after the release run (commit 6db55ab); with it, the
-sign-off's `lock`, `design` and `bench` checks of `rx_pma` and `rx_pma_eco`
-pass on release 1.5's layouts (*Runs*, release run). The project's own checks of both builds and the hand-off
+sign-off's `lock`, `design`, `bench`, `gatesim` and `faults` checks of
+`rx_pma` and `rx_pma_eco` pass on release 1.5's layouts (*Runs*, release
+run). The project's own checks of both builds and the hand-off
 read-back passed (*Runs*, release run). The run took 68 minutes and the
 hand-off 22 seconds, and its final DEFs equal those of the record run's build
 (SHA-256), from which the record and the figures below come. CI (`.ci/run`)
